@@ -1,0 +1,233 @@
+==========================
+Fretwork-AMC design plan
+==========================
+
+Fretwork-AMC classifies the modulation order of a live backhaul link. It takes equalized symbols in blocks of 2,048, forms
+fourth- and sixth-order cumulants to keep the two most likely square QAM orders, scores the block's likelihood under each of
+them and reports the winner. The block is one flat level, ``amc``, closed on IHP SG13G2 at 137 MHz with about 31,000 cells and
+nine SRAMs. The port-level behaviour is specified in the interface document; this plan gives the structure behind it.
+
+Units and data flow
+===================
+
+Symbols cross from ``eq_clk`` into ``core_clk`` in the ingress FIFO. In the core the parser writes each symbol into the filling
+block buffer and, in the same cycle, hands it to the moment unit. When a block completes, its moment sums move to pruning and
+its buffer joins the scoring queue, while the other buffer starts filling. Pruning picks the orders, the scoring lanes read the
+buffer once per retained order, and the decision unit sends the result.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+     - Main content
+   * - ``amc_ingress_cdc``
+     - ``eq_clk``, ``core_clk``
+     - AXI4-Stream slave, asynchronous FIFO, reset sequencing of both domains
+     - 16 x 34 storage flops, Gray pointers, synchronizers
+   * - ``amc_parser``
+     - ``core_clk``
+     - splits the stream into header, symbols and configuration packets, checks framing
+     - small state machine
+   * - ``amc_buffer``
+     - ``core_clk``
+     - ping and pong banks, write packing, bank order, read scheduling, lane crossbar
+     - 8 SRAM wrappers, 384 read capture flops
+   * - ``amc_moments``
+     - ``core_clk``
+     - the six per-symbol terms and their exact sums, hand-over register
+     - 7 multipliers, 4 pipeline stages
+   * - ``amc_prune``
+     - ``core_clk``
+     - no-signal test, normalized C40, C42 and C63, distances to the six references, retained orders
+     - one shared multiplier, sequenced divider, job register
+   * - ``amc_score_ctrl``
+     - ``core_clk``
+     - runs pass A and pass B, fetches scale and gain, sums the lanes, picks the winner
+     - counters, lane sum
+   * - ``amc_lane`` x ``LANES``
+     - ``core_clk``
+     - per symbol and component the nearest levels, metrics, log-sum, symbol score, two accumulators
+     - 18 multipliers a lane
+   * - ``amc_config``
+     - ``core_clk``
+     - configuration queue, thresholds, table port, counters, status packets
+     - table SRAM wrapper
+   * - ``amc_decision``
+     - ``core_clk``
+     - two-entry result queue, decision and status packets on the result port
+     - output registers
+
+``LANES`` sets the size. Two lanes are planned and two or three are accepted. Every lane reads one 48-bit word (two symbols) every
+second cycle, so each lane scores one symbol a cycle and a pass takes ``2 * ceil(1024 / LANES)`` cycles.
+
+The arithmetic is given once, in the interface document, as integer formulas with their rounding. Each per-symbol term of the
+moment unit fits 31 bits, so the sums stay under 43 bits. Pruning normalizes with fixed shifts that hold the nominal signal
+power (2\ :sup:`21` LSB\ :sup:`2`) to about 15 bits, because the interface fixes the symbol amplitude of every order to within
+±0.5%. Its operands need at most a 35 x 18 bit product and three saturated divisions.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Use
+   * - ``u_buf.ping[0..3].u_sram``, ``u_buf.pong[0..3].u_sram``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - block buffers, two symbols a word
+   * - ``u_cfg.u_table``
+     - RM_IHPSG13_1P_256x32_c2_bm_bist
+     - constellation table and references
+
+A block is 1,024 words. Word ``w`` of a bank lives in SRAM ``w mod 4``, row ``w div 4``. In one two-cycle slot the lanes read
+words ``s*LANES`` to ``s*LANES + LANES - 1``, which lie in different SRAMs for any ``LANES`` up to 4, so no SRAM is read twice in
+a slot. With three lanes the last slot holds one word and the other two lanes see it as invalid (1,024 = 3 x 341 + 1). Writes
+are full words, so the bit mask is tied high, as is ``A_DLY``. The BIST port is tied inactive.
+
+An SRAM's clock-to-output is 5.3 ns at the slow corner against the 7.3 ns period. Every read data bit therefore goes straight
+into a capture flop placed at the macro pins, and the bank multiplexer and crossbar sit one stage later. The capture flops are up
+to 1.5 mm from the lanes, which takes a full cycle with repeaters. The SRAM clock pins are clocked about 0.5 ns ahead of their
+capture flops, which gives the read path its margin and eases the input hold of the slow corner.
+
+The table's address, data and enables come from flops without reset, and the enables are cleared synchronously, so a core reset
+never writes a stray row.
+
+Block timing
+============
+
+At 112 MHz a header and its 2,048 symbols take 2,049 equalizer cycles, which is 2,506 core cycles. The decision latency counts
+from the first ``core_clk`` edge after the handshake of a block's last symbol to the edge at which the first beat of its decision
+is valid. The budget, with two lanes and two retained orders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Core cycles
+   * - FIFO crossing of the last beat
+     - 6
+   * - moment pipeline drain and hand-over
+     - 8
+   * - pruning, including 18 table reads
+     - 150
+   * - scale and gain fetch for both orders
+     - 6
+   * - pass A, then pass B with no gap
+     - 1,024 + 1,024
+   * - lane pipeline drain and lane sum
+     - 16
+   * - decision and first result beat
+     - 6
+   * - total, against 2,400
+     - 2,240
+
+Three lanes take 342 slots (684 cycles) a pass and about 1,560 cycles in total. If the lanes are still busy when pruning ends, the
+result waits in the job register. The buffer being scored is released after its last read, about 2,240 cycles after block end,
+which is 260 cycles before the next-but-one block needs it. The stream is therefore never held back, with or without
+configuration packets between blocks.
+
+Back-pressure is carried by holding, never by dropping. Each step keeps its result until the next one takes it: the moment
+accumulator until the hand-over register is free, the hand-over register until pruning starts, the job register until scoring
+starts, and scoring starts only when the result queue has a free entry. A buffer is released only once its block's result has
+entered the result queue, and this holds for a block with no signal too. A new block starts only when a buffer and the moment
+accumulator are free, otherwise the parser holds the header in the FIFO and ``s_axis_tready`` falls once the FIFO is full.
+
+Configuration ordering
+======================
+
+Each queued configuration packet carries the number of blocks accepted before it. A write is applied once that many blocks have
+made all their table reads (the scale and gain fetch of scoring, or the end of pruning for a block with no signal), and pruning of
+a block does not start while a write ahead of it waits. Both counts advance in block order because every stage is in order. A
+dropped block is never counted, and configuration packets only come between blocks, so the count at a packet is final.
+
+Clocks, resets and modes
+========================
+
+``core_clk`` runs at 7.30 ns and ``eq_clk`` at 8.928 ns, asynchronous to each other. Only the FIFO crosses between them: Gray
+pointers through two-flop synchronizers, and the FIFO words read as held data once the synchronized write pointer shows them.
+Both crossings are bounded by ``set_max_delay 7.3 -ignore_clock_latency`` with the hold check removed.
+
+No flop is reset asynchronously. Each domain samples the reset inputs through its own synchronizer chain, which asserts and
+releases on that domain's clock, so a live domain only ever sees changes at its own edges.
+
+- The FIFO is reset as one unit by either input. Each side first stops (``s_axis_tready`` low from a flop on the write side, no
+  more pops and a parser reset on the read side). Several cycles later, once the other side has surely stopped, the pointers and
+  their synchronizers clear. A live side therefore never sees the other side's pointer jump.
+- On release the read side leaves reset first, and ``s_axis_tready`` rises only after the write side has seen this through a
+  synchronizer.
+- ``eq_rst_n`` alone resets the FIFO and the parser. Full buffers are still classified, and queued configuration is still applied.
+- ``core_rst_n`` alone resets the whole core, which also resets the FIFO. The table keeps its contents.
+- The minimum reset length is 16 cycles of both clocks, which covers the synchronizer chains, the two-step FIFO reset and the
+  release handshake.
+
+Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns (25 MHz), ``scan_mode`` is 1 and ``scan_en`` is 1.
+``scan_mode`` forces every clock gate open through its test enable and bypasses the reset synchronizers. Chains never mix
+clocks, never end on a synchronizer's first stage and hold at most 700 flops. Chain 0 is the ``eq_clk`` domain and the core
+domain takes chains 1 to 8, so the port list carries nine chains.
+
+Clock gating
+============
+
+Idle power must stay under 15% of the power under a sustained workload, so nearly every flop sits behind a gate that closes when
+the stream is idle. There is one ``sg13g2_slgcp_1`` per unit and per lane, per FIFO entry, and per SRAM's capture flops. The
+gates stay open only while their unit has work. Ungated flops (FIFO pointers, synchronizers, gate enables and state machines) are
+held to a few percent of the total. In the clock tree each gate is driven from the trunk, so a closed gate stops its whole
+subtree.
+
+Floorplan
+=========
+
+The outline is a 2:1 rectangle at 52% starting utilization, counting standard cells and macros over the core area. The macros
+take 616,290 um\ :sup:`2` (eight of 596.48 x 118.78 um and one of 416.64 x 118.78 um). The synthesized cell area sets the rest,
+and the outline is fixed at RTL freeze.
+
+.. code-block:: text
+
+   +------------------------------------------------------------------+
+   | ingr | ping0  R0         | ping1  R0         | ping2  R0        |
+   | FIFO |-------pins--------|-------pins--------|-------pins-------|
+   | parse|   ping channel                                           |
+   s_axis |-------pins--------|  moments   crossbar + lanes   prune  | m_axis
+   eq_clk | ping3  MX         |                              decision| core_clk
+   |      | pong3  R0         |                         table  MX    |
+   |      |-------pins--------|                                      |
+   |      |   pong channel                                           |
+   |      |-------pins--------|-------pins--------|-------pins-------|
+   |      | pong0  MX         | pong1  MX         | pong2  MX        |
+   +------------------------------------------------------------------+
+
+The buffer SRAMs sit along the north and south core edges with their pins facing the center, three a row. The fourth SRAM of each
+bank sits back to back with its twin at the west end of the center band, pins facing its own bank's row, so each bank writes and
+reads across one channel. The ingress is a west strip of about 120 um, sized from its flops at 50% density. The channel height
+is derived from the core height by the floorplan script, never typed in. The crossbar and lanes take the middle of the center
+band. Pruning, decision and the table sit at the east end, next to the result pins and the ``core_clk`` pin. Soft blockages keep
+the placer to 60% density at the pin rows. Both clock pins are on Metal5, so the clock root obeys rule 1 from the pin.
+
+Power grid
+==========
+
+Standard-cell rails are Metal1. TopMetal1 carries vertical straps at about 75 um pitch, which are the block's supply pins. Metal5
+straps form a macro grid over the SRAMs, crossing their vertical Metal4 supply pins, and join TopMetal1. TopMetal2 is left empty.
+Each rail climbs to TopMetal1 through a via stack at every TopMetal1 strap. A row is 3.78 um, which is nine Metal5 tracks, so most
+rails lie under or beside a reserved track, and there the stack steps in Metal4 to the middle of the nearest free band. The
+project's grid script draws those stacks. The static drop limit is 3% of the supply on each rail, with currents held to the
+technology LEF's DC limits. The block is delivered without metal fill, which the chip adds around the reserved tracks, so the
+density rules are not run at this level.
+
+Manufacturability rules
+=======================
+
+A Tcl set-up, derived from the installed kit at build time, applies the three rules, and a check reads them back from the
+database:
+
+1. Clock nets from the root down to the last buffer above the leaves route on Metal4 and Metal5 only, under a non-default rule of
+   double width and double spacing.
+2. Every cell with five or more signal pins, scan flops included, is padded by one site on each side. The cells are found by
+   querying the library.
+3. Every fourth Metal5 track stays empty, power and pins included. The tracks are at 0.42 um pitch from the die origin, and track
+   ``k`` with ``k mod 4 = 3`` is reserved. Each reserved track is blocked as if it held a minimum-width wire, so every neighbour
+   keeps the spacing that its own width or rule needs. A double-width clock wire therefore uses the middle track of a free band.
