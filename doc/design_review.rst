@@ -1,0 +1,196 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it. Each finding below gives the failing case, its
+severity, the fix taken into the plan or the interface, and the test or run that covers it. A second pass over the plan added
+the findings R1 to R6. Where a cover is still open, the row says so and the item is listed in ``signoff/pending`` or
+``tb/pending``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - D1
+     - Without a per-symbol prior the next order up wins nearly every block (1024-QAM at 35 dB loses to 4096-QAM by about 1,040
+       nats).
+     - serious
+     - Each symbol's score subtracts ln M (``lnM`` in the interface).
+     - Model self-test (adjacent pairs at their operating SNR, true order wins), bench run ``test=classify`` (RTL equals model).
+   * - D2
+     - With 2,048 symbols the cumulants of 64- to 4096-QAM scatter more than their references differ, so pruning often drops the
+       true order.
+     - serious
+     - None inside the specified method. The retention is measured and stated, and the bench checks against the model.
+     - ``model/retention.py`` (table below); every bench run compares with the bit-exact model.
+   * - D3
+     - A FIFO reset from one side replays consumed beats or overwrites entries.
+     - serious
+     - One FIFO reset from either input, in two steps (stop, then clear), released per domain, ``s_axis_tready`` up only after
+       the read side is out.
+     - Bench run ``test=resets`` (core reset at write pointer 13 and 29 with a threshold write among the last beats, equalizer
+       reset with the FIFO empty, a beat in the first cycle after each release).
+   * - D4
+     - A block with no signal divides by zero and never frees its buffer.
+     - serious
+     - No-signal floor, saturated division, defined zero- and one-order paths, buffer released through the result queue.
+     - Bench run ``test=errors`` (all zeros, noise only 3% over, full scale with ``v`` = 0xFFFF, one-order block, each followed
+       by a normal block).
+   * - D5
+     - The drawn floorplan did not fit its outline.
+     - serious
+     - Positions derived from the outline by the floorplan script, west strip sized from its content.
+     - Floorplan check in CI (macros inside the core with their halos).
+   * - D6
+     - Standard-cell rails cannot reach the grid without touching reserved Metal5 tracks.
+     - serious
+     - Via stacks step in Metal4 to the middle of the nearest free band; Metal5 only as a macro grid.
+     - ``check_power_grid`` in the flow, the rule check on the database.
+   * - D7
+     - A configuration write held the parser for about 170 cycles, stalling the stream.
+     - serious
+     - Four-packet configuration queue, ordered by block count.
+     - Bench run ``test=workload`` (writes between blocks, ``stall_cycles`` = 0, blocks before and after a write checked).
+   * - D8
+     - A four-level window clamped to QPSK counts each level twice and 16-QAM at 10 dB loses to QPSK.
+     - minor
+     - QPSK uses window entries 0 and 1 only.
+     - Model self-test, bench run ``test=classify``.
+   * - D9
+     - Pass A symbols in the lane pipeline would be scored with pass B's parameters.
+     - minor
+     - A pass bit per word, both orders' parameters and two accumulators per lane.
+     - Model match on every two-order block in every bench run.
+   * - D10
+     - The sixth-order term cannot fit two pipeline stages.
+     - minor
+     - Four stages, per-symbol terms truncated to 31 bits.
+     - Placed timing at the slow corner.
+   * - D11
+     - No place is within 500 um of every SRAM's pins.
+     - minor
+     - Capture flops at the pins, a full cycle to the crossbar.
+     - Placed and routed timing at the slow corner.
+   * - D12
+     - The single-port macros have no ``B_DLY``.
+     - minor
+     - ``A_DLY`` tied high only.
+     - Elaboration (``signoff run --only design``).
+   * - D13
+     - A 2% amplitude error swaps 1024- and 4096-QAM at 35 dB.
+     - minor
+     - The interface states the amplitude per order and a ±0.5% tolerance.
+     - Bench run ``test=classify`` (1024-QAM at 35 dB at scale 1.005 and 0.995).
+   * - D14
+     - An asynchronous reset inside the table's setup window writes an undefined row.
+     - minor
+     - Synchronous reset assertion, table flops without reset, enables cleared synchronously.
+     - Bench run ``test=resets`` (core reset during a table write, rows read back by status reads).
+   * - D15
+     - With three lanes the last slot reads row 256 wrapped to 0.
+     - minor
+     - Per-lane valid in the last slot, 342 slots a pass.
+     - Model match at the chosen lane count.
+   * - D16
+     - Functional ports had no delays in ``shift`` and scan ports none in ``func``.
+     - minor
+     - Every port constrained in both modes.
+     - ``signoff run --early`` in CI, full run's constrained check.
+   * - D17
+     - Reset outcomes were not stated for a packet being sent, a queued write and a tuser beat inside a block.
+     - minor
+     - Stated in the interface (Resets, Errors).
+     - Bench runs ``test=resets`` and ``test=errors``.
+   * - D18
+     - The default pin layer put the clock root on Metal3.
+     - minor
+     - Clock pins on Metal5.
+     - Rule check, floorplan check.
+   * - D19
+     - The stock fill puts Metal5 shapes over reserved tracks.
+     - minor
+     - No fill at this level.
+     - Rule check on the final database and GDS.
+   * - D20
+     - The locked cell count is a ceiling at twice the estimate.
+     - minor
+     - The estimate is held by the count at first synthesis and by the lane count.
+     - Cell count record in ``runs/``.
+   * - R1
+     - Either reset changed live logic of the other domain between its edges (FIFO word switching under the parser,
+       ``s_axis_tready`` falling mid-cycle).
+     - serious
+     - Reset assertion synchronized into each domain, FIFO reset in two steps.
+     - Bench run ``test=resets`` (minimum-length resets swept over the clock phases).
+   * - R2
+     - A core reset during a table write could write another row.
+     - serious
+     - As D14.
+     - As D14.
+   * - R3
+     - Decisions of no-signal blocks could be lost when the result port stalls.
+     - serious
+     - Buffer released only when the decision has entered the result queue; scoring starts only with a free result entry.
+     - Bench run ``test=ordering`` (result port held low with no-signal blocks).
+   * - R4
+     - A double-width clock wire beside a reserved track leaves that track unusable though empty.
+     - minor
+     - Reserved tracks blocked as minimum-width wires with their neighbours' spacing.
+     - Rule check on the routed database.
+   * - R5
+     - The variance's unit and the bin limits were undefined.
+     - serious
+     - Unit of 32 LSB\ :sup:`2`, half-octave bins (interface, Noise bin).
+     - Model self-test (``v`` = 777 gives bin 19), every bench block.
+   * - R6
+     - A second status read had no defined outcome while the first waited.
+     - minor
+     - Reads wait in the configuration queue; every read gets one reply, in order.
+     - Bench run ``test=ordering`` (two reads back to back with the result port stalled).
+
+Retention of the true order (D2)
+================================
+
+The reference model measures how often pruning keeps the transmitted order, with the default table and thresholds, over 1,000
+seeded blocks per point (``python3 model/retention.py --seed 1 --blocks 1000``). Whenever the true order was retained, scoring
+picked it, so the decision is correct exactly as often as the true order is retained.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - SNR (dB)
+     - Nearest by pruning (%)
+     - Retained, and decided (%)
+   * - QPSK
+     - 8 / 45
+     - 100.0 / 100.0
+     - 100.0 / 100.0
+   * - 16-QAM
+     - 16 / 45
+     - 98.9 / 99.0
+     - 99.7 / 99.9
+   * - 64-QAM
+     - 22 / 45
+     - 69.1 / 68.9
+     - 74.7 / 73.7
+   * - 256-QAM
+     - 28 / 45
+     - 24.2 / 25.3
+     - 56.4 / 55.1
+   * - 1024-QAM
+     - 34 / 45
+     - 6.7 / 5.0
+     - 75.7 / 73.2
+   * - 4096-QAM
+     - 40 / 45
+     - 51.3 / 50.2
+     - 56.7 / 56.0
+
+This is a property of the method at 2,048 symbols and not a fault of the implementation. The testbench therefore never checks the
+transmitted order, only the bit-exact model's decision.
