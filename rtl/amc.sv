@@ -129,8 +129,8 @@ module amc #(
   logic        sums_valid;
   logic        sums_take;
   logic [34:0] sum_p;
-  logic [33:0] sum_a;
-  logic [34:0] sum_b;
+  logic [34:0] sum_a;
+  logic [35:0] sum_b;
   logic [41:0] sum_x4;
   logic [41:0] sum_q4;
   logic [40:0] sum_q6;

@@ -6,8 +6,8 @@ module amc_prune (
   input  logic         sums_valid,
   output logic         sums_take,
   input  logic [34:0]  sum_p,
-  input  logic [33:0]  sum_a,
-  input  logic [34:0]  sum_b,
+  input  logic [34:0]  sum_a,
+  input  logic [35:0]  sum_b,
   input  logic [41:0]  sum_x4,
   input  logic [41:0]  sum_q4,
   input  logic [40:0]  sum_q6,
@@ -38,23 +38,50 @@ module amc_prune (
   typedef enum logic [2:0] {
     IDLE,
     CUMULANT,
-    DIV_LOAD,
-    DIV_CHECK,
-    DIV_STEP,
-    DIV_WRITE,
+    DIVIDE,
     FETCH,
     FINISH
   } state_t;
 
+  typedef enum logic [2:0] {
+    ISSUE_R,
+    ISSUE_J,
+    ISSUE_A,
+    ISSUE_C,
+    ISSUE_ACC_LOW,
+    ISSUE_ACC_HIGH,
+    ISSUE_M42_LOW,
+    ISSUE_M42_HIGH
+  } issue_t;
+
   typedef enum logic [1:0] {
-    OP_NONE,
-    OP_DIST0,
-    OP_DIST1,
-    OP_DIST2
-  } op_t;
+    X_ZERO,
+    X_ACC,
+    X_DOUBLE,
+    X_REG
+  } x_t;
+
+  typedef enum logic [2:0] {
+    Y_PRODUCT,
+    Y_PRODUCT_HIGH,
+    Y_ACC,
+    Y_DEN,
+    Y_REG
+  } y_t;
+
+  typedef enum logic [2:0] {
+    DST_NONE,
+    DST_ACC,
+    DST_N40,
+    DST_N42,
+    DST_N63,
+    DST_D4
+  } dst_t;
 
   localparam logic [7:0] FIRST_ROW = 8'd192;
   localparam logic [7:0] LAST_ROW  = 8'd209;
+  localparam logic [5:0] D4_STEP   = 6'd24;
+  localparam logic [5:0] D6_STEP   = 6'd32;
 
   state_t state;
   logic   start;
@@ -63,28 +90,18 @@ module amc_prune (
   assign start     = prune_req && prune_go;
   assign sums_take = start;
 
-  // CLOCK GATE
-  logic gated_clk;
-
-  amc_clock_gate u_cg (
-    .clk       (clk),
-    .enable    (start || (state != IDLE)),
-    .test_mode (test_mode),
-    .gated_clk (gated_clk)
-  );
-
-  // CAPTURE
+  // START VALUES
   logic        [23:0] m21;
   logic signed [25:0] c21;
-  logic signed [16:0] m20r_scaled;
-  logic signed [17:0] m20i_scaled;
+  logic signed [17:0] m20r_scaled;
+  logic signed [18:0] m20i_scaled;
   logic               no_signal;
   logic        [4:0]  noise_bin;
 
   assign m21         = sum_p[34:11];
   assign c21         = $signed({2'b0, m21}) - $signed({5'b0, sums_var, 5'b0});
-  assign m20r_scaled = sum_a[33:17];
-  assign m20i_scaled = sum_b[34:17];
+  assign m20r_scaled = sum_a[34:17];
+  assign m20i_scaled = sum_b[35:17];
   assign no_signal   = (c21 <= $signed({9'b0, sums_var, 1'b0})) || (c21 < 26'sd16384);
 
   always_comb begin
@@ -96,40 +113,13 @@ module amc_prune (
     end
   end
 
-  logic               block_nosig;
-  logic        [7:0]  block_tag;
-  logic        [4:0]  block_bin;
-  logic        [17:0] value_a;     // M21 >> 6
-  logic        [17:0] value_c;     // C21 >> 6
-  logic        [16:0] value_r;     // |M20r >> 6|
-  logic        [17:0] value_j;     // |M20i >> 6|
-  logic signed [30:0] mean_x4;
-  logic        [30:0] mean_q4;
-  logic        [29:0] mean_q6;
-
-  always_ff @(posedge gated_clk) begin
-    if (start) begin
-      block_nosig <= no_signal;
-      block_tag   <= sums_tag;
-      block_bin   <= noise_bin;
-      value_a     <= m21[23:6];
-      value_c     <= c21[23:6];
-      value_r     <= m20r_scaled[16] ? 17'(-m20r_scaled) : 17'(m20r_scaled);
-      value_j     <= m20i_scaled[17] ? 18'(-m20i_scaled) : 18'(m20i_scaled);
-      mean_x4     <= sum_x4[41:11];
-      mean_q4     <= sum_q4[41:11];
-      mean_q6     <= sum_q6[40:11];
-    end
-  end
-
   // SEQUENCER
-  logic [3:0]  step;
-  logic [1:0]  div_select;
-  logic [3:0]  div_count;
-  logic        div_saturate;
-  logic [2:0]  select_count;
-  logic        distance_ready;
-  logic        last_select;
+  logic [5:0] step;
+  logic [1:0] div_select;
+  logic [4:0] div_count;
+  logic       distance_ready;
+  logic [2:0] select_count;
+  logic       last_select;
 
   assign last_select = distance_ready && (select_count == 3'd5);
 
@@ -144,32 +134,28 @@ module amc_prune (
         IDLE: begin
           step       <= '0;
           div_select <= '0;
+          div_count  <= '0;
           if (start) begin
             state <= no_signal ? FINISH : CUMULANT;
           end
         end
         CUMULANT: begin
-          step <= step + 4'd1;
-          if (step == 4'd10) begin
-            state <= DIV_LOAD;
+          step <= step + 6'd1;
+          if (step == D4_STEP || step == D6_STEP) begin
+            state <= DIVIDE;
           end
         end
-        DIV_LOAD: begin
-          state <= DIV_CHECK;
-        end
-        DIV_CHECK: begin
-          div_count <= '0;
-          state     <= div_saturate ? DIV_WRITE : DIV_STEP;
-        end
-        DIV_STEP: begin
-          div_count <= div_count + 4'd1;
-          if (div_count == 4'd14) begin
-            state <= DIV_WRITE;
+        DIVIDE: begin
+          div_count <= div_count + 5'd1;
+          if (div_count == 5'd17) begin
+            div_count  <= '0;
+            div_select <= div_select + 2'd1;
+            case (div_select)
+              2'd0:    state <= CUMULANT;
+              2'd1:    state <= DIVIDE;
+              default: state <= FETCH;
+            endcase
           end
-        end
-        DIV_WRITE: begin
-          div_select <= div_select + 2'd1;
-          state      <= (div_select == 2'd2) ? FETCH : DIV_LOAD;
         end
         FETCH: begin
           if (last_select) begin
@@ -187,234 +173,543 @@ module amc_prune (
   end
 
   // MULTIPLIER ISSUE
-  logic        [52:0] product;
-  op_t                issue_op;
-  logic        [34:0] issue_a;
-  logic        [17:0] issue_b;
-  op_t                op_stage;
-  op_t                partial_stage;
-  op_t                product_stage;
-  logic               ref_valid;
-  logic        [1:0]  ref_part;
-  logic signed [15:0] ref_value;
-  logic signed [15:0] block_c40;
-  logic signed [15:0] block_c42;
-  logic signed [15:0] block_c63;
-  logic signed [15:0] own_value;
-  logic signed [16:0] distance_diff;
-  logic        [15:0] distance_mag;
+  // The operand selects are decoded one step ahead and registered, which keeps the step decoder
+  // out of the multiplier stage. A product issued at step s is in the product register at step s+2.
+  logic [5:0] issue_step;
+  issue_t     issue_a;
+  issue_t     issue_b;
+  issue_t     next_issue_a;
+  issue_t     next_issue_b;
+
+  assign issue_step = (state == CUMULANT) ? step + 6'd1 : step;
 
   always_comb begin
-    case (ref_part)
-      2'd0:    own_value = block_c40;
-      2'd1:    own_value = block_c42;
-      default: own_value = block_c63;
-    endcase
-  end
-
-  assign distance_diff = 17'(own_value) - 17'(ref_value);
-  assign distance_mag  = distance_diff[16] ? 16'(-distance_diff) : distance_diff[15:0];
-
-  always_comb begin
-    issue_op = OP_NONE;
-    issue_a  = '0;
-    issue_b  = '0;
-    if (state == CUMULANT) begin
-      case (step)
-        4'd0: begin
-          issue_a  = 35'(value_a);
-          issue_b  = value_a;
-        end
-        4'd1: begin
-          issue_a  = 35'(value_c);
-          issue_b  = value_c;
-        end
-        4'd2: begin
-          issue_a  = 35'(value_r);
-          issue_b  = 18'(value_r);
-        end
-        4'd3: begin
-          issue_a  = product[34:0];
-          issue_b  = value_a;
-        end
-        4'd4: begin
-          issue_a  = product[34:0];
-          issue_b  = value_c;
-        end
-        4'd5: begin
-          issue_a  = 35'(value_j);
-          issue_b  = value_j;
-        end
-        4'd6: begin
-          issue_a  = 35'(mean_q4);
-          issue_b  = value_a;
-        end
-        default: begin
-        end
-      endcase
-    end else if (ref_valid) begin
-      case (ref_part)
-        2'd0:    issue_op = OP_DIST0;
-        2'd1:    issue_op = OP_DIST1;
-        default: issue_op = OP_DIST2;
-      endcase
-      issue_a = 35'(distance_mag);
-      issue_b = 18'(distance_mag);
-    end
-  end
-
-  amc_prune_mult u_mult (
-    .clk       (gated_clk),
-    .operand_a (issue_a),
-    .operand_b (issue_b),
-    .product   (product)
-  );
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      op_stage      <= OP_NONE;
-      partial_stage <= OP_NONE;
-      product_stage <= OP_NONE;
-    end else begin
-      op_stage      <= issue_op;
-      partial_stage <= op_stage;
-      product_stage <= partial_stage;
-    end
-  end
-
-  // CUMULANT ARITHMETIC
-  // A product issued at step s is in the product register at step s+3. Every update below is a
-  // single two-input add, so the multiples 3, 9 and 12 get their own register stage.
-  logic signed [34:0] num_40;
-  logic signed [34:0] num_42;
-  logic signed [34:0] num_63;
-  logic        [30:0] den_4;
-  logic        [29:0] den_6;
-  logic        [32:0] square_r;
-  logic signed [35:0] diff_rj;
-  logic        [35:0] sum_rj;
-  logic signed [31:0] diff_scaled;   // (R*R - J*J) >> 4
-  logic        [31:0] sum_scaled;    // (R*R + J*J) >> 4
-  logic signed [34:0] diff_triple;
-  logic        [33:0] aaa_twelve;
-  logic        [33:0] m42a_nine;
-  logic        [29:0] aaa_scaled;
-  logic        [29:0] m42a_scaled;
-
-  assign diff_rj     = $signed({3'b0, square_r}) - $signed({1'b0, product[34:0]});
-  assign sum_rj      = {3'b0, square_r} + {1'b0, product[34:0]};
-  assign aaa_scaled  = product[51:22];
-  assign m42a_scaled = product[47:18];
-
-  always_ff @(posedge gated_clk) begin
-    if (state == CUMULANT) begin
-      case (step)
-        4'd3: begin
-          num_42 <= $signed({4'b0, mean_q4}) - $signed({3'b0, product[34:4], 1'b0});
-        end
-        4'd4: begin
-          den_4 <= product[34:4];
-        end
-        4'd5: begin
-          square_r <= product[32:0];
-        end
-        4'd6: begin
-          aaa_twelve <= {1'b0, aaa_scaled, 3'b0} + {2'b0, aaa_scaled, 2'b0};
-        end
-        4'd7: begin
-          den_6  <= product[51:22];
-          num_63 <= $signed({5'b0, mean_q6}) + $signed({1'b0, aaa_twelve});
-        end
-        4'd8: begin
-          diff_scaled <= diff_rj[35:4];
-          sum_scaled  <= sum_rj[35:4];
-        end
-        4'd9: begin
-          m42a_nine   <= {4'b0, m42a_scaled} + {1'b0, m42a_scaled, 3'b0};
-          diff_triple <= 35'(diff_scaled) + $signed({diff_scaled[31], diff_scaled[31], diff_scaled, 1'b0});
-          num_42      <= num_42 - $signed({3'b0, sum_scaled});
-        end
-        4'd10: begin
-          num_40 <= 35'(mean_x4) - diff_triple;
-          num_63 <= num_63 - $signed({1'b0, m42a_nine});
-        end
-        default: begin
-        end
-      endcase
-    end
-  end
-
-  // DIVIDER
-  // Restoring division of |N| by 8*D for 15 fraction bits, which equals floor(|N|*4096/D)
-  // once |N| < 8*D has been checked.
-  logic signed [34:0] div_num;
-  logic        [33:0] div_den_next;
-  logic        [34:0] div_rem;
-  logic        [33:0] div_den;
-  logic        [14:0] div_quot;
-  logic               div_neg;
-  logic        [35:0] div_shifted;
-  logic        [15:0] div_result;
-
-  always_comb begin
-    case (div_select)
-      2'd0:    div_num = num_40;
-      2'd1:    div_num = num_42;
-      default: div_num = num_63;
-    endcase
-  end
-
-  assign div_den_next = (div_select == 2'd2) ? {1'b0, den_6, 3'b0} : {den_4, 3'b0};
-  assign div_saturate = ({1'b0, div_rem} >= {2'b0, div_den});
-  assign div_shifted  = {div_rem, 1'b0};
-  assign div_result   = div_neg ? 16'(-{1'b0, div_quot}) : {1'b0, div_quot};
-
-  always_ff @(posedge gated_clk) begin
-    case (state)
-      DIV_LOAD: begin
-        div_rem  <= div_num[34] ? 35'(-div_num) : 35'(div_num);
-        div_den  <= div_den_next;
-        div_neg  <= div_num[34];
-        div_quot <= '0;
+    next_issue_a = ISSUE_R;
+    next_issue_b = ISSUE_R;
+    case (issue_step)
+      6'd1, 6'd5: begin
+        next_issue_a = ISSUE_J;
+        next_issue_b = ISSUE_J;
       end
-      DIV_CHECK: begin
-        if (div_saturate) begin
-          div_quot <= 15'h7fff;
-        end
+      6'd7: begin
+        next_issue_a = ISSUE_M42_LOW;
+        next_issue_b = ISSUE_A;
       end
-      DIV_STEP: begin
-        if (div_shifted >= {2'b0, div_den}) begin
-          div_rem  <= 35'(div_shifted - {2'b0, div_den});
-          div_quot <= {div_quot[13:0], 1'b1};
-        end else begin
-          div_rem  <= div_shifted[34:0];
-          div_quot <= {div_quot[13:0], 1'b0};
-        end
+      6'd8: begin
+        next_issue_a = ISSUE_M42_HIGH;
+        next_issue_b = ISSUE_A;
       end
-      DIV_WRITE: begin
-        case (div_select)
-          2'd0:    block_c40 <= div_result;
-          2'd1:    block_c42 <= div_result;
-          default: block_c63 <= div_result;
-        endcase
+      6'd12, 6'd14: begin
+        next_issue_a = ISSUE_A;
+        next_issue_b = ISSUE_A;
+      end
+      6'd17: begin
+        next_issue_a = ISSUE_ACC_LOW;
+        next_issue_b = ISSUE_A;
+      end
+      6'd18: begin
+        next_issue_a = ISSUE_ACC_HIGH;
+        next_issue_b = ISSUE_A;
+      end
+      6'd21, 6'd25: begin
+        next_issue_a = ISSUE_C;
+        next_issue_b = ISSUE_C;
+      end
+      6'd28: begin
+        next_issue_a = ISSUE_ACC_LOW;
+        next_issue_b = ISSUE_C;
+      end
+      6'd29: begin
+        next_issue_a = ISSUE_ACC_HIGH;
+        next_issue_b = ISSUE_C;
       end
       default: begin
       end
     endcase
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_a <= ISSUE_R;
+      issue_b <= ISSUE_R;
+    end else begin
+      issue_a <= next_issue_a;
+      issue_b <= next_issue_b;
+    end
+  end
+
+  // MICRO OPERATIONS
+  logic       prod_valid;
+  logic [1:0] prod_part;
+  logic       div_shift;
+  logic       div_write;
+  x_t         alu_x;
+  y_t         alu_y;
+  logic [1:0] alu_shift;
+  logic       alu_sub;
+  logic       alu_scale;
+  dst_t       alu_dst;
+  logic [1:0] reg_select;
+  logic signed [35:0] reg_value;
+  logic signed [36:0] acc;
+
+  assign div_shift = (state == DIVIDE) && (div_count >= 5'd1) && (div_count <= 5'd16);
+  assign div_write = (state == DIVIDE) && (div_count == 5'd17);
+
+  always_comb begin
+    alu_x      = X_ZERO;
+    alu_y      = Y_PRODUCT;
+    alu_shift  = 2'd0;
+    alu_sub    = 1'b0;
+    alu_scale  = 1'b0;
+    alu_dst    = DST_NONE;
+    reg_select = 2'd0;
+
+    case (state)
+      CUMULANT: begin
+        case (step)
+          6'd2: begin
+            alu_dst = DST_ACC;
+          end
+          6'd3: begin
+            alu_x     = X_ACC;
+            alu_sub   = 1'b1;
+            alu_scale = 1'b1;
+            alu_dst   = DST_ACC;
+          end
+          6'd4: begin
+            alu_x   = X_REG;
+            alu_y   = Y_ACC;
+            alu_sub = 1'b1;
+            alu_dst = DST_N40;
+          end
+          6'd5: begin
+            alu_x     = X_REG;
+            alu_y     = Y_ACC;
+            alu_shift = 2'd1;
+            alu_sub   = 1'b1;
+            alu_dst   = DST_N40;
+          end
+          6'd6: begin
+            alu_dst = DST_ACC;
+          end
+          6'd7: begin
+            alu_x     = X_ACC;
+            alu_scale = 1'b1;
+            alu_dst   = DST_ACC;
+          end
+          6'd8: begin
+            alu_x      = X_REG;
+            alu_y      = Y_ACC;
+            alu_sub    = 1'b1;
+            alu_dst    = DST_N42;
+            reg_select = 2'd1;
+          end
+          6'd9: begin
+            alu_y   = Y_PRODUCT_HIGH;
+            alu_dst = DST_ACC;
+          end
+          6'd10: begin
+            alu_x   = X_ACC;
+            alu_dst = DST_ACC;
+          end
+          6'd11: begin
+            alu_x      = X_REG;
+            alu_y      = Y_ACC;
+            alu_sub    = 1'b1;
+            alu_dst    = DST_N63;
+            reg_select = 2'd2;
+          end
+          6'd12: begin
+            alu_x      = X_REG;
+            alu_y      = Y_ACC;
+            alu_shift  = 2'd3;
+            alu_sub    = 1'b1;
+            alu_dst    = DST_N63;
+            reg_select = 2'd2;
+          end
+          6'd14: begin
+            alu_scale = 1'b1;
+            alu_dst   = DST_ACC;
+          end
+          6'd15: begin
+            alu_x      = X_REG;
+            alu_y      = Y_ACC;
+            alu_shift  = 2'd1;
+            alu_sub    = 1'b1;
+            alu_dst    = DST_N42;
+            reg_select = 2'd1;
+          end
+          6'd16: begin
+            alu_dst = DST_ACC;
+          end
+          6'd19: begin
+            alu_y   = Y_PRODUCT_HIGH;
+            alu_dst = DST_ACC;
+          end
+          6'd20: begin
+            alu_x     = X_ACC;
+            alu_scale = 1'b1;
+            alu_dst   = DST_ACC;
+          end
+          6'd21: begin
+            alu_x      = X_REG;
+            alu_y      = Y_ACC;
+            alu_shift  = 2'd2;
+            alu_dst    = DST_N63;
+            reg_select = 2'd2;
+          end
+          6'd22: begin
+            alu_x      = X_REG;
+            alu_y      = Y_ACC;
+            alu_shift  = 2'd3;
+            alu_dst    = DST_N63;
+            reg_select = 2'd2;
+          end
+          6'd23: begin
+            alu_dst = DST_ACC;
+          end
+          6'd24: begin
+            alu_y     = Y_ACC;
+            alu_scale = 1'b1;
+            alu_dst   = DST_D4;
+          end
+          6'd27: begin
+            alu_dst = DST_ACC;
+          end
+          6'd30: begin
+            alu_y   = Y_PRODUCT_HIGH;
+            alu_dst = DST_ACC;
+          end
+          6'd31: begin
+            alu_x     = X_ACC;
+            alu_scale = 1'b1;
+            alu_dst   = DST_ACC;
+          end
+          6'd32: begin
+            alu_y   = Y_ACC;
+            alu_dst = DST_N40;
+          end
+          default: begin
+          end
+        endcase
+      end
+      DIVIDE: begin
+        // Non-restoring division of |N| by 8*D. Count 1 gives the saturation bit and counts 2 to 16
+        // the 15 fraction bits, so that the quotient is floor(|N|*4096/D) when it is below 2^15.
+        reg_select = div_select;
+        if (div_count == 5'd0) begin
+          alu_y   = Y_REG;
+          alu_sub = reg_value[35];
+          alu_dst = DST_ACC;
+        end else if (div_shift) begin
+          alu_x   = (div_count == 5'd1) ? X_ACC : X_DOUBLE;
+          alu_y   = Y_DEN;
+          alu_sub = (div_count == 5'd1) || !acc[36];
+          alu_dst = DST_ACC;
+        end
+      end
+      FETCH: begin
+        if (prod_valid) begin
+          alu_x   = (prod_part == 2'd0) ? X_ZERO : X_ACC;
+          alu_dst = DST_ACC;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  // CLOCK GATES
+  // Every register group that is written from a shared bus has its own gate instead of a load
+  // multiplexer. The enables are decoded from the sequencer state on the free-running clock.
+  logic gated_clk;
+  logic capture_clk;
+  logic r_clk;
+  logic n40_clk;
+  logic n42_clk;
+  logic n63_clk;
+  logic d4_clk;
+  logic acc_clk;
+  logic quot_clk;
+  logic c40_clk;
+  logic c42_clk;
+  logic c63_clk;
+  logic best_clk;
+  logic second_clk;
+  logic ref_valid;
+  logic take_best;
+  logic take_second;
+
+  amc_clock_gate u_cg (
+    .clk       (clk),
+    .enable    (start || (state != IDLE)),
+    .test_mode (test_mode),
+    .gated_clk (gated_clk)
+  );
+
+  amc_clock_gate u_cg_capture (
+    .clk       (clk),
+    .enable    (start),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  amc_clock_gate u_cg_r (
+    .clk       (clk),
+    .enable    (start || ref_valid),
+    .test_mode (test_mode),
+    .gated_clk (r_clk)
+  );
+
+  amc_clock_gate u_cg_n40 (
+    .clk       (clk),
+    .enable    (start || (alu_dst == DST_N40)),
+    .test_mode (test_mode),
+    .gated_clk (n40_clk)
+  );
+
+  amc_clock_gate u_cg_n42 (
+    .clk       (clk),
+    .enable    (start || (alu_dst == DST_N42)),
+    .test_mode (test_mode),
+    .gated_clk (n42_clk)
+  );
+
+  amc_clock_gate u_cg_n63 (
+    .clk       (clk),
+    .enable    (start || (alu_dst == DST_N63)),
+    .test_mode (test_mode),
+    .gated_clk (n63_clk)
+  );
+
+  amc_clock_gate u_cg_d4 (
+    .clk       (clk),
+    .enable    (alu_dst == DST_D4),
+    .test_mode (test_mode),
+    .gated_clk (d4_clk)
+  );
+
+  amc_clock_gate u_cg_acc (
+    .clk       (clk),
+    .enable    (alu_dst == DST_ACC),
+    .test_mode (test_mode),
+    .gated_clk (acc_clk)
+  );
+
+  amc_clock_gate u_cg_quot (
+    .clk       (clk),
+    .enable    ((state == DIVIDE) && !div_write),
+    .test_mode (test_mode),
+    .gated_clk (quot_clk)
+  );
+
+  amc_clock_gate u_cg_c40 (
+    .clk       (clk),
+    .enable    (start || (div_write && div_select == 2'd0)),
+    .test_mode (test_mode),
+    .gated_clk (c40_clk)
+  );
+
+  amc_clock_gate u_cg_c42 (
+    .clk       (clk),
+    .enable    (start || (div_write && div_select == 2'd1)),
+    .test_mode (test_mode),
+    .gated_clk (c42_clk)
+  );
+
+  amc_clock_gate u_cg_c63 (
+    .clk       (clk),
+    .enable    (start || (div_write && div_select == 2'd2)),
+    .test_mode (test_mode),
+    .gated_clk (c63_clk)
+  );
+
+  amc_clock_gate u_cg_best (
+    .clk       (clk),
+    .enable    (start || take_best),
+    .test_mode (test_mode),
+    .gated_clk (best_clk)
+  );
+
+  amc_clock_gate u_cg_second (
+    .clk       (clk),
+    .enable    (take_second),
+    .test_mode (test_mode),
+    .gated_clk (second_clk)
+  );
+
+  // OPERAND REGISTERS
+  logic        [17:0] value_a;      // M21 >> 6
+  logic        [17:0] value_c;      // C21 >> 6
+  logic        [16:0] value_r;      // |M20r >> 6|, later |C - r| of the distance in progress
+  logic        [17:0] value_j;      // |M20i >> 6|
+  logic signed [35:0] n40;
+  logic signed [35:0] n42;
+  logic signed [35:0] n63;
+  logic        [30:0] d4;
+  logic signed [16:0] distance_diff;
+  logic        [16:0] distance_mag;
+  logic        [36:0] alu_result;
+
+  always_ff @(posedge capture_clk) begin
+    value_a   <= m21[23:6];
+    value_c   <= c21[23:6];
+    value_j   <= m20i_scaled[18] ? 18'(-m20i_scaled) : 18'(m20i_scaled);
+    job_tag   <= sums_tag;
+    job_bin   <= noise_bin;
+    job_nosig <= no_signal;
+  end
+
+  always_ff @(posedge r_clk) begin
+    if (start) begin
+      value_r <= m20r_scaled[17] ? 17'(-m20r_scaled) : 17'(m20r_scaled);
+    end else begin
+      value_r <= distance_mag;
+    end
+  end
+
+  always_ff @(posedge n40_clk) begin
+    n40 <= start ? 36'(signed'(sum_x4[41:11])) : alu_result[35:0];
+  end
+
+  always_ff @(posedge n42_clk) begin
+    n42 <= start ? 36'(sum_q4[41:11]) : alu_result[35:0];
+  end
+
+  always_ff @(posedge n63_clk) begin
+    n63 <= start ? 36'(sum_q6[40:11]) : alu_result[35:0];
+  end
+
+  always_ff @(posedge d4_clk) begin
+    d4 <= alu_result[30:0];
+  end
+
+  always_ff @(posedge acc_clk) begin
+    acc <= alu_result;
+  end
+
+  // MULTIPLIER
+  logic [17:0] operand_a;
+  logic [17:0] operand_b;
+  logic [35:0] product;
+
+  always_comb begin
+    case (issue_a)
+      ISSUE_R:        operand_a = 18'(value_r);
+      ISSUE_J:        operand_a = value_j;
+      ISSUE_A:        operand_a = value_a;
+      ISSUE_C:        operand_a = value_c;
+      ISSUE_ACC_LOW:  operand_a = acc[17:0];
+      ISSUE_ACC_HIGH: operand_a = acc[35:18];
+      ISSUE_M42_LOW:  operand_a = n42[17:0];
+      default:        operand_a = 18'(n42[30:18]);
+    endcase
+
+    case (issue_b)
+      ISSUE_A: operand_b = value_a;
+      ISSUE_C: operand_b = value_c;
+      default: operand_b = operand_a;
+    endcase
+  end
+
+  amc_prune_mult u_mult (
+    .clk       (gated_clk),
+    .operand_a (operand_a),
+    .operand_b (operand_b),
+    .product   (product)
+  );
+
+  // ALU
+  logic        [36:0] alu_left;
+  logic        [36:0] alu_right;
+  logic        [36:0] alu_sum;
+  logic        [30:0] den;
+
+  always_comb begin
+    case (reg_select)
+      2'd0:    reg_value = n40;
+      2'd1:    reg_value = n42;
+      default: reg_value = n63;
+    endcase
+  end
+
+  assign den = (div_select == 2'd2) ? n40[30:0] : d4;
+
+  always_comb begin
+    case (alu_x)
+      X_ACC:    alu_left = acc;
+      X_DOUBLE: alu_left = {acc[35:0], 1'b0};
+      X_REG:    alu_left = 37'(reg_value);
+      default:  alu_left = '0;
+    endcase
+
+    case (alu_y)
+      Y_PRODUCT:      alu_right = 37'(product);
+      Y_PRODUCT_HIGH: alu_right = 37'(product[35:18]);
+      Y_ACC:          alu_right = acc << alu_shift;
+      Y_DEN:          alu_right = 37'({den, 3'b0});
+      default:        alu_right = 37'(reg_value);
+    endcase
+  end
+
+  assign alu_sum    = alu_left + (alu_right ^ {37{alu_sub}}) + 37'(alu_sub);
+  assign alu_result = alu_scale ? 37'($signed(alu_sum) >>> 4) : alu_sum;
+
+  // DIVIDER RESULT
+  logic        [15:0] quot;
+  logic               div_neg;
+  logic        [14:0] div_magnitude;
+  logic        [15:0] div_result;
+
+  always_ff @(posedge quot_clk) begin
+    if (div_count == 5'd0) begin
+      div_neg <= reg_value[35];
+    end else begin
+      quot <= {quot[14:0], !alu_sum[36]};
+    end
+  end
+
+  assign div_magnitude = quot[15] ? 15'h7fff : quot[14:0];
+  assign div_result    = start ? 16'd0 : (div_neg ? 16'(-{1'b0, div_magnitude}) : {1'b0, div_magnitude});
+
+  always_ff @(posedge c40_clk) begin
+    job_c40 <= div_result;
+  end
+
+  always_ff @(posedge c42_clk) begin
+    job_c42 <= div_result;
+  end
+
+  always_ff @(posedge c63_clk) begin
+    job_c63 <= div_result;
+  end
+
   // TABLE READS
-  logic [1:0] return_part;
+  logic        [1:0]  return_part;
+  logic        [1:0]  ref_part;
+  logic signed [15:0] ref_value;
+  logic signed [15:0] own_value;
+  logic               diff_valid;
+  logic        [1:0]  diff_part;
+  logic               partial_valid;
+  logic        [1:0]  partial_part;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      tbl_req     <= 1'b0;
-      tbl_addr    <= FIRST_ROW;
-      return_part <= '0;
-      ref_valid   <= 1'b0;
-      ref_part    <= '0;
+      tbl_req       <= 1'b0;
+      tbl_addr      <= FIRST_ROW;
+      return_part   <= '0;
+      ref_valid     <= 1'b0;
+      ref_part      <= '0;
+      diff_valid    <= 1'b0;
+      diff_part     <= '0;
+      partial_valid <= 1'b0;
+      partial_part  <= '0;
+      prod_valid    <= 1'b0;
+      prod_part     <= '0;
     end else begin
-      if (state == DIV_WRITE && div_select == 2'd2) begin
+      if (div_write && div_select == 2'd2) begin
         tbl_req  <= 1'b1;
         tbl_addr <= FIRST_ROW;
       end else if (tbl_req && tbl_gnt) begin
@@ -427,68 +722,85 @@ module amc_prune (
         ref_part    <= return_part;
         return_part <= (return_part == 2'd2) ? 2'd0 : return_part + 2'd1;
       end
+
+      diff_valid    <= ref_valid;
+      diff_part     <= ref_part;
+      partial_valid <= diff_valid;
+      partial_part  <= diff_part;
+      prod_valid    <= partial_valid;
+      prod_part     <= partial_part;
     end
   end
 
   always_ff @(posedge gated_clk) begin
-    if (tbl_rvalid) begin
-      ref_value <= tbl_rdata[15:0];
-    end
+    ref_value <= tbl_rdata[15:0];
   end
 
-  // DISTANCES AND ORDER SELECTION
-  logic [33:0] distance;
+  always_comb begin
+    case (ref_part)
+      2'd0:    own_value = job_c40;
+      2'd1:    own_value = job_c42;
+      default: own_value = job_c63;
+    endcase
+  end
+
+  assign distance_diff = 17'(own_value) - 17'(ref_value);
+  assign distance_mag  = distance_diff[16] ? 17'(-distance_diff) : distance_diff;
+
+  // ORDER SELECTION
+  // The distance of order k is complete in acc in the cycle after its third product was added.
   logic [33:0] best_distance;
   logic [2:0]  best_order;
   logic [33:0] second_distance;
   logic [2:0]  second_order;
+  logic        below_best;
+  logic        below_second;
+
+  assign below_best   = (acc[33:0] < best_distance);
+  assign below_second = (acc[33:0] < second_distance);
+  assign take_best    = distance_ready && ((select_count == 3'd0) || below_best);
+  assign take_second  = distance_ready && (take_best || (select_count == 3'd1) || below_second);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       distance_ready <= 1'b0;
       select_count   <= '0;
+      best_order     <= '0;
     end else begin
-      distance_ready <= (product_stage == OP_DIST2);
+      distance_ready <= prod_valid && (prod_part == 2'd2);
       if (state == IDLE) begin
         select_count <= '0;
       end else if (distance_ready) begin
         select_count <= select_count + 3'd1;
       end
+      if (start) begin
+        best_order <= '0;
+      end else if (take_best) begin
+        best_order <= select_count;
+      end
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    case (product_stage)
-      OP_DIST0: distance <= 34'(product[31:0]);
-      OP_DIST1: distance <= distance + 34'(product[31:0]);
-      OP_DIST2: distance <= distance + 34'(product[31:0]);
-      default: begin
-      end
-    endcase
+  always_ff @(posedge best_clk) begin
+    best_distance <= start ? 34'd0 : acc[33:0];
+  end
 
-    if (state == CUMULANT) begin
-      best_distance   <= '1;
-      second_distance <= '1;
-    end else if (distance_ready) begin
-      if (distance < best_distance) begin
-        best_distance   <= distance;
-        best_order      <= select_count;
-        second_distance <= best_distance;
-        second_order    <= best_order;
-      end else if (distance < second_distance) begin
-        second_distance <= distance;
-        second_order    <= select_count;
-      end
+  always_ff @(posedge second_clk) begin
+    if (take_best) begin
+      second_distance <= best_distance;
+      second_order    <= best_order;
+    end else begin
+      second_distance <= acc[33:0];
+      second_order    <= select_count;
     end
   end
 
   // JOB REGISTER
-  logic [31:0] best_clipped;
+  // The job fields double as working registers, because a block only starts while the job
+  // register is empty. The c fields and the best distance are cleared at the start of every block.
   logic [31:0] second_clipped;
   logic [31:0] second_threshold;
-  logic        retain_second;
 
-  assign best_clipped   = (|best_distance[33:32]) ? 32'hffff_ffff : best_distance[31:0];
   assign second_clipped = (|second_distance[33:32]) ? 32'hffff_ffff : second_distance[31:0];
 
   always_comb begin
@@ -502,40 +814,21 @@ module amc_prune (
     endcase
   end
 
-  assign retain_second = (second_clipped <= second_threshold);
-
-  always_ff @(posedge gated_clk) begin
-    if (state == FINISH) begin
-      job_tag   <= block_tag;
-      job_bin   <= block_bin;
-      job_nosig <= block_nosig;
-      if (block_nosig) begin
-        job_two     <= 1'b0;
-        job_order_a <= '0;
-        job_order_b <= '0;
-        job_dist_a  <= '0;
-        job_c40     <= '0;
-        job_c42     <= '0;
-        job_c63     <= '0;
-      end else begin
-        job_two     <= retain_second;
-        job_order_a <= best_order;
-        job_order_b <= retain_second ? second_order : 3'd0;
-        job_dist_a  <= best_clipped;
-        job_c40     <= block_c40;
-        job_c42     <= block_c42;
-        job_c63     <= block_c63;
-      end
-    end
-  end
+  assign job_order_a = best_order;
+  assign job_order_b = job_two ? second_order : 3'd0;
+  assign job_dist_a  = (|best_distance[33:32]) ? 32'hffff_ffff : best_distance[31:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       job_valid <= 1'b0;
-    end else if (state == FINISH) begin
-      job_valid <= 1'b1;
-    end else if (job_take) begin
-      job_valid <= 1'b0;
+      job_two   <= 1'b0;
+    end else begin
+      if (state == FINISH) begin
+        job_valid <= 1'b1;
+        job_two   <= !job_nosig && (second_clipped <= second_threshold);
+      end else if (job_take) begin
+        job_valid <= 1'b0;
+      end
     end
   end
 
