@@ -60,7 +60,8 @@
       "+test=reset_table",
       "+test=errors",
       "+test=ordering",
-      "+test=classify"
+      "+test=classify",
+      "+test=thresholds"
     ]
   },
   "spec": "doc/interface.rst",

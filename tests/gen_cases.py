@@ -609,6 +609,9 @@ def case_ordering():
     return case
 
 
+FLOOR_POINTS = [(92, 89), (101, 79), (108, 69), (118, 50), (121, 42), (125, 28), (128, 0), (128, 7)]
+
+
 def case_classify():
     case = started("classify", 707)
     points = [(0, 8), (1, 8), (1, 16), (2, 16), (2, 22), (3, 22), (3, 28), (4, 28),
@@ -617,11 +620,64 @@ def case_classify():
         case.block(order, snr)
     case.block(4, 35, scale=1.005)
     case.block(4, 35, scale=0.995)
+
+    # Blocks of one magnitude just above the no-signal floor. Here D4 is 4096, so an error of one unit in
+    # M40 or M42 moves C40n or C42n, and an error in one partial product of the squarers reaches the decision.
+    for i, q in FLOOR_POINTS:
+        assert model.NOSIG_FLOOR <= i * i + q * q < model.NOSIG_FLOOR + 64
+        points = [(i, q), (-i, q), (i, -q), (-i, -q), (q, i), (-q, i), (q, -i), (-q, -i)]
+        case.send_block([points[k % len(points)] for k in range(model.BLOCK_SYMBOLS)], 0)
+        assert not case.stream.decisions[-1].nosig
     case.drain()
     return case
 
 
-CASES = [case_workload, case_resets, case_reset_sweep, case_reset_table, case_errors, case_ordering, case_classify]
+def second_order_block(rng, wanted):
+    """Draw a block whose second nearest order is the wanted one, with both orders retained at default thresholds.
+
+    No single order gives QPSK as the second, so that block mixes 16-QAM and QPSK symbols.
+    """
+    table = model.default_table()
+    thr = [model.THR_DEFAULT] * model.ORDERS
+    drawn = {1: (0, 20), 2: (1, 18), 3: (2, 26), 4: (3, 30), 5: (4, 30)}
+    for _ in range(40):
+        if wanted == 0:
+            mixed, v = model.make_block(1, 30, rng)
+            plain, _ = model.make_block(0, 30, rng)
+            symbols = mixed[:1080] + plain[1080:]
+        else:
+            symbols, v = model.make_block(*drawn[wanted], rng)
+        decision = model.classify(symbols, v, 0, table, thr)
+        if decision.two and decision.order_b == wanted:
+            return symbols, v
+    raise AssertionError(f"no block with order {wanted} second")
+
+
+def case_thresholds():
+    case = started("thresholds", 808)
+
+    # Each register holds the default while the five others are written to zero after it. A write that
+    # also lands in the register under test drops the retained order of the block that follows.
+    for order in range(model.ORDERS):
+        symbols, v = second_order_block(case.rng, order)
+        case.threshold_write(order, model.THR_DEFAULT)
+        for other in range(model.ORDERS):
+            if other != order:
+                case.threshold_write(other, 0)
+        case.send_block(symbols, v)
+        decision = case.stream.decisions[-1]
+        assert decision.two and decision.order_b == order
+        assert differs(decision, model.classify(symbols, v, decision.tag, case.stream.table, [0] * model.ORDERS))
+
+    for order in range(model.ORDERS):
+        case.threshold_write(order, model.THR_DEFAULT)
+    case.block(2, 22)
+    case.drain()
+    return case
+
+
+CASES = [case_workload, case_resets, case_reset_sweep, case_reset_table, case_errors, case_ordering, case_classify,
+         case_thresholds]
 
 
 def main():
