@@ -1,0 +1,110 @@
+FLOW_HOME ?= /opt/orfs/flow
+PDK_ROOT  ?= /opt/pdk
+export FLOW_HOME PDK_ROOT
+
+ROOT      := $(abspath .)
+WORK      := $(ROOT)/build/flow
+INPUTS    := $(WORK)/inputs
+RESULTS   := $(WORK)/results/ihp-sg13g2/amc/base
+STAMPS    := $(WORK)/stamps
+NUM_CORES ?= 4
+
+# The platform bars the clock gating cell that the RTL instantiates, so the list is given here.
+DONT_USE  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+       WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" AMC_SCAN_FREE=1
+
+# INPUT MIRROR
+# Each input is copied only when its content differs, so ORFS and the stamps below see a new
+# time stamp only on a real change.
+MIRRORED := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl)
+
+ifneq ($(filter synth floorplan place flow-ci signoff-early,$(MAKECMDGOALS)),)
+  $(shell mkdir -p $(INPUTS)/rtl $(INPUTS)/constraints $(INPUTS)/flow $(STAMPS))
+  $(foreach file,$(MIRRORED),$(shell cmp -s $(file) $(INPUTS)/$(file) || cp $(file) $(INPUTS)/$(file)))
+  $(foreach file,$(filter-out $(MIRRORED),$(patsubst $(INPUTS)/%,%,$(wildcard $(INPUTS)/rtl/*.sv))),$(shell rm -f $(INPUTS)/$(file)))
+  $(shell test -f $(INPUTS)/flow.sdc || echo 'source $$::env(AMC_SDC)' > $(INPUTS)/flow.sdc)
+endif
+
+# STAGE INVALIDATION
+# ORFS tracks its own inputs, but not the SDC behind the wrapper nor the hook scripts. A change to
+# one of those removes the first result that reads it, and ORFS redoes that stage and the later ones.
+$(STAMPS)/sdc: $(INPUTS)/constraints/amc_func.sdc
+	rm -f $(RESULTS)/1_synth.odb
+	touch $@
+
+$(STAMPS)/floorplan: $(addprefix $(INPUTS)/flow/,outline.tcl floorplan.tcl scan.tcl tracks.tcl fastroute.tcl)
+	rm -f $(RESULTS)/2_1_floorplan.odb
+	touch $@
+
+$(STAMPS)/grid: $(addprefix $(INPUTS)/flow/,tapcell.tcl pdn.tcl rail_stacks.tcl rules.tcl)
+	rm -f $(RESULTS)/2_3_floorplan_tapcell.odb
+	touch $@
+
+$(STAMPS)/place: $(addprefix $(INPUTS)/flow/,rules.tcl supplies.tcl)
+	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
+	touch $@
+
+$(STAMPS)/repair: $(INPUTS)/flow/place_repair.tcl
+	rm -f $(RESULTS)/3_5_place_dp.odb
+	touch $@
+
+# CHECKS
+# The checks run in the flow's own environment (libraries, corners, layers) and fail when they
+# cannot run.
+VARS  := $(WORK)/objects/ihp-sg13g2/amc/base/vars.tcl
+CHECK  = cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_CHECK_DB=$(2) $(3) openroad -exit -no_init -no_splash \
+         -threads $(NUM_CORES) $(ROOT)/scripts/$(1).tcl
+
+$(VARS): flow/config.mk
+	$(ORFS) vars
+
+# STAGES
+.PHONY: synth floorplan place flow-ci signoff-early clean
+
+synth: $(STAMPS)/sdc
+	$(ORFS) synth
+
+floorplan: synth $(STAMPS)/floorplan $(STAMPS)/grid
+	$(ORFS) floorplan
+
+place: floorplan $(STAMPS)/place $(STAMPS)/repair $(VARS)
+	$(ORFS) place
+	$(call CHECK,check_flow,$(RESULTS)/3_place.odb,AMC_CHECK_SDC=$(ROOT)/constraints/amc_func.sdc AMC_CHECK_LEGAL=1)
+	$(call CHECK,check_rules,$(RESULTS)/3_place.odb)
+	$(call CHECK,check_floorplan,$(RESULTS)/3_place.odb)
+
+# CI runs the flow through global placement and fails on any flow check.
+flow-ci: floorplan $(STAMPS)/place $(VARS)
+	$(ORFS) $(RESULTS)/3_3_place_gp.odb
+	$(call CHECK,check_flow,$(RESULTS)/3_3_place_gp.odb,AMC_CHECK_SDC=$(ROOT)/constraints/amc_func.sdc)
+	$(call CHECK,check_flow,$(RESULTS)/3_3_place_gp.odb,AMC_CHECK_SDC=$(ROOT)/constraints/amc_shift.sdc)
+	$(call CHECK,check_rules,$(RESULTS)/3_3_place_gp.odb)
+	$(call CHECK,check_floorplan,$(RESULTS)/3_3_place_gp.odb)
+
+signoff-early: place
+	signoff run signoff/amc.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
+
+clean:
+	rm -rf $(WORK)
+
+# TESTS
+# The test command of the repository: the model's self-test, the committed cases, the sign-off
+# tool's function checks on the RTL, the flow through global placement with its checks, and the
+# sign-off tool's early timing checks on the placed database.
+.PHONY: test model-test cases-check function early-ci
+
+test: model-test cases-check function early-ci
+
+model-test:
+	python3 model/amc_model.py --selftest
+
+cases-check:
+	python3 tests/gen_cases.py --check
+
+function:
+	signoff run signoff/amc.toml --only lock,design,bench,mutants -j 4 --out build/signoff-function
+
+early-ci: flow-ci
+	signoff run signoff/amc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early-ci
