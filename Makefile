@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
 # time stamp only on a real change.
 MIRRORED := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl)
 
-ifneq ($(filter synth floorplan place flow-ci signoff-early,$(MAKECMDGOALS)),)
+ifneq ($(filter synth floorplan place flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
   $(shell mkdir -p $(INPUTS)/rtl $(INPUTS)/constraints $(INPUTS)/flow $(STAMPS))
   $(foreach file,$(MIRRORED),$(shell cmp -s $(file) $(INPUTS)/$(file) || cp $(file) $(INPUTS)/$(file)))
   $(foreach file,$(filter-out $(MIRRORED),$(patsubst $(INPUTS)/%,%,$(wildcard $(INPUTS)/rtl/*.sv))),$(shell rm -f $(INPUTS)/$(file)))
@@ -88,6 +88,15 @@ signoff-early: place
 
 clean:
 	rm -rf $(WORK)
+
+# CELL COUNT
+# The lane count is set from the synthesized size, so both candidate counts are synthesized.
+.PHONY: count
+
+count: synth
+	$(ORFS) FLOW_VARIANT=lanes3 VERILOG_TOP_PARAMS="LANES 3" synth
+	python3 scripts/count_cells.py $(WORK)/reports/ihp-sg13g2/amc/base/synth_stat.txt \
+	  $(WORK)/reports/ihp-sg13g2/amc/lanes3/synth_stat.txt
 
 # TESTS
 # The test command of the repository: the model's self-test, the committed cases, the sign-off
