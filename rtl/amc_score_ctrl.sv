@@ -53,7 +53,7 @@ module amc_score_ctrl #(
 
   // Cycles from rd_en to lane_valid (amc_buffer) and from lane_valid to settled accumulators (amc_lane).
   localparam int READ_LATENCY = 4;
-  localparam int LANE_LATENCY = 12;
+  localparam int LANE_LATENCY = 17;
   localparam int DRAIN_COUNT  = READ_LATENCY + LANE_LATENCY - 1;
 
   localparam logic [9:0] LAST_SLOT_WORD = 10'(1024 - LANES);
