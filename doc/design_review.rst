@@ -90,7 +90,7 @@ the findings R1 to R6. Where a cover is still open, the row says so and the item
      - An asynchronous reset inside the table's setup window writes an undefined row.
      - minor
      - Synchronous reset assertion, table flops without reset, enables cleared synchronously.
-     - Bench run ``test=resets`` (core reset during a table write, rows read back by status reads).
+     - Bench run ``test=reset_table`` (core reset during a table write, rows read back by status reads).
    * - D15
      - With three lanes the last slot reads row 256 wrapped to 0.
      - minor
@@ -126,7 +126,7 @@ the findings R1 to R6. Where a cover is still open, the row says so and the item
        ``s_axis_tready`` falling mid-cycle).
      - serious
      - Reset assertion synchronized into each domain, FIFO reset in two steps.
-     - Bench run ``test=resets`` (minimum-length resets swept over the clock phases).
+     - Bench run ``test=reset_sweep`` (minimum-length resets, alone and together, swept over the clock phases).
    * - R2
      - A core reset during a table write could write another row.
      - serious
@@ -150,8 +150,11 @@ the findings R1 to R6. Where a cover is still open, the row says so and the item
    * - R6
      - A second status read had no defined outcome while the first waited.
      - minor
-     - Reads wait in the configuration queue; every read gets one reply, in order.
+     - Reads wait in the configuration queue, and every read gets one reply, in order.
      - Bench run ``test=ordering`` (two reads back to back with the result port stalled).
+
+Each threshold write must reach only its own order. The bench run ``test=thresholds`` writes one order's threshold at its default
+and the other five to zero, then sends a block whose second-nearest order is that one, for every order.
 
 Retention of the true order (D2)
 ================================

@@ -465,6 +465,31 @@ def noise_block(rng, sigma2, margin):
     return symbols, min(round(measured * margin / 32), 0xFFFF)
 
 
+def faint_block(rng):
+    """Draw a weak 16-QAM block in strong noise that passes the floor and fails only the ratio bound."""
+    for _ in range(50):
+        symbols, v = model.make_block(1, 7.8, rng, scale=0.095)
+        c21 = (model.moment_sums(symbols)["p"] >> 11) - 32 * v
+        if c21 >= model.NOSIG_FLOOR and 16 * c21 <= 32 * v:
+            return symbols, v
+    raise AssertionError("no faint block between the two no-signal bounds")
+
+
+def quiet_blocks(rng):
+    """Silence, noise with v above its measured power, signal under the floor and signal under the ratio bound."""
+    zeros = [(0, 0)] * model.BLOCK_SYMBOLS
+    return [
+        (zeros, 0),
+        noise_block(rng, model.SIGNAL_POWER / 10, 1.03),
+        model.make_block(0, 30, rng, scale=0.05),
+        faint_block(rng),
+        noise_block(rng, model.SIGNAL_POWER, 1.05),
+        (zeros, 0),
+        noise_block(rng, model.SIGNAL_POWER / 100, 1.2),
+        model.make_block(2, 40, rng, scale=0.04),
+    ]
+
+
 def case_errors():
     case = started("errors", 505)
     stream = case.stream
@@ -605,6 +630,28 @@ def case_ordering():
     case.drain()
     case.directive(OUT_RANDOM, 0)
     case.status_read(14)
+    case.drain()
+
+    # No-signal blocks at full rate behind the held result port. These get no scoring pass and reach the result
+    # queue soonest, where a lost or doubled push would show. The port is released only once the input has stalled.
+    case.directive(OUT_STALL, 16)
+    quiet = quiet_blocks(case.rng)
+    for symbols, v in quiet:
+        case.send_block(symbols, v)
+        assert case.stream.decisions[-1].nosig
+    case.drain()
+    case.status_read(15)
+    case.drain()
+
+    # two status reads queued behind a decision parked on the held result port
+    assert case.stream.table[row_a] != case.stream.table[row_b]
+    case.directive(OUT_HOLD)
+    case.block(3, 26)
+    case.directive(OUT_WAIT, 0, 0)
+    case.status_read(row_b)
+    case.status_read(row_a)
+    case.idle(400)
+    case.directive(OUT_RELEASE)
     case.drain()
     return case
 
