@@ -358,7 +358,10 @@ module amc_config (
           thr[k] <= head_data;
         end
       end
-      decision_count <= decision_count + {31'd0, res_push};
+      decision_count[15:0] <= decision_count[15:0] + {15'd0, res_push};
+      if (res_push && &decision_count[15:0]) begin
+        decision_count[31:16] <= decision_count[31:16] + 16'd1;
+      end
       framing_count  <= framing_count + {15'd0, framing_err};
       cfg_err_count  <= cfg_err_count + {15'd0, cfg_err};
       nosig_count    <= nosig_count + {15'd0, res_push & res_nosig};

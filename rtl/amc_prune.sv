@@ -78,10 +78,21 @@ module amc_prune (
     DST_D4
   } dst_t;
 
+  typedef struct packed {
+    x_t         x;
+    y_t         y;
+    logic [1:0] shift;
+    logic       sub;
+    logic       sub_remainder;    // subtract when the remainder is not negative
+    logic       scale;
+    dst_t       dst;
+    logic [1:0] reg_select;
+  } control_t;
+
   localparam logic [7:0] FIRST_ROW = 8'd192;
   localparam logic [7:0] LAST_ROW  = 8'd209;
-  localparam logic [5:0] D4_STEP   = 6'd24;
-  localparam logic [5:0] D6_STEP   = 6'd32;
+  localparam logic [5:0] D4_STEP   = 6'd26;
+  localparam logic [5:0] D6_STEP   = 6'd36;
 
   state_t state;
   logic   start;
@@ -123,6 +134,57 @@ module amc_prune (
 
   assign last_select = distance_ready && (select_count == 3'd5);
 
+  state_t     next_state;
+  logic [5:0] next_step;
+  logic [1:0] next_div_select;
+  logic [4:0] next_div_count;
+
+  always_comb begin
+    next_state      = state;
+    next_step       = step;
+    next_div_select = div_select;
+    next_div_count  = div_count;
+    case (state)
+      IDLE: begin
+        next_step       = '0;
+        next_div_select = '0;
+        next_div_count  = '0;
+        if (start) begin
+          next_state = no_signal ? FINISH : CUMULANT;
+        end
+      end
+      CUMULANT: begin
+        next_step = step + 6'd1;
+        if (step == D4_STEP || step == D6_STEP) begin
+          next_state = DIVIDE;
+        end
+      end
+      DIVIDE: begin
+        next_div_count = div_count + 5'd1;
+        if (div_count == 5'd17) begin
+          next_div_count  = '0;
+          next_div_select = div_select + 2'd1;
+          case (div_select)
+            2'd0:    next_state = CUMULANT;
+            2'd1:    next_state = DIVIDE;
+            default: next_state = FETCH;
+          endcase
+        end
+      end
+      FETCH: begin
+        if (last_select) begin
+          next_state = FINISH;
+        end
+      end
+      FINISH: begin
+        next_state = IDLE;
+      end
+      default: begin
+        next_state = IDLE;
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       state      <= IDLE;
@@ -130,51 +192,16 @@ module amc_prune (
       div_select <= '0;
       div_count  <= '0;
     end else begin
-      case (state)
-        IDLE: begin
-          step       <= '0;
-          div_select <= '0;
-          div_count  <= '0;
-          if (start) begin
-            state <= no_signal ? FINISH : CUMULANT;
-          end
-        end
-        CUMULANT: begin
-          step <= step + 6'd1;
-          if (step == D4_STEP || step == D6_STEP) begin
-            state <= DIVIDE;
-          end
-        end
-        DIVIDE: begin
-          div_count <= div_count + 5'd1;
-          if (div_count == 5'd17) begin
-            div_count  <= '0;
-            div_select <= div_select + 2'd1;
-            case (div_select)
-              2'd0:    state <= CUMULANT;
-              2'd1:    state <= DIVIDE;
-              default: state <= FETCH;
-            endcase
-          end
-        end
-        FETCH: begin
-          if (last_select) begin
-            state <= FINISH;
-          end
-        end
-        FINISH: begin
-          state <= IDLE;
-        end
-        default: begin
-          state <= IDLE;
-        end
-      endcase
+      state      <= next_state;
+      step       <= next_step;
+      div_select <= next_div_select;
+      div_count  <= next_div_count;
     end
   end
 
   // MULTIPLIER ISSUE
   // The operand selects are decoded one step ahead and registered, which keeps the step decoder
-  // out of the multiplier stage. A product issued at step s is in the product register at step s+2.
+  // out of the multiplier stage. A product issued at step s is in the product register at step s+3.
   logic [5:0] issue_step;
   issue_t     issue_a;
   issue_t     issue_b;
@@ -203,23 +230,23 @@ module amc_prune (
         next_issue_a = ISSUE_A;
         next_issue_b = ISSUE_A;
       end
-      6'd17: begin
+      6'd18: begin
         next_issue_a = ISSUE_ACC_LOW;
         next_issue_b = ISSUE_A;
       end
-      6'd18: begin
+      6'd19: begin
         next_issue_a = ISSUE_ACC_HIGH;
         next_issue_b = ISSUE_A;
       end
-      6'd21, 6'd25: begin
+      6'd22, 6'd27: begin
         next_issue_a = ISSUE_C;
         next_issue_b = ISSUE_C;
       end
-      6'd28: begin
+      6'd31: begin
         next_issue_a = ISSUE_ACC_LOW;
         next_issue_b = ISSUE_C;
       end
-      6'd29: begin
+      6'd32: begin
         next_issue_a = ISSUE_ACC_HIGH;
         next_issue_b = ISSUE_C;
       end
@@ -239,156 +266,109 @@ module amc_prune (
   end
 
   // MICRO OPERATIONS
-  logic       prod_valid;
-  logic [1:0] prod_part;
-  logic       div_shift;
-  logic       div_write;
-  x_t         alu_x;
-  y_t         alu_y;
-  logic [1:0] alu_shift;
-  logic       alu_sub;
-  logic       alu_scale;
-  dst_t       alu_dst;
-  logic [1:0] reg_select;
-  logic signed [35:0] reg_value;
-  logic signed [36:0] acc;
-
-  assign div_shift = (state == DIVIDE) && (div_count >= 5'd1) && (div_count <= 5'd16);
-  assign div_write = (state == DIVIDE) && (div_count == 5'd17);
-
-  always_comb begin
-    alu_x      = X_ZERO;
-    alu_y      = Y_PRODUCT;
-    alu_shift  = 2'd0;
-    alu_sub    = 1'b0;
-    alu_scale  = 1'b0;
-    alu_dst    = DST_NONE;
-    reg_select = 2'd0;
-
-    case (state)
+  // Steps 3 to 26 give N40, N42, N63 and D4, and steps 30 to 36 give D6, which is kept in n40
+  // once C40n has been divided out.
+  function automatic control_t decode(input state_t at_state, input logic [5:0] at_step,
+                                      input logic [4:0] at_count, input logic [1:0] at_select,
+                                      input logic at_negative, input logic at_product,
+                                      input logic [1:0] at_part);
+    control_t op;
+    op = '{x: X_ZERO, y: Y_PRODUCT, shift: 2'd0, sub: 1'b0, sub_remainder: 1'b0, scale: 1'b0,
+           dst: DST_NONE, reg_select: 2'd0};
+    case (at_state)
       CUMULANT: begin
-        case (step)
-          6'd2: begin
-            alu_dst = DST_ACC;
-          end
-          6'd3: begin
-            alu_x     = X_ACC;
-            alu_sub   = 1'b1;
-            alu_scale = 1'b1;
-            alu_dst   = DST_ACC;
+        case (at_step)
+          6'd3, 6'd7, 6'd17, 6'd25, 6'd30: begin
+            op.dst = DST_ACC;
           end
           6'd4: begin
-            alu_x   = X_REG;
-            alu_y   = Y_ACC;
-            alu_sub = 1'b1;
-            alu_dst = DST_N40;
+            op.x     = X_ACC;
+            op.sub   = 1'b1;
+            op.scale = 1'b1;
+            op.dst   = DST_ACC;
           end
           6'd5: begin
-            alu_x     = X_REG;
-            alu_y     = Y_ACC;
-            alu_shift = 2'd1;
-            alu_sub   = 1'b1;
-            alu_dst   = DST_N40;
+            op.x   = X_REG;
+            op.y   = Y_ACC;
+            op.sub = 1'b1;
+            op.dst = DST_N40;
           end
           6'd6: begin
-            alu_dst = DST_ACC;
+            op.x     = X_REG;
+            op.y     = Y_ACC;
+            op.shift = 2'd1;
+            op.sub   = 1'b1;
+            op.dst   = DST_N40;
           end
-          6'd7: begin
-            alu_x     = X_ACC;
-            alu_scale = 1'b1;
-            alu_dst   = DST_ACC;
-          end
-          6'd8: begin
-            alu_x      = X_REG;
-            alu_y      = Y_ACC;
-            alu_sub    = 1'b1;
-            alu_dst    = DST_N42;
-            reg_select = 2'd1;
+          6'd8, 6'd22, 6'd35: begin
+            op.x     = X_ACC;
+            op.scale = 1'b1;
+            op.dst   = DST_ACC;
           end
           6'd9: begin
-            alu_y   = Y_PRODUCT_HIGH;
-            alu_dst = DST_ACC;
+            op.x          = X_REG;
+            op.y          = Y_ACC;
+            op.sub        = 1'b1;
+            op.dst        = DST_N42;
+            op.reg_select = 2'd1;
           end
-          6'd10: begin
-            alu_x   = X_ACC;
-            alu_dst = DST_ACC;
+          6'd10, 6'd21, 6'd34: begin
+            op.y   = Y_PRODUCT_HIGH;
+            op.dst = DST_ACC;
           end
           6'd11: begin
-            alu_x      = X_REG;
-            alu_y      = Y_ACC;
-            alu_sub    = 1'b1;
-            alu_dst    = DST_N63;
-            reg_select = 2'd2;
+            op.x   = X_ACC;
+            op.dst = DST_ACC;
           end
           6'd12: begin
-            alu_x      = X_REG;
-            alu_y      = Y_ACC;
-            alu_shift  = 2'd3;
-            alu_sub    = 1'b1;
-            alu_dst    = DST_N63;
-            reg_select = 2'd2;
+            op.x          = X_REG;
+            op.y          = Y_ACC;
+            op.sub        = 1'b1;
+            op.dst        = DST_N63;
+            op.reg_select = 2'd2;
           end
-          6'd14: begin
-            alu_scale = 1'b1;
-            alu_dst   = DST_ACC;
+          6'd13: begin
+            op.x          = X_REG;
+            op.y          = Y_ACC;
+            op.shift      = 2'd3;
+            op.sub        = 1'b1;
+            op.dst        = DST_N63;
+            op.reg_select = 2'd2;
           end
           6'd15: begin
-            alu_x      = X_REG;
-            alu_y      = Y_ACC;
-            alu_shift  = 2'd1;
-            alu_sub    = 1'b1;
-            alu_dst    = DST_N42;
-            reg_select = 2'd1;
+            op.scale = 1'b1;
+            op.dst   = DST_ACC;
           end
           6'd16: begin
-            alu_dst = DST_ACC;
-          end
-          6'd19: begin
-            alu_y   = Y_PRODUCT_HIGH;
-            alu_dst = DST_ACC;
-          end
-          6'd20: begin
-            alu_x     = X_ACC;
-            alu_scale = 1'b1;
-            alu_dst   = DST_ACC;
-          end
-          6'd21: begin
-            alu_x      = X_REG;
-            alu_y      = Y_ACC;
-            alu_shift  = 2'd2;
-            alu_dst    = DST_N63;
-            reg_select = 2'd2;
-          end
-          6'd22: begin
-            alu_x      = X_REG;
-            alu_y      = Y_ACC;
-            alu_shift  = 2'd3;
-            alu_dst    = DST_N63;
-            reg_select = 2'd2;
+            op.x          = X_REG;
+            op.y          = Y_ACC;
+            op.shift      = 2'd1;
+            op.sub        = 1'b1;
+            op.dst        = DST_N42;
+            op.reg_select = 2'd1;
           end
           6'd23: begin
-            alu_dst = DST_ACC;
+            op.x          = X_REG;
+            op.y          = Y_ACC;
+            op.shift      = 2'd2;
+            op.dst        = DST_N63;
+            op.reg_select = 2'd2;
           end
           6'd24: begin
-            alu_y     = Y_ACC;
-            alu_scale = 1'b1;
-            alu_dst   = DST_D4;
+            op.x          = X_REG;
+            op.y          = Y_ACC;
+            op.shift      = 2'd3;
+            op.dst        = DST_N63;
+            op.reg_select = 2'd2;
           end
-          6'd27: begin
-            alu_dst = DST_ACC;
+          6'd26: begin
+            op.y     = Y_ACC;
+            op.scale = 1'b1;
+            op.dst   = DST_D4;
           end
-          6'd30: begin
-            alu_y   = Y_PRODUCT_HIGH;
-            alu_dst = DST_ACC;
-          end
-          6'd31: begin
-            alu_x     = X_ACC;
-            alu_scale = 1'b1;
-            alu_dst   = DST_ACC;
-          end
-          6'd32: begin
-            alu_y   = Y_ACC;
-            alu_dst = DST_N40;
+          6'd36: begin
+            op.y   = Y_ACC;
+            op.dst = DST_N40;
           end
           default: begin
           end
@@ -397,27 +377,62 @@ module amc_prune (
       DIVIDE: begin
         // Non-restoring division of |N| by 8*D. Count 1 gives the saturation bit and counts 2 to 16
         // the 15 fraction bits, so that the quotient is floor(|N|*4096/D) when it is below 2^15.
-        reg_select = div_select;
-        if (div_count == 5'd0) begin
-          alu_y   = Y_REG;
-          alu_sub = reg_value[35];
-          alu_dst = DST_ACC;
-        end else if (div_shift) begin
-          alu_x   = (div_count == 5'd1) ? X_ACC : X_DOUBLE;
-          alu_y   = Y_DEN;
-          alu_sub = (div_count == 5'd1) || !acc[36];
-          alu_dst = DST_ACC;
+        op.reg_select = at_select;
+        if (at_count == 5'd0) begin
+          op.y   = Y_REG;
+          op.sub = at_negative;
+          op.dst = DST_ACC;
+        end else if (at_count <= 5'd16) begin
+          op.x             = (at_count == 5'd1) ? X_ACC : X_DOUBLE;
+          op.y             = Y_DEN;
+          op.sub           = (at_count == 5'd1);
+          op.sub_remainder = (at_count != 5'd1);
+          op.dst           = DST_ACC;
         end
       end
       FETCH: begin
-        if (prod_valid) begin
-          alu_x   = (prod_part == 2'd0) ? X_ZERO : X_ACC;
-          alu_dst = DST_ACC;
+        if (at_product) begin
+          op.x   = (at_part == 2'd0) ? X_ZERO : X_ACC;
+          op.dst = DST_ACC;
         end
       end
       default: begin
       end
     endcase
+    return op;
+  endfunction
+
+  // The control word is decoded from the next sequencer state and registered, which keeps the
+  // step decoder out of the ALU stage. The decode after IDLE is the idle word in any case, so the
+  // start condition is left out of it. The register that a division starts from is not written
+  // in the cycle before, so its sign is taken into the control word. Only the remainder sign is
+  // resolved in the cycle itself.
+  logic       prod_valid;
+  logic [1:0] prod_part;
+  logic       partial_valid;
+  logic [1:0] partial_part;
+  logic       div_shift;
+  logic       div_write;
+  state_t     decode_state;
+  logic       next_negative;
+  control_t   control;
+  logic       alu_sub;
+  logic signed [35:0] reg_value;
+  logic signed [36:0] acc;
+
+  assign div_shift    = (state == DIVIDE) && (div_count >= 5'd1) && (div_count <= 5'd16);
+  assign div_write    = (state == DIVIDE) && (div_count == 5'd17);
+  assign decode_state = (state == IDLE) ? IDLE : next_state;
+  assign alu_sub      = control.sub || (control.sub_remainder && !acc[36]);
+
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      control <= decode(IDLE, 6'd0, 5'd0, 2'd0, 1'b0, 1'b0, 2'd0);
+    end else begin
+      control <= decode(decode_state, next_step, next_div_count, next_div_select, next_negative,
+                        partial_valid, partial_part);
+    end
   end
 
   // CLOCK GATES
@@ -464,35 +479,35 @@ module amc_prune (
 
   amc_clock_gate u_cg_n40 (
     .clk       (clk),
-    .enable    (start || (alu_dst == DST_N40)),
+    .enable    (start || (control.dst == DST_N40)),
     .test_mode (test_mode),
     .gated_clk (n40_clk)
   );
 
   amc_clock_gate u_cg_n42 (
     .clk       (clk),
-    .enable    (start || (alu_dst == DST_N42)),
+    .enable    (start || (control.dst == DST_N42)),
     .test_mode (test_mode),
     .gated_clk (n42_clk)
   );
 
   amc_clock_gate u_cg_n63 (
     .clk       (clk),
-    .enable    (start || (alu_dst == DST_N63)),
+    .enable    (start || (control.dst == DST_N63)),
     .test_mode (test_mode),
     .gated_clk (n63_clk)
   );
 
   amc_clock_gate u_cg_d4 (
     .clk       (clk),
-    .enable    (alu_dst == DST_D4),
+    .enable    (control.dst == DST_D4),
     .test_mode (test_mode),
     .gated_clk (d4_clk)
   );
 
   amc_clock_gate u_cg_acc (
     .clk       (clk),
-    .enable    (alu_dst == DST_ACC),
+    .enable    (control.dst == DST_ACC),
     .test_mode (test_mode),
     .gated_clk (acc_clk)
   );
@@ -549,6 +564,7 @@ module amc_prune (
   logic signed [35:0] n63;
   logic        [30:0] d4;
   logic signed [16:0] distance_diff;
+  logic signed [16:0] distance_back;
   logic        [16:0] distance_mag;
   logic        [36:0] alu_result;
 
@@ -627,34 +643,42 @@ module amc_prune (
   logic        [30:0] den;
 
   always_comb begin
-    case (reg_select)
+    case (control.reg_select)
       2'd0:    reg_value = n40;
       2'd1:    reg_value = n42;
       default: reg_value = n63;
     endcase
   end
 
+  always_comb begin
+    case (next_div_select)
+      2'd0:    next_negative = n40[35];
+      2'd1:    next_negative = n42[35];
+      default: next_negative = n63[35];
+    endcase
+  end
+
   assign den = (div_select == 2'd2) ? n40[30:0] : d4;
 
   always_comb begin
-    case (alu_x)
+    case (control.x)
       X_ACC:    alu_left = acc;
       X_DOUBLE: alu_left = {acc[35:0], 1'b0};
       X_REG:    alu_left = 37'(reg_value);
       default:  alu_left = '0;
     endcase
 
-    case (alu_y)
+    case (control.y)
       Y_PRODUCT:      alu_right = 37'(product);
       Y_PRODUCT_HIGH: alu_right = 37'(product[35:18]);
-      Y_ACC:          alu_right = acc << alu_shift;
+      Y_ACC:          alu_right = acc << control.shift;
       Y_DEN:          alu_right = 37'({den, 3'b0});
       default:        alu_right = 37'(reg_value);
     endcase
   end
 
   assign alu_sum    = alu_left + (alu_right ^ {37{alu_sub}}) + 37'(alu_sub);
-  assign alu_result = alu_scale ? 37'($signed(alu_sum) >>> 4) : alu_sum;
+  assign alu_result = control.scale ? 37'($signed(alu_sum) >>> 4) : alu_sum;
 
   // DIVIDER RESULT
   logic        [15:0] quot;
@@ -692,8 +716,8 @@ module amc_prune (
   logic signed [15:0] own_value;
   logic               diff_valid;
   logic        [1:0]  diff_part;
-  logic               partial_valid;
-  logic        [1:0]  partial_part;
+  logic               operand_valid;
+  logic        [1:0]  operand_part;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -704,6 +728,8 @@ module amc_prune (
       ref_part      <= '0;
       diff_valid    <= 1'b0;
       diff_part     <= '0;
+      operand_valid <= 1'b0;
+      operand_part  <= '0;
       partial_valid <= 1'b0;
       partial_part  <= '0;
       prod_valid    <= 1'b0;
@@ -725,8 +751,10 @@ module amc_prune (
 
       diff_valid    <= ref_valid;
       diff_part     <= ref_part;
-      partial_valid <= diff_valid;
-      partial_part  <= diff_part;
+      operand_valid <= diff_valid;
+      operand_part  <= diff_part;
+      partial_valid <= operand_valid;
+      partial_part  <= operand_part;
       prod_valid    <= partial_valid;
       prod_part     <= partial_part;
     end
@@ -744,8 +772,10 @@ module amc_prune (
     endcase
   end
 
+  // Both differences are formed at once, so the magnitude costs a multiplexer and no negation.
   assign distance_diff = 17'(own_value) - 17'(ref_value);
-  assign distance_mag  = distance_diff[16] ? 17'(-distance_diff) : distance_diff;
+  assign distance_back = 17'(ref_value) - 17'(own_value);
+  assign distance_mag  = distance_diff[16] ? distance_back : distance_diff;
 
   // ORDER SELECTION
   // The distance of order k is complete in acc in the cycle after its third product was added.
