@@ -89,6 +89,14 @@ signoff-early: place
 clean:
 	rm -rf $(WORK)
 
+# LAYOUT PICTURE
+.PHONY: image
+
+image: place
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) -exit scripts/write_def.tcl \
+	  </dev/null AMC_DB=$(RESULTS)/3_place.odb AMC_DEF=$(WORK)/3_place.def
+	AMC_DEF=$(WORK)/3_place.def AMC_PNG=doc/amc_placed.png klayout -zz -r scripts/layout_image.py
+
 # CELL COUNT
 # The lane count is set from the synthesized size, so both candidate counts are synthesized.
 .PHONY: count

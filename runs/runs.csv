@@ -1,0 +1,7 @@
+run,commit,stage,lanes,all_cells,logic_cells,wns_ns,tns_ns,hold_ns,overflow,drc,core_area_um2,record
+synth-1,872e58f,synthesis,2,191238,92877,,,,,,,synth-1.rst
+synth-2,072e144,synthesis,2,117970,60617,,,,,,,synth-2.rst
+synth-2-lanes3,072e144,synthesis,3,159974,77599,,,,,,,synth-2.rst
+place-1,072e144,detailed placement,2,,,-0.57,-21.76,,,,2799791,place-1.rst
+synth-3,bb34650,synthesis,2,122176,62868,,,,,,,place-2.rst
+place-2,bb34650,detailed placement,2,,,-0.85,-19.15,,,,2890126,place-2.rst
