@@ -334,7 +334,22 @@ module amc_config (
   logic [15:0] nosig_count;
   logic [31:0] stat_row;
 
-  assign regs_load = !rst_n | thr_write | res_push | framing_err | cfg_err | own_rvalid;
+  // The counters take a pushed decision one cycle late, because the push comes from the scoring
+  // control across the die. A status packet never starts in that cycle, since the new decision goes first.
+  logic push_late;
+  logic nosig_late;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      push_late  <= 1'b0;
+      nosig_late <= 1'b0;
+    end else begin
+      push_late  <= res_push;
+      nosig_late <= res_push & res_nosig;
+    end
+  end
+
+  assign regs_load = !rst_n | thr_write | push_late | framing_err | cfg_err | own_rvalid;
 
   amc_clock_gate u_cg_regs (
     .clk       (clk),
@@ -358,13 +373,13 @@ module amc_config (
           thr[k] <= head_data;
         end
       end
-      decision_count[15:0] <= decision_count[15:0] + {15'd0, res_push};
-      if (res_push && &decision_count[15:0]) begin
+      decision_count[15:0] <= decision_count[15:0] + {15'd0, push_late};
+      if (push_late && &decision_count[15:0]) begin
         decision_count[31:16] <= decision_count[31:16] + 16'd1;
       end
       framing_count  <= framing_count + {15'd0, framing_err};
       cfg_err_count  <= cfg_err_count + {15'd0, cfg_err};
-      nosig_count    <= nosig_count + {15'd0, res_push & res_nosig};
+      nosig_count    <= nosig_count + {15'd0, nosig_late};
     end
     if (own_rvalid) begin
       stat_row <= tbl_rdata;
