@@ -676,7 +676,33 @@ def case_classify():
         case.send_block([points[k % len(points)] for k in range(model.BLOCK_SYMBOLS)], 0)
         assert not case.stream.decisions[-1].nosig
     case.drain()
+
+    # level scale far above nominal
+    for order, snr, stretch, gain in OVERSCALED:
+        overscaled_block(case, order, snr, stretch, gain)
+    case.drain()
     return case
+
+
+# Both scored rows get the level scale times stretch and the given gain for one block, and are then written back.
+# The outer symbols then fall beyond the clamped window of four levels, with errors from 2048 up to and past the
+# clamp at 4095. The low gain keeps neighbouring metrics less than 15*64 apart, so the correction F still depends
+# on the far entries.
+OVERSCALED = [(5, 30, 1.6, 0x0100), (5, 34, 1.6, 0x0300)]
+
+
+def overscaled_block(case, order, snr_db, stretch, gain):
+    symbols, v = model.make_block(order, snr_db, case.rng)
+    decision = model.classify(symbols, v, 0, case.stream.table, case.stream.thr)
+    assert decision.two and not decision.nosig
+    rows = sorted({scored * model.BINS + decision.bin for scored in (decision.order_a, decision.order_b)})
+    saved = {row: case.stream.table[row] for row in rows}
+    for row in rows:
+        scale = min(round((saved[row] & 0xFFFF) * stretch), 0xFFFF)
+        case.table_write(row, gain << 16 | scale)
+    case.send_block(symbols, v)
+    for row in rows:
+        case.table_write(row, saved[row])
 
 
 def second_order_block(rng, wanted):
