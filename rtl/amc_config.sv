@@ -334,22 +334,26 @@ module amc_config (
   logic [15:0] nosig_count;
   logic [31:0] stat_row;
 
-  // The counters take a pushed decision one cycle late, because the push comes from the scoring
-  // control across the die. A status packet never starts in that cycle, since the new decision goes first.
+  // The counters take a pushed decision one cycle late, and the decision counter's upper half takes
+  // the lower half's wrap one more cycle later, because the push comes from the scoring control across
+  // the die. No status packet starts within three cycles of a push, since the new decision goes first.
   logic push_late;
   logic nosig_late;
+  logic low_wrap;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       push_late  <= 1'b0;
       nosig_late <= 1'b0;
+      low_wrap   <= 1'b0;
     end else begin
       push_late  <= res_push;
       nosig_late <= res_push & res_nosig;
+      low_wrap   <= push_late & (&decision_count[15:0]);
     end
   end
 
-  assign regs_load = !rst_n | thr_write | push_late | framing_err | cfg_err | own_rvalid;
+  assign regs_load = !rst_n | thr_write | push_late | low_wrap | framing_err | cfg_err | own_rvalid;
 
   amc_clock_gate u_cg_regs (
     .clk       (clk),
@@ -374,7 +378,7 @@ module amc_config (
         end
       end
       decision_count[15:0] <= decision_count[15:0] + {15'd0, push_late};
-      if (push_late && &decision_count[15:0]) begin
+      if (low_wrap) begin
         decision_count[31:16] <= decision_count[31:16] + 16'd1;
       end
       framing_count  <= framing_count + {15'd0, framing_err};
