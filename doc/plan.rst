@@ -111,23 +111,24 @@ is valid. The budget, with two lanes and two retained orders:
    * - FIFO crossing of the last beat
      - 6
    * - moment pipeline drain and hand-over
-     - 8
+     - 14
    * - pruning, including 18 table reads
      - 150
    * - scale and gain fetch for both orders
      - 6
    * - pass A, then pass B with no gap
      - 1,024 + 1,024
-   * - lane pipeline drain and lane sum
-     - 16
+   * - lane pipeline drain (15 stages) and lane sum
+     - 20
    * - decision and first result beat
      - 6
    * - total, against 2,400
-     - 2,240
+     - 2,250
 
-Three lanes take 342 slots (684 cycles) a pass and about 1,560 cycles in total. If the lanes are still busy when pruning ends, the
-result waits in the job register. The buffer being scored is released after its last read, about 2,240 cycles after block end,
-which is 260 cycles before the next-but-one block needs it. The stream is therefore never held back, with or without
+The workload run of the testbench measures 2,213 cycles. Three lanes take 342 slots (684 cycles) a pass and about 1,570 cycles in
+total. If the lanes are still busy when pruning ends, the
+result waits in the job register. The buffer being scored is released after its last read, about 2,213 cycles after block end,
+which is about 290 cycles before the next-but-one block needs it. The stream is therefore never held back, with or without
 configuration packets between blocks.
 
 Back-pressure is carried by holding, never by dropping. Each step keeps its result until the next one takes it: the moment
@@ -182,8 +183,21 @@ Floorplan
 =========
 
 The outline is a 2:1 rectangle at 52% starting utilization, counting standard cells and macros over the core area. The macros
-take 616,290 um\ :sup:`2` (eight of 596.48 x 118.78 um and one of 416.64 x 118.78 um). The synthesized cell area sets the rest,
-and the outline is fixed at RTL freeze.
+take 616,288 um\ :sup:`2` (eight of 596.48 x 118.78 um and one of 416.64 x 118.78 um). The synthesized cell area sets the rest,
+and the outline is fixed at RTL freeze. The floorplan script computes
+
+.. code-block:: text
+
+   core area   = (synthesized cell area + macro area) / 0.52
+   core height = sqrt(core area / 2), core width = 2 * core height
+
+and rounds both to the site and row grid. The die adds a margin of 10.08 um on each side. With the
+synthesized cell area of run place-4 this gives a core of 2,426.88 x 1,213.38 um (2.94 mm\ :sup:`2`) and a die of
+2,447.04 x 1,236.06 um. Placement, repair and padding raise the utilization to about 59%.
+
+In that outline the SRAM rows start 120 um from the west core edge, after the ingress strip, and take 3 x 596.48 um with two gaps
+of 40 um. That leaves 437 um of the core width east of them for pruning, the decision unit and the table. Each channel between a
+pin row and the center pair is 353 um high, which holds the capture flops of its SRAMs, the write path and part of the lanes.
 
 .. code-block:: text
 

@@ -5,3 +5,8 @@ synth-2-lanes3,072e144,synthesis,3,159974,77599,,,,,,,synth-2.rst
 place-1,072e144,detailed placement,2,,,-0.57,-21.76,,,,2799791,place-1.rst
 synth-3,bb34650,synthesis,2,122176,62868,,,,,,,place-2.rst
 place-2,bb34650,detailed placement,2,,,-0.85,-19.15,,,,2890126,place-2.rst
+synth-4,3f83f6c,synthesis,2,125022,64356,,,,,,,place-3.rst
+place-3,3f83f6c,detailed placement,2,,,-1.98,-10.63,,,,2944721,place-3.rst
+synth-5,baa66b7,synthesis,2,125159,64486,,,,,,,place-4.rst
+synth-5-lanes3,baa66b7,synthesis,3,170772,82669,,,,,,,place-4.rst
+place-4,baa66b7,detailed placement,2,,,-1.21,-5.50,,,,2944721,place-4.rst
