@@ -10,3 +10,5 @@ place-3,3f83f6c,detailed placement,2,,,-1.98,-10.63,,,,2944721,place-3.rst
 synth-5,baa66b7,synthesis,2,125159,64486,,,,,,,place-4.rst
 synth-5-lanes3,baa66b7,synthesis,3,170772,82669,,,,,,,place-4.rst
 place-4,baa66b7,detailed placement,2,,,-1.21,-5.50,,,,2944721,place-4.rst
+synth-6,6aafa9a,synthesis,2,125679,64764,,,,,,,place-5.rst
+place-5,6aafa9a,detailed placement,2,,,0.00,0.00,,,,2944721,place-5.rst

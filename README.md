@@ -6,11 +6,11 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed amc, run place-2](doc/amc_placed.png)
+![Placed amc, run place-5](doc/amc_placed.png)
 
 **Status: not signed off.** The RTL is complete at full size and passes its testbench, coverage and mutant checks. The block is
-synthesized, floorplanned, gridded and placed at the real clock. Its placed timing does not yet meet the -0.37 ns target, and the
-clock tree, routing, GDS and the full sign-off run have not been built.
+synthesized, floorplanned, gridded and placed at the real clock, and its placed timing meets the period at the slow corner. The
+scan chains, clock tree, routing, GDS and the full sign-off run have not been built.
 
 ## Targets and results
 
@@ -18,16 +18,16 @@ Figures come from the runs named, at the commit given (records in `runs/`).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,203 | bench `test=workload`, bb34650 |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, bb34650 |
-| Testbench runs | all pass | 8 of 8 | `signoff run --only design,bench`, bb34650 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, bfe7d77 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.5% branches | `signoff run --only coverage`, bfe7d77 |
-| Planned size | about 31,000 cells | 62,868 logic cells (two lanes) | synth-3, bb34650 |
-| Size bar | at most 93,000 logic cells | 62,868 | synth-3, bb34650 |
-| Starting utilization, 2:1 outline | 52% | 51.9% | place-2, bb34650 |
-| Placed WNS, slow corner, ideal clocks | at least -0.37 ns | -0.85 ns (not met) | place-2, bb34650 |
-| Manufacturability rules 2 and 3 on the placed database | no violation | none | place-2, bb34650 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, 6aafa9a |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, 6aafa9a |
+| Testbench runs | all pass | 8 of 8 | `signoff run --only design,bench`, 6aafa9a |
+| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 6aafa9a |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | `signoff run --only coverage`, 6aafa9a |
+| Planned size | about 31,000 cells | 64,764 logic cells with two lanes, 82,669 with three (not met) | synth-6, synth-5-lanes3 |
+| Size bar | at most 93,000 logic cells | 64,764 | synth-6, 6aafa9a |
+| Starting utilization, 2:1 outline | 52% | 51.9% (core 2,426.88 x 1,213.38 um) | place-5, 6aafa9a |
+| Placed worst slack, slow corner, ideal clocks | at least -0.37 ns | +0.23 ns | place-5, 6aafa9a |
+| Manufacturability rules 2 and 3 on the placed database | no violation | none | place-5, 6aafa9a |
 | Setup and hold, both modes, slow and fast corners | no violation | not run (no routed database) | |
 | Static IR drop | at most 3% per rail | not run | |
 | Idle power against workload power | at most 15% | not run | |
@@ -40,15 +40,17 @@ Closed:
 - Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table with the retention that the model measures
   (`doc/design_review.rst`).
 - Bit-exact reference model with its self-test (`model/`).
-- RTL of every unit at full size (`rtl/`), with `LANES` = 2, the count nearest the planned size (runs/synth-2).
+- RTL of every unit at full size (`rtl/`), with `LANES` = 2, the count nearest the planned size (runs/synth-2, runs/place-4).
+- Placement at 7.30 ns with scan flops, clock gates, 5% derates and 0.22 ns uncertainty: worst slack +0.23 ns at the slow
+  corner with ideal clocks (runs/place-5).
 - Self-checking top-level testbench of eight runs (`tb/`, cases in `tests/cases/` from `tests/gen_cases.py`).
 - Constraints for `func` and `shift` (`constraints/`), the flow through detailed placement with the floorplan, grid, scan
   replacement and rule set-up (`flow/`), and the floorplan, rule and flow checks (`scripts/`).
 
 Open (each listed in `signoff/pending`):
 
-- Placed timing: the moment unit's squares and the pruning multiplier miss by up to 0.85 ns (runs/place-2).
-- Neither lane count comes near the planned 31,000 cells: 62,868 with two lanes and about 78,000 with three (runs/synth-2).
+- Neither lane count comes near the planned 31,000 cells: 64,764 logic cells with two lanes and 82,669 with three
+  (runs/place-4, runs/place-5). No function was cut to approach it.
 - Scan chain stitching and the shift simulation, the clock tree, routing, GDS, the full sign-off run, power and IR drop.
 - Two mutants survive every run because they change no output: an extra SRAM write to a row that is always rewritten before
   it is read (`amc_buffer`), and a step index whose two values select the same decode arm (`amc_prune`).
@@ -59,7 +61,7 @@ The block is flat, so there is no hierarchy to time flat.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench and mutant checks, the flow through global placement with the project's checks,
-and the sign-off tool's early run on the placed database. It takes about 11 minutes with four threads.
+and the sign-off tool's early run on the placed database. It took 10 minutes 20 seconds on a clean checkout with four threads.
 
 | Command | Result |
 |---|---|
