@@ -61,7 +61,7 @@ The block is flat, so there is no hierarchy to time flat.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench and mutant checks, the flow through global placement with the project's checks,
-and the sign-off tool's early run on the placed database. It took 10 minutes 20 seconds on a clean checkout with four threads.
+and the sign-off tool's early run on the placed database. It took 11 minutes 35 seconds on a clean checkout with four threads.
 
 | Command | Result |
 |---|---|
