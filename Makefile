@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
 # time stamp only on a real change.
 MIRRORED := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl)
 
-ifneq ($(filter synth floorplan place flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
+ifneq ($(filter synth floorplan place cts global-route route final flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
   $(shell mkdir -p $(INPUTS)/rtl $(INPUTS)/constraints $(INPUTS)/flow $(STAMPS))
   $(foreach file,$(MIRRORED),$(shell cmp -s $(file) $(INPUTS)/$(file) || cp $(file) $(INPUTS)/$(file)))
   $(foreach file,$(filter-out $(MIRRORED),$(patsubst $(INPUTS)/%,%,$(wildcard $(INPUTS)/rtl/*.sv))),$(shell rm -f $(INPUTS)/$(file)))
@@ -46,8 +46,20 @@ $(STAMPS)/place: $(addprefix $(INPUTS)/flow/,rules.tcl supplies.tcl)
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
+$(STAMPS)/stitch: $(INPUTS)/flow/stitch.tcl
+	rm -f $(RESULTS)/3_3_place_gp.odb
+	touch $@
+
 $(STAMPS)/repair: $(INPUTS)/flow/place_repair.tcl
 	rm -f $(RESULTS)/3_5_place_dp.odb
+	touch $@
+
+$(STAMPS)/cts: $(addprefix $(INPUTS)/flow/,clock_tree.tcl post_cts.tcl clock_report.tcl)
+	rm -f $(RESULTS)/4_1_cts.odb
+	touch $@
+
+$(STAMPS)/route: $(INPUTS)/flow/route.tcl
+	rm -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
 # CHECKS
@@ -61,7 +73,7 @@ $(VARS): flow/config.mk
 	$(ORFS) vars
 
 # STAGES
-.PHONY: synth floorplan place flow-ci signoff-early clean
+.PHONY: synth floorplan place cts global-route route final flow-ci signoff-early clean
 
 synth: $(STAMPS)/sdc
 	$(ORFS) synth
@@ -69,19 +81,32 @@ synth: $(STAMPS)/sdc
 floorplan: synth $(STAMPS)/floorplan $(STAMPS)/grid
 	$(ORFS) floorplan
 
-place: floorplan $(STAMPS)/place $(STAMPS)/repair $(VARS)
+place: floorplan $(STAMPS)/place $(STAMPS)/stitch $(STAMPS)/repair $(VARS)
 	$(ORFS) place
 	$(call CHECK,check_flow,$(RESULTS)/3_place.odb,AMC_CHECK_SDC=$(ROOT)/constraints/amc_func.sdc AMC_CHECK_LEGAL=1)
 	$(call CHECK,check_rules,$(RESULTS)/3_place.odb)
 	$(call CHECK,check_floorplan,$(RESULTS)/3_place.odb)
 
 # CI runs the flow through global placement and fails on any flow check.
-flow-ci: floorplan $(STAMPS)/place $(VARS)
+flow-ci: floorplan $(STAMPS)/place $(STAMPS)/stitch $(VARS)
 	$(ORFS) $(RESULTS)/3_3_place_gp.odb
 	$(call CHECK,check_flow,$(RESULTS)/3_3_place_gp.odb,AMC_CHECK_SDC=$(ROOT)/constraints/amc_func.sdc)
 	$(call CHECK,check_flow,$(RESULTS)/3_3_place_gp.odb,AMC_CHECK_SDC=$(ROOT)/constraints/amc_shift.sdc)
 	$(call CHECK,check_rules,$(RESULTS)/3_3_place_gp.odb)
 	$(call CHECK,check_floorplan,$(RESULTS)/3_3_place_gp.odb)
+
+cts: place $(STAMPS)/cts
+	$(ORFS) cts
+	$(call CHECK,check_floorplan,$(RESULTS)/4_cts.odb)
+
+global-route: cts $(STAMPS)/route
+	$(ORFS) $(RESULTS)/5_1_grt.odb
+
+route: global-route
+	$(ORFS) route
+
+final: route
+	$(ORFS) finish
 
 signoff-early: place
 	signoff run signoff/amc.toml --early $(RESULTS)/3_place.odb --out build/signoff-early

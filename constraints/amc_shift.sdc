@@ -25,7 +25,7 @@ set_case_analysis 1 [get_ports scan_en]
 set eq_inputs   [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser}]
 set core_inputs [get_ports m_axis_tready]
 set eq_scan     [get_ports {scan_in[0]}]
-set core_scan   [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan   [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]}]
 set test_inputs [get_ports {scan_en scan_mode}]
 set resets      [get_ports {eq_rst_n core_rst_n}]
 
@@ -47,8 +47,8 @@ set_output_delay {*}$eq_outside -max 20.0 [get_ports {scan_out[0]}]
 set_output_delay {*}$eq_outside -min 0.0 [get_ports {scan_out[0]}]
 set_input_delay {*}$core_outside -max 20.0 $core_scan
 set_input_delay {*}$core_outside -min 0.0 $core_scan
-set_output_delay {*}$core_outside -max 20.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
-set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$core_outside -max 20.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
+set_output_delay {*}$core_outside -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]}]
 set_input_delay {*}$core_outside -max 20.0 $test_inputs
 set_input_delay {*}$core_outside -min 0.0 $test_inputs
 set_input_delay {*}$eq_outside -max 20.0 -add_delay $test_inputs

@@ -76,9 +76,9 @@ Ports
      - scan shift enable, test mode (0 in functional use)
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 9
+     - 12
      -
-     - scan chains, chain 0 on ``eq_clk``, chains 1 to 8 on ``core_clk``
+     - scan chains, chain 0 on ``eq_clk``, chains 1 to 11 on ``core_clk``
 
 Both streams follow AXI4-Stream: a beat transfers on a rising clock edge at which valid and ready are both high. The block never
 lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` while a beat waits for ``m_axis_tready``, except by a core reset.

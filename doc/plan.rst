@@ -167,8 +167,10 @@ releases on that domain's clock, so a live domain only ever sees changes at its 
 
 Modes are ``func`` and ``shift``. In ``shift`` both clocks run at 40 ns (25 MHz), ``scan_mode`` is 1 and ``scan_en`` is 1.
 ``scan_mode`` forces every clock gate open through its test enable and bypasses the reset synchronizers. Chains never mix
-clocks, never end on a synchronizer's first stage and hold at most 700 flops. Chain 0 is the ``eq_clk`` domain and the core
-domain takes chains 1 to 8, so the port list carries nine chains.
+clocks, never end on a synchronizer's first stage and hold at most 700 flops. The first synthesis of the full RTL gives 574
+flops on ``eq_clk`` and 7,259 on ``core_clk`` (runs/place-6), more than the 4,500 that eight core chains were planned for. Chain
+0 is the ``eq_clk`` domain and the core domain takes chains 1 to 11 (about 660 flops each), so the port list carries twelve
+chains. Chains are stitched by location after placement.
 
 Clock gating
 ============

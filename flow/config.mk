@@ -52,7 +52,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(AMC_FLOW)/rules.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(AMC_FLOW)/rules.tcl
 export PRE_RESIZE_TCL               = $(AMC_FLOW)/rules.tcl
 export PRE_DETAIL_PLACE_TCL         = $(AMC_FLOW)/rules.tcl
-export POST_GLOBAL_PLACE_TCL        = $(AMC_FLOW)/supplies.tcl
+export POST_GLOBAL_PLACE_TCL        = $(AMC_FLOW)/stitch.tcl
 export POST_RESIZE_TCL              = $(AMC_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL        = $(AMC_FLOW)/place_repair.tcl
 
@@ -60,9 +60,16 @@ export POST_DETAIL_PLACE_TCL        = $(AMC_FLOW)/place_repair.tcl
 export CTS_CLUSTER_SIZE       = 8
 export CTS_BUF_DISTANCE       = 100
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL            = $(AMC_FLOW)/rules.tcl
+export PRE_CTS_TCL            = $(AMC_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(AMC_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.05
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(AMC_FLOW)/rules.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(AMC_FLOW)/route.tcl
+export PRE_DETAIL_ROUTE_TCL = $(AMC_FLOW)/rules.tcl
+
+# FINISHING
+# Decap cells break the kit's Metal1 spacing rule beside some cells, so rows are filled with
+# filler cells alone. The GDS carries no metal fill, which the chip adds.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export USE_FILL   = 0

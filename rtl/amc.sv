@@ -20,8 +20,8 @@ module amc #(
 
   input  logic        scan_en,
   input  logic        scan_mode,
-  input  logic [8:0]  scan_in,
-  output logic [8:0]  scan_out
+  input  logic [11:0] scan_in,
+  output logic [11:0] scan_out
 );
 
   // RESETS AND CROSSING

@@ -205,42 +205,112 @@ puts "flops $flops, scan flops [llength $scan_flops]"
 if {$flops == 0 || [llength $scan_flops] != $flops} {
   fail "[expr {$flops - [llength $scan_flops]}] of $flops flops are not scan flops"
 }
+# A chain is traced from its scan_in port through buffers and flops to the scan_out port of the
+# same index. It holds one clock domain and does not end on a synchronizer's first stage.
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[$net getBTerms] ne ""} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# The next link of a chain is the SCD pin or the scan_out port reached from a net through
+# buffers alone, since timing repair buffers a flop output together with its functional loads.
+proc next_in_chain {net port} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$port in [lmap out [$net getBTerms] {$out getName}]} {
+      return [list port ""]
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set pin [[$iterm getMTerm] getName]
+      if {$pin eq "SCD"} {
+        return [list flop $inst]
+      }
+      if {$pin eq "A" && [$inst findITerm X] ne "NULL" && [llength [[$inst getMaster] getMTerms]] == 4} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  return {}
+}
+
 set stitched 0
-set longest 0
 foreach inst $scan_flops {
   set net [[$inst findITerm SCD] getNet]
-  if {$net eq "NULL" || [$net getBTerms] ne ""} {
-    continue
+  if {$net ne "NULL"} {
+    incr stitched
   }
-  incr stitched
 }
 if {$stitched == 0} {
   puts "chains: not stitched yet, chain length not checked"
 } else {
+  set chained 0
   foreach bterm [$block getBTerms] {
-    if {![string match {scan_in*} [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+    set name [$bterm getName]
+    if {![regexp {^scan_in\[([0-9]+)\]$} $name -> index]} {
       continue
     }
     set length 0
+    set roots {}
+    set last ""
     set net [$bterm getNet]
-    while {$net ne "NULL"} {
-      set next "NULL"
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SCD"} {
-          incr length
-          set next [[[$iterm getInst] findITerm Q] getNet]
-          break
-        }
-      }
-      set net $next
-      if {$length > 100000} {
+    set reached 0
+    while {$net ne "NULL" && $length <= 100000} {
+      set step [next_in_chain $net "scan_out\[$index\]"]
+      if {$step eq ""} {
         break
       }
+      lassign $step kind inst
+      if {$kind eq "port"} {
+        set reached 1
+        break
+      }
+      incr length
+      set last $inst
+      dict set roots [clock_root [$inst findITerm CLK]] 1
+      set net [[$inst findITerm Q] getNet]
     }
-    puts "chain [$bterm getName]: $length flops"
+    puts "chain $name: $length flops on [join [dict keys $roots] {, }]"
+    incr chained $length
+    if {!$reached} {
+      fail "chain $name does not end on scan_out\[$index\]"
+    }
     if {$length > 700} {
-      fail "chain [$bterm getName] holds $length flops"
+      fail "chain $name holds $length flops"
     }
+    set expected [expr {$index == 0 ? "eq_clk" : "core_clk"}]
+    if {[dict keys $roots] ne [list $expected]} {
+      fail "chain $name is clocked from [dict keys $roots], not $expected alone"
+    }
+    if {$last ne "" && [string match {*.meta*} [$last getName]]} {
+      fail "chain $name ends on the synchronizer stage [$last getName]"
+    }
+  }
+  if {$chained != [llength $scan_flops]} {
+    fail "chains hold $chained of [llength $scan_flops] scan flops"
   }
 }
 

@@ -63,7 +63,7 @@ module amc_tb;
   logic        m_axis_tlast;
   logic        m_axis_tuser;
   logic        m_axis_tready = 1'b0;
-  logic [8:0]  scan_out;
+  logic [11:0] scan_out;
 
   amc dut (
     .eq_clk        (eq_clk),
@@ -82,7 +82,7 @@ module amc_tb;
     .m_axis_tready (m_axis_tready),
     .scan_en       (1'b0),
     .scan_mode     (1'b0),
-    .scan_in       (9'd0),
+    .scan_in       (12'd0),
     .scan_out      (scan_out)
   );
 

@@ -1,0 +1,148 @@
+# SCAN CHAINS
+# Chains are stitched from the global placement, before timing repair, so that repair sizes and
+# buffers the scan enable and the chain wires with the rest of the netlist.
+set block [ord::get_db_block]
+set max_chain 700
+
+# FLOPS BY DOMAIN
+# Chain 0 takes the eq_clk domain, chains 1 and up the core_clk domain.
+set domain_flops [dict create eq_clk {} core_clk {}]
+foreach clock {eq_clk core_clk} {
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+      dict lappend domain_flops $clock $inst
+    }
+  }
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {
+    incr scan_flops
+  }
+}
+set eq_count [llength [dict get $domain_flops eq_clk]]
+set core_count [llength [dict get $domain_flops core_clk]]
+if {$eq_count + $core_count != $scan_flops} {
+  utl::error FLW 901 "scan flops: $scan_flops in the netlist, $eq_count on eq_clk and $core_count on core_clk"
+}
+
+set core_ports [llength [get_ports {scan_in[*]}]]
+set core_chains [expr {$core_ports - 1}]
+if {$eq_count > $max_chain || [expr {($core_count + $core_chains - 1) / $core_chains}] > $max_chain} {
+  utl::error FLW 902 "$eq_count eq_clk and $core_count core_clk flops do not fit $core_ports chains of $max_chain"
+}
+
+# ORDER
+# A domain is cut into horizontal bands of equal flop count, one a chain. Each band is walked in an
+# even number of east-west passes, so that a chain starts and ends on the side of its ports.
+proc amc_flop_x {inst} {
+  return [lindex [$inst getLocation] 0]
+}
+
+proc amc_flop_y {inst} {
+  return [lindex [$inst getLocation] 1]
+}
+
+proc amc_by_y {a b} {
+  return [expr {[amc_flop_y $a] - [amc_flop_y $b]}]
+}
+
+proc amc_by_x {a b} {
+  return [expr {[amc_flop_x $a] - [amc_flop_x $b]}]
+}
+
+proc amc_split {items count} {
+  set parts {}
+  set total [llength $items]
+  for {set part 0} {$part < $count} {incr part} {
+    set first [expr {$part * $total / $count}]
+    set last [expr {($part + 1) * $total / $count - 1}]
+    lappend parts [lrange $items $first $last]
+  }
+  return $parts
+}
+
+proc amc_band_order {flops start_side pass_height} {
+  set sorted [lsort -command amc_by_y $flops]
+  set height [expr {[amc_flop_y [lindex $sorted end]] - [amc_flop_y [lindex $sorted 0]]}]
+  set passes [expr {2 * max(1, round($height / (2.0 * $pass_height)))}]
+  set order {}
+  set pass 0
+  foreach row [amc_split $sorted $passes] {
+    set direction [expr {($pass % 2 == 0) == ($start_side eq "east") ? "-decreasing" : "-increasing"}]
+    lappend order {*}[lsort $direction -command amc_by_x $row]
+    incr pass
+  }
+  return $order
+}
+
+# A chain must not end on the first stage of a synchronizer, whose data input is asynchronous.
+proc amc_end_safe {order} {
+  set last [expr {[llength $order] - 1}]
+  set index $last
+  while {$index > 0 && [string match {*.meta*} [[lindex $order $index] getName]]} {
+    incr index -1
+  }
+  if {$index != $last} {
+    set swap [lindex $order $index]
+    lset order $index [lindex $order $last]
+    lset order $last $swap
+  }
+  return $order
+}
+
+set pass_height [expr {[ord::microns_to_dbu 27.0]}]
+set chains {}
+lappend chains [list 0 [amc_end_safe [amc_band_order [dict get $domain_flops eq_clk] west $pass_height]]]
+set bands [amc_split [lsort -command amc_by_y [dict get $domain_flops core_clk]] $core_chains]
+
+# Core chains take the east ports in the order of their height.
+set east_ports {}
+for {set chain 1} {$chain < $core_ports} {incr chain} {
+  set bterm [$block findBTerm "scan_in\[$chain\]"]
+  lappend east_ports [list $chain [lindex [[$bterm getBBox] yMin] 0]]
+}
+set east_ports [lsort -integer -index 1 $east_ports]
+foreach band $bands port $east_ports {
+  lappend chains [list [lindex $port 0] [amc_end_safe [amc_band_order $band east $pass_height]]]
+}
+
+# STITCH
+set scan_enable [[$block findBTerm scan_en] getNet]
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+foreach chain [lsort -integer -index 0 $chains] {
+  lassign $chain index order
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  foreach inst $order {
+    [$inst findITerm SCD] connect $net
+    [$inst findITerm SCE] connect $scan_enable
+    set net [[$inst findITerm Q] getNet]
+  }
+
+  # The output port leaves its tie cell for the last flop.
+  set out [$block findBTerm "scan_out\[$index\]"]
+  set old [$out getNet]
+  foreach iterm [$old getITerms] {
+    set tie [$iterm getInst]
+    $iterm disconnect
+    set used 0
+    foreach other [$tie getITerms] {
+      if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
+        incr used
+      }
+    }
+    if {$used == 0} {
+      odb::dbInst_destroy $tie
+    }
+  }
+  $out disconnect
+  odb::dbNet_destroy $old
+  $out connect $net
+  set clock [expr {$index == 0 ? "eq_clk" : "core_clk"}]
+  puts $report "chain $index $clock [llength $order] [[lindex $order 0] getName] [[lindex $order end] getName]"
+  utl::report "Scan chain $index: [llength $order] flops on $clock"
+}
+close $report
+
+source $::env(AMC_FLOW)/supplies.tcl
