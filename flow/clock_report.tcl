@@ -1,0 +1,69 @@
+# CLOCK BRANCHES
+# A branch is the part of a tree between a clock port or a clock gate and the sinks that it reaches
+# through buffers alone. Skew and insertion delay are given per branch, at the latest arrival.
+proc amc_clock_source {iterm} {
+  set levels 0
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[$net getBTerms] ne ""} {
+      return [list [[lindex [$net getBTerms] 0] getName] $levels]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[[$driver getMTerm] getName] eq "GCLK"} {
+      return [list [$inst getName] $levels]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      break
+    }
+    incr levels
+    set net [$input getNet]
+  }
+  return [list unclocked $levels]
+}
+
+proc amc_clock_report {path} {
+  set branches [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+      set iterm [$inst findITerm A_CLK]
+    } else {
+      set iterm [$inst findITerm CLK]
+    }
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$master findMTerm X] ne "NULL"} {
+      continue
+    }
+    lassign [amc_clock_source $iterm] source levels
+    set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+    dict lappend branches $source [list [get_property $pin arrival_max_rise] $levels [$master isBlock] [$inst getName]]
+  }
+
+  set stream [open $path w]
+  puts $stream [format "%-44s %6s %6s %8s %8s %8s %8s" branch sinks levels min_ns mean_ns max_ns skew_ns]
+  dict for {source sinks} $branches {
+    set arrivals [lmap sink $sinks {lindex $sink 0}]
+    set levels [lsort -integer -unique [lmap sink $sinks {lindex $sink 1}]]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    puts $stream [format "%-44s %6d %6s %8.3f %8.3f %8.3f %8.3f" $source [llength $sinks] [join $levels ,] \
+      $low $mean $high [expr {$high - $low}]]
+  }
+  puts $stream ""
+  puts $stream "SRAM clock pins"
+  dict for {source sinks} $branches {
+    foreach sink $sinks {
+      lassign $sink arrival levels macro name
+      if {$macro} {
+        puts $stream [format "%-44s %8.3f ns, %d buffers below %s" $name $arrival $levels $source]
+      }
+    }
+  }
+  close $stream
+}
+
