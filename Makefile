@@ -86,6 +86,7 @@ place: floorplan $(STAMPS)/place $(STAMPS)/stitch $(STAMPS)/repair $(VARS)
 	$(call CHECK,check_flow,$(RESULTS)/3_place.odb,AMC_CHECK_SDC=$(ROOT)/constraints/amc_func.sdc AMC_CHECK_LEGAL=1)
 	$(call CHECK,check_rules,$(RESULTS)/3_place.odb)
 	$(call CHECK,check_floorplan,$(RESULTS)/3_place.odb)
+	$(call CHECK,check_size,$(RESULTS)/3_place.odb)
 
 # CI runs the flow through global placement and fails on any flow check.
 flow-ci: floorplan $(STAMPS)/place $(STAMPS)/stitch $(VARS)
@@ -94,6 +95,7 @@ flow-ci: floorplan $(STAMPS)/place $(STAMPS)/stitch $(VARS)
 	$(call CHECK,check_flow,$(RESULTS)/3_3_place_gp.odb,AMC_CHECK_SDC=$(ROOT)/constraints/amc_shift.sdc)
 	$(call CHECK,check_rules,$(RESULTS)/3_3_place_gp.odb)
 	$(call CHECK,check_floorplan,$(RESULTS)/3_3_place_gp.odb)
+	$(call CHECK,check_size,$(RESULTS)/3_3_place_gp.odb)
 
 cts: place $(STAMPS)/cts
 	$(ORFS) cts
@@ -107,6 +109,47 @@ route: global-route
 
 final: route
 	$(ORFS) finish
+	openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl \
+	  </dev/null AMC_DB=$(RESULTS)/6_final.odb AMC_NETLIST=$(WORK)/6_final.v
+
+# SIGN-OFF
+# The whole sign-off from a clean work area, then the project's own checks on the final database.
+# It takes hours and runs outside CI.
+REPORTS := $(WORK)/reports/ihp-sg13g2/amc/base
+SIGNOFF := build/signoff/amc
+
+.PHONY: signoff signoff-run own-checks rules-routed size scan-shift x-check current idle-power
+
+signoff:
+	$(MAKE) clean
+	$(MAKE) final
+	$(MAKE) -k signoff-run own-checks
+
+signoff-run:
+	signoff run signoff/amc.toml -j $(NUM_CORES) --out $(SIGNOFF)
+
+# The checks that read the sign-off run's outputs follow it.
+own-checks: rules-routed size scan-shift x-check current idle-power
+
+rules-routed: $(VARS)
+	$(call CHECK,check_rules,$(RESULTS)/6_final.odb)
+	$(call CHECK,check_floorplan,$(RESULTS)/6_final.odb)
+
+size: $(VARS)
+	$(call CHECK,check_size,$(RESULTS)/6_final.odb)
+
+scan-shift:
+	python3 scripts/scan_shift.py $(WORK)/6_final.v $(REPORTS)/scan_chains.txt
+
+x-check: x-check-rtl
+	python3 scripts/x_check.py $(WORK)/6_final.v
+
+current:
+	python3 scripts/check_current.py $(SIGNOFF) $(RESULTS)/6_final.odb
+
+idle-power:
+	signoff run signoff/amc_idle.toml --only power -j $(NUM_CORES) --out build/signoff/amc_idle || true
+	python3 scripts/check_idle_power.py $(SIGNOFF)/report.json build/signoff/amc_idle/report.json
 
 signoff-early: place
 	signoff run signoff/amc.toml --early $(RESULTS)/3_place.odb --out build/signoff-early
@@ -133,11 +176,11 @@ count: synth
 
 # TESTS
 # The test command of the repository: the model's self-test, the committed cases, the sign-off
-# tool's function checks on the RTL, the flow through global placement with its checks, and the
+# tool's function checks on the RTL, the four-state check on the RTL, the flow through global placement with its checks, and the
 # sign-off tool's early timing checks on the placed database.
-.PHONY: test model-test cases-check function early-ci
+.PHONY: test model-test cases-check function x-check-rtl early-ci
 
-test: model-test cases-check function early-ci
+test: model-test cases-check function x-check-rtl early-ci
 
 model-test:
 	python3 model/amc_model.py --selftest
@@ -146,7 +189,10 @@ cases-check:
 	python3 tests/gen_cases.py --check
 
 function:
-	signoff run signoff/amc.toml --only lock,design,bench,mutants -j 4 --out build/signoff-function
+	signoff run signoff/amc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
+
+x-check-rtl:
+	python3 scripts/x_check.py
 
 early-ci: flow-ci
 	signoff run signoff/amc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early-ci

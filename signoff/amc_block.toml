@@ -1,0 +1,62 @@
+include = "signoff/amc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/amc/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/amc/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/amc/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/amc_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/amc_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and stitched after placement; functional mode holds both test inputs low"
+
+# PORTS OUTSIDE THEIR LOCKED MODE
+# The locked limits give each port group its budget in one mode; the other mode holds it to half its period.
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_4"
+load_ff = 25
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
+# CLOCK AND RESET INPUTS
+[[timing.port]]
+name = "*_clk"
+driver = "sg13g2_buf_2"
+
+[[timing.port]]
+name = "*_rst_n"
+driver = "sg13g2_buf_2"
