@@ -176,8 +176,8 @@ count: synth
 
 # TESTS
 # The test command of the repository: the model's self-test, the committed cases, the sign-off
-# tool's function checks on the RTL, the four-state check on the RTL, the flow through global placement with its checks, and the
-# sign-off tool's early timing checks on the placed database.
+# tool's function checks on the RTL, the four-state check on the RTL, the flow through global
+# placement with its checks, and the sign-off tool's early timing checks on the placed database.
 .PHONY: test model-test cases-check function x-check-rtl early-ci
 
 test: model-test cases-check function x-check-rtl early-ci

@@ -24,17 +24,45 @@ foreach net [$block getNets] {
   lappend candidates [list $net [get_property $pin arrival_max_rise] [$driver getAvgXY]]
 }
 
+# Capture flops are found through at most four levels of logic from the SRAM outputs.
+proc amc_capture_flops {macro} {
+  set flops [dict create]
+  set nets {}
+  foreach iterm [$macro getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  for {set level 0} {$level < 4 && [llength $nets]} {incr level} {
+    set next {}
+    foreach net $nets {
+      foreach load [$net getITerms] {
+        set inst [$load getInst]
+        if {![$load isInputSignal] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        if {[$inst findITerm CLK] ne "NULL" && [$inst findITerm Q] ne "NULL"} {
+          dict set flops $inst 1
+          continue
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets [lsort -unique $next]
+  }
+  return [dict keys $flops]
+}
+
 foreach entry $::amc_sram_clocks {
   lassign $entry name root
   set inst [$block findInst $name]
-  set captures [all_fanout -from [get_pins -of_objects [get_cells $name] -filter "direction == output"] -endpoints_only -flat]
   set arrivals {}
-  foreach endpoint $captures {
-    set cell [get_cells -of_objects $endpoint]
-    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-    if {$clock_pin ne ""} {
-      lappend arrivals [get_property $clock_pin arrival_max_rise]
-    }
+  foreach flop [amc_capture_flops $inst] {
+    lappend arrivals [get_property [get_pins "[$flop getName]/CLK"] arrival_max_rise]
   }
   if {![llength $arrivals]} {
     utl::error FLW 911 "$name: no capture flops found"
