@@ -20,7 +20,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
 # time stamp only on a real change.
 MIRRORED := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl)
 
-ifneq ($(filter synth floorplan place cts global-route route final flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
+ifneq ($(filter synth floorplan place cts global-route route final eco flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
   $(shell mkdir -p $(INPUTS)/rtl $(INPUTS)/constraints $(INPUTS)/flow $(STAMPS))
   $(foreach file,$(MIRRORED),$(shell cmp -s $(file) $(INPUTS)/$(file) || cp $(file) $(INPUTS)/$(file)))
   $(foreach file,$(filter-out $(MIRRORED),$(patsubst $(INPUTS)/%,%,$(wildcard $(INPUTS)/rtl/*.sv))),$(shell rm -f $(INPUTS)/$(file)))
@@ -109,8 +109,32 @@ route: global-route
 
 final: route
 	$(ORFS) finish
-	openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl \
-	  </dev/null AMC_DB=$(RESULTS)/6_final.odb AMC_NETLIST=$(WORK)/6_final.v
+	AMC_DB=$(RESULTS)/6_final.odb AMC_NETLIST=$(WORK)/6_final.v \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
+
+# ECO
+# The last repairs run on the routed database as a stage of their own, in the flow variant eco,
+# which then writes the final views and the GDS.
+ECO         := $(WORK)/results/ihp-sg13g2/amc/eco
+ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/amc/eco
+
+.PHONY: eco
+
+ECO_SPEF    := build/signoff/base/parasitics
+
+$(ECO)/6_1_fill.odb: $(RESULTS)/6_final.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/rules.tcl
+	mkdir -p $(ECO) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/amc/eco
+	signoff run signoff/amc.toml --only parasitics -D variant=base -j $(NUM_CORES) --out build/signoff/base || true
+	test -f $(ECO_SPEF)/slow_1p08V_125C.spef -a -f $(ECO_SPEF)/fast_1p32V_m40C.spef
+	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(RESULTS) AMC_ECO_OUT=$(ECO) AMC_ECO_REPORTS=$(ECO_REPORTS) \
+	  AMC_ECO_SPEF=$(ROOT)/$(ECO_SPEF) \
+	  AMC_FLOW=$(INPUTS)/flow openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl \
+	  </dev/null > $(WORK)/logs/ihp-sg13g2/amc/eco/6_0_eco.log 2>&1
+
+eco: final $(ECO)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	AMC_DB=$(ECO)/6_final.odb AMC_NETLIST=$(WORK)/6_eco.v \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
 
 # SIGN-OFF
 # The whole sign-off from a clean work area, then the project's own checks on the final database.
@@ -122,7 +146,7 @@ SIGNOFF := build/signoff/amc
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) -k signoff-run own-checks
 
 signoff-run:
@@ -132,20 +156,20 @@ signoff-run:
 own-checks: rules-routed size scan-shift x-check current idle-power
 
 rules-routed: $(VARS)
-	$(call CHECK,check_rules,$(RESULTS)/6_final.odb)
-	$(call CHECK,check_floorplan,$(RESULTS)/6_final.odb)
+	$(call CHECK,check_rules,$(ECO)/6_final.odb)
+	$(call CHECK,check_floorplan,$(ECO)/6_final.odb)
 
 size: $(VARS)
-	$(call CHECK,check_size,$(RESULTS)/6_final.odb)
+	$(call CHECK,check_size,$(ECO)/6_final.odb)
 
 scan-shift:
-	python3 scripts/scan_shift.py $(WORK)/6_final.v $(REPORTS)/scan_chains.txt
+	python3 scripts/scan_shift.py $(WORK)/6_eco.v $(REPORTS)/scan_chains.txt
 
 x-check: x-check-rtl
-	python3 scripts/x_check.py $(WORK)/6_final.v
+	python3 scripts/x_check.py $(WORK)/6_eco.v
 
 current:
-	python3 scripts/check_current.py $(SIGNOFF) $(RESULTS)/6_final.odb
+	python3 scripts/check_current.py $(SIGNOFF) $(ECO)/6_final.odb
 
 idle-power:
 	signoff run signoff/amc_idle.toml --only power -j $(NUM_CORES) --out build/signoff/amc_idle || true
@@ -161,8 +185,8 @@ clean:
 .PHONY: image
 
 image: place
-	openroad -exit -no_init -no_splash -threads $(NUM_CORES) -exit scripts/write_def.tcl \
-	  </dev/null AMC_DB=$(RESULTS)/3_place.odb AMC_DEF=$(WORK)/3_place.def
+	AMC_DB=$(RESULTS)/3_place.odb AMC_DEF=$(WORK)/3_place.def \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_def.tcl </dev/null
 	AMC_DEF=$(WORK)/3_place.def AMC_PNG=doc/amc_placed.png klayout -zz -r scripts/layout_image.py
 
 # CELL COUNT

@@ -181,6 +181,20 @@ gates stay open only while their unit has work. Ungated flops (FIFO pointers, sy
 held to a few percent of the total. In the clock tree each gate is driven from the trunk, so a closed gate stops its whole
 subtree.
 
+Clock tree
+==========
+
+Each clock gets one tree from the flow's tree builder, with at most eight sinks a buffer (the kit's fanout limit) and a buffer
+every 100 um along the root. The clock gates are sinks of the root tree and each drives a tree of its own, so the gates sit
+above every buffer of their subtree and a closed gate stops that subtree. Once the tree exists, every net above the last buffer
+before the leaves is a trunk net and takes the double-width rule on Metal4 and Metal5 (rule 1).
+
+The SRAM clock pins are taken out of the tree before it is built and hung afterwards on a buffer of the root tree whose
+arrival is about 0.5 ns ahead of the flops that capture the SRAM's read data. The read path from the SRAM clock (5.3 ns at the
+slow corner) gains that time, while the SRAM's address and data inputs have several nanoseconds of slack to give. The flow writes
+each branch (a clock port or a gate, down to the sinks that it reaches through buffers) with its sinks, levels, insertion delay
+and skew to ``clock_branches.txt``.
+
 Floorplan
 =========
 

@@ -1,10 +1,14 @@
 include = "signoff/amc.limits.toml"
 design = "design.json"
 
+# The final database is the ECO's; the base flow's routed database is read as variant base.
+[vars]
+variant = "eco"
+
 [files]
 synth = "build/flow/results/ihp-sg13g2/amc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/amc/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/amc/base/6_final.gds"
+odb = "build/flow/results/ihp-sg13g2/amc/$variant/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/amc/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
@@ -60,3 +64,20 @@ driver = "sg13g2_buf_2"
 [[timing.port]]
 name = "*_rst_n"
 driver = "sg13g2_buf_2"
+
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress.write_gray", "u_ingress.read_gray_core", "u_ingress.read_bin[4]", "u_ingress.read_live"]
+reason = "Gray-coded FIFO pointers and the read side's release flag, each into a two-flop synchronizer; the top bit of the read pointer's Gray code equals the binary top bit, and synthesis merged the two"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "eq_rst_n"]
+modes = ["func"]
+reason = "both resets are asynchronous inputs and reach only the reset synchronizers of each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress.slot[*].word"]
+reason = "a FIFO word is written before its pointer value leaves the write-pointer synchronizer, and is held while the read side reads it"

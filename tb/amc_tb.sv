@@ -92,10 +92,10 @@ module amc_tb;
   logic [63:0] exp_mem [EXP_DEPTH];
   logic [63:0] ctl_mem [CTL_DEPTH];
   logic [63:0] st_mem  [ST_DEPTH];
-  int          in_count;
-  int          exp_count;     // decision packets
-  int          ctl_count;
-  int          st_count;      // status packets
+  int          in_count  = 0;
+  int          exp_count = 0; // decision packets
+  int          ctl_count = 0;
+  int          st_count  = 0; // status packets
 
   // RUN STATE
   int      errors   = 0;
@@ -286,7 +286,7 @@ module amc_tb;
   int          st_ptr      = 0;
   int          out_pos     = 0;
   logic        out_kind    = 1'b0;
-  logic [63:0] status_beat0;
+  logic [63:0] status_beat0 = '0;
   int          beats_out   = 0;
   int          latency_max = -1;
   int          latency_blocks = 0;
@@ -358,9 +358,18 @@ module amc_tb;
     out_pos = 0;
   endtask
 
+  // A random start leaves noise on the port until the power-on core reset has acted, which takes up
+  // to three core_clk edges. Beats are judged from the fourth edge of that reset on.
+  int core_settle_edges = 0;
+  bit core_settled      = 1'b0;
+
   always @(posedge core_clk) begin
     core_edges++;
-    if (!finished && m_axis_tvalid === 1'b1 && m_axis_tready) begin
+    if (!core_settled && !core_rst_n) begin
+      core_settle_edges++;
+      core_settled = (core_settle_edges >= 4);
+    end
+    if (core_settled && !finished && m_axis_tvalid === 1'b1 && m_axis_tready) begin
       beats_out++;
       if (out_pos == 0) out_kind = m_axis_tuser;
       else if (m_axis_tuser !== out_kind)
@@ -659,7 +668,7 @@ module amc_axis_checker #(
 );
 
   logic             waiting = 1'b0;
-  logic [WIDTH-1:0] held;
+  logic [WIDTH-1:0] held    = '0;
 
   initial violations = 0;
 
