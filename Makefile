@@ -184,10 +184,8 @@ clean:
 # LAYOUT PICTURE
 .PHONY: image
 
-image: place
-	AMC_DB=$(RESULTS)/3_place.odb AMC_DEF=$(WORK)/3_place.def \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_def.tcl </dev/null
-	AMC_DEF=$(WORK)/3_place.def AMC_PNG=doc/amc_placed.png klayout -zz -r scripts/layout_image.py
+image: final
+	AMC_DEF=$(RESULTS)/6_final.def AMC_PNG=doc/amc_routed.png klayout -zz -r scripts/layout_image.py
 
 # CELL COUNT
 # The lane count is set from the synthesized size, so both candidate counts are synthesized.

@@ -77,11 +77,14 @@ proc amc_band_order {flops start_side pass_height} {
   return $order
 }
 
-# A chain must not end on the first stage of a synchronizer, whose data input is asynchronous.
+# A chain must not end on the first stage of a synchronizer, whose data input is asynchronous. It
+# ends on a flop with a synchronous reset (named $_SDFF* by synthesis), so that its scan output is
+# known once the reset has acted.
 proc amc_end_safe {order} {
   set last [expr {[llength $order] - 1}]
   set index $last
-  while {$index > 0 && [string match {*.meta*} [[lindex $order $index] getName]]} {
+  while {$index > 0 && ([string match {*.meta*} [[lindex $order $index] getName]] ||
+                        ![string match {*$_SDFF*} [[lindex $order $index] getName]])} {
     incr index -1
   }
   if {$index != $last} {

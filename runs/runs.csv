@@ -12,3 +12,5 @@ synth-5-lanes3,baa66b7,synthesis,3,170772,82669,,,,,,,place-4.rst
 place-4,baa66b7,detailed placement,2,,,-1.21,-5.50,,,,2944721,place-4.rst
 synth-6,6aafa9a,synthesis,2,125679,64764,,,,,,,place-5.rst
 place-5,6aafa9a,detailed placement,2,,,0.00,0.00,,,,2944721,place-5.rst
+synth-7,c56361a,synthesis,2,125673,64764,,,,,,,route-1.rst
+route-1,804f2ab,detailed route and sign-off,2,,,-0.835,-9.01,-0.020,0,0,2944728,route-1.rst

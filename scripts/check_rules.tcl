@@ -172,15 +172,16 @@ proc wire_rects {net} {
           [expr {max($x0, $x1) + $half}] [expr {max($y0, $y1) + $half}]]
       }
       set previous $point
-    } elseif {$opcode == $odb::dbWireDecoder_RECT && [llength $previous]} {
-      lassign [$decoder getRect] dx0 dy0 dx1 dy1
-      lassign $previous x y
-      lappend rects [list [$decoder getLayer] [expr {$x + $dx0}] [expr {$y + $dy0}] [expr {$x + $dx1}] [expr {$y + $dy1}]]
+    } elseif {$opcode == $odb::dbWireDecoder_RECT} {
+      # The Tcl binding cannot read a patch's offsets. Patches are the router's minimum-area fills
+      # at a via, so they are counted, and one on Metal5 stops the check.
+      dict incr ::patches [[$decoder getLayer] getName]
     }
   }
   return $rects
 }
 
+set ::patches [dict create]
 set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] eq "NULL"} {
@@ -225,6 +226,10 @@ if {$conflicts > 10} {
   fail "rule 3: [expr {$conflicts - 10}] more Metal5 shapes on or beside reserved tracks"
 }
 puts "rule 3: [llength $reserved] reserved tracks, [llength $shapes] Metal5 shapes checked on $routed routed nets"
+puts "router patches not measured: $::patches"
+if {[dict exists $::patches Metal5]} {
+  fail "rule 3: [dict get $::patches Metal5] router patches on Metal5 cannot be checked"
+}
 if {$routed == 0} {
   puts "rule 3: no signal wires yet, routing not checked"
 }
@@ -265,17 +270,39 @@ if {!$tree} {
   set rule [$block findNonDefaultRule amc_clock]
   set clock_layers [list [$tech findLayer Metal4] $metal5]
   set stub [ord::microns_to_dbu 1.0]
+  set off_layer 0
+  set worst_off 0
+  set worst_net ""
   foreach net $trunks {
     if {$rule eq "NULL" || [$net getNonDefaultRule] ne $rule} {
       fail "rule 1: trunk [$net getName] has no double-width rule"
     }
+    set longest 0
+    set where ""
     foreach rect [wire_rects $net] {
       lassign $rect layer x0 y0 x1 y1
-      if {$layer ni $clock_layers && max($x1 - $x0, $y1 - $y0) > $stub} {
-        fail "rule 1: trunk [$net getName] runs on [$layer getName]"
-        break
+      set length [expr {max($x1 - $x0, $y1 - $y0)}]
+      if {$layer ni $clock_layers && $length > $longest} {
+        set longest $length
+        set where [$layer getName]
       }
     }
+    if {$longest > $stub} {
+      incr off_layer
+      if {$off_layer <= 10} {
+        fail "rule 1: trunk [$net getName] runs [ord::dbu_to_microns $longest] um on $where"
+      }
+      if {$longest > $worst_off} {
+        set worst_off $longest
+        set worst_net "[$net getName] on $where"
+      }
+    }
+  }
+  if {$off_layer > 10} {
+    fail "rule 1: [expr {$off_layer - 10}] more trunk nets leave Metal4 and Metal5 for more than a pin stub"
+  }
+  if {$off_layer} {
+    puts "rule 1: longest segment off Metal4 and Metal5 is [ord::dbu_to_microns $worst_off] um ($worst_net)"
   }
   puts "rule 1: [llength $trunks] trunk nets checked"
   if {$routed == 0} {

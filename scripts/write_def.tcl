@@ -1,2 +1,0 @@
-read_db $::env(AMC_DB)
-write_def $::env(AMC_DEF)

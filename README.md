@@ -6,67 +6,97 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed amc, run place-5](doc/amc_placed.png)
+![Routed amc, run route-1](doc/amc_routed.png)
 
-**Status: not signed off.** The RTL is complete at full size and passes its testbench, coverage and mutant checks. The block is
-synthesized, floorplanned, gridded and placed at the real clock, and its placed timing meets the period at the slow corner. The
-scan chains, clock tree, routing, GDS and the full sign-off run have not been built.
+**Status: not signed off.** The block is routed to a GDS that the kit's DRC deck finds clean and that matches the database in
+LVS. The full sign-off run on it (run route-1, signoff-1) passes 22 of its 33 checks. The misses are listed below and in
+`signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given (records in `runs/`).
+Figures come from the runs named, at the commit given (records in `runs/`). Run route-1 is the routed database of the base
+flow at commit 804f2ab, with the bench fix of commit 4642a40 not yet in its gate-level runs.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, 6aafa9a |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, 6aafa9a |
-| Testbench runs | all pass | 8 of 8 | `signoff run --only design,bench`, 6aafa9a |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants`, 6aafa9a |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | `signoff run --only coverage`, 6aafa9a |
-| Planned size | about 31,000 cells | 64,764 logic cells with two lanes, 82,669 with three (not met) | synth-6, synth-5-lanes3 |
-| Size bar | at most 93,000 logic cells | 64,764 | synth-6, 6aafa9a |
-| Starting utilization, 2:1 outline | 52% | 51.9% (core 2,426.88 x 1,213.38 um) | place-5, 6aafa9a |
-| Placed worst slack, slow corner, ideal clocks | at least -0.37 ns | +0.23 ns | place-5, 6aafa9a |
-| Manufacturability rules 2 and 3 on the placed database | no violation | none | place-5, 6aafa9a |
-| Setup and hold, both modes, slow and fast corners | no violation | not run (no routed database) | |
-| Static IR drop | at most 3% per rail | not run | |
-| Idle power against workload power | at most 15% | not run | |
-| Three rules on the routed database | no violation | not run | |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, 4642a40 |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, 4642a40 |
+| Testbench runs on RTL | all pass | 8 of 8 | signoff-1, 804f2ab |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff-1, 804f2ab |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-1, 804f2ab |
+| Gate-level bench, synthesized and final netlists | all pass from every start | fail from some random starts (bench fault, fixed in 4642a40, not rerun by the tool) | signoff-1 |
+| Planned size | about 31,000 cells | 64,764 logic cells (not met) | synth-7, c56361a |
+| Size bar | at most 1.5 x 62,000 synthesized cells | passed | signoff-1 |
+| Starting utilization, 2:1 outline | 52% | 51.9%, 64.6% after routing | route-1 |
+| Setup, `func`, slow corner | no violation | -0.835 ns, 27 endpoints (moment square `u_mom.a_low`) | signoff-1 |
+| Setup, `shift`, slow corner | no violation | -4.276 ns, 980 endpoints (reset bypass) | signoff-1 |
+| Hold, both modes, fast corner | no violation | -0.020 ns, 2 endpoints | signoff-1 |
+| Static IR drop | at most 3% per rail | 0.12% (1.44 mV) | signoff-1 |
+| Current density against the LEF's DC limits | within | worst 27.3% of the limit (Metal1) | `check_current.py` on signoff-1 |
+| Power, busy window of the workload | | 86.25 mW (clock 33.06 mW) | signoff-1 |
+| Idle power against workload power | at most 15% | not measured yet | |
+| DRC (kit deck), LVS, router check, antennas | no violation | none | signoff-1 |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 659 to 660 flops, all shift | `scan_shift.py` on route-1 |
+| Three rules on the routed database | no violation | rule 1: 1,041 trunk nets off Metal4/5 beyond a pin stub; rule 2: 4 diodes; rule 3: clean wires, 363 patches unmeasured | `check_rules.tcl` on route-1 |
+| No control output unknown after reset (Icarus) | none | RTL: none; routed netlist: every `scan_out` unknown | `x_check.py`, route-1 |
+
+## RTL freeze
+
+The RTL is frozen at commit 4642a40 with twelve scan chains. The outline that 52% starting utilization at 2:1 fixes is a core
+of 2,426.88 x 1,213.38 um and a die of 2,447.04 x 1,236.06 um (3,024,688 um²). Later RTL changes need a reason from a
+report, a review or a failing test. From the freeze on, CI also runs coverage.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table with the retention that the model measures
-  (`doc/design_review.rst`).
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table (`doc/design_review.rst`).
 - Bit-exact reference model with its self-test (`model/`).
-- RTL of every unit at full size (`rtl/`), with `LANES` = 2, the count nearest the planned size (runs/synth-2, runs/place-4).
-- Placement at 7.30 ns with scan flops, clock gates, 5% derates and 0.22 ns uncertainty: worst slack +0.23 ns at the slow
-  corner with ideal clocks (runs/place-5).
-- Self-checking top-level testbench of eight runs (`tb/`, cases in `tests/cases/` from `tests/gen_cases.py`).
-- Constraints for `func` and `shift` (`constraints/`), the flow through detailed placement with the floorplan, grid, scan
-  replacement and rule set-up (`flow/`), and the floorplan, rule and flow checks (`scripts/`).
+- RTL of every unit at full size (`rtl/`), with `LANES` = 2, the count nearest the planned size.
+- Scan: 12 chains stitched by location after placement, none over 700 flops, none mixing clocks or ending on a
+  synchronizer's first stage, each flushed by the shift simulation on the routed netlist.
+- Clock tree: one tree per clock root and per clock gate, SRAM clocks hung 0.6 to 0.9 ns ahead of their capture flops,
+  the double-width rule on the trunks, and a per-branch report of skew and insertion delay (`clock_branches.txt`).
+- Routing with the reserved Metal5 tracks held empty, antenna repair, GDS without metal fill. The kit's DRC deck, LVS, the
+  router's check, antennas, grid, IR drop and current density pass.
+- Constraints for `func` and `shift`, with every exception's reason; the tool's `sdc`, `constrained` and `exceptions`
+  checks pass.
 
 Open (each listed in `signoff/pending`):
 
-- Neither lane count comes near the planned 31,000 cells: 64,764 logic cells with two lanes and 82,669 with three
-  (runs/place-4, runs/place-5). No function was cut to approach it.
-- Scan chain stitching and the shift simulation, the clock tree, routing, GDS, the full sign-off run, power and IR drop.
-- Two mutants survive every run because they change no output: an extra SRAM write to a row that is always rewritten before
-  it is read (`amc_buffer`), and a step index whose two values select the same decode arm (`amc_prune`).
+- Setup in `func`: the moment unit's 12-bit square is one stage of about 30 cells and misses by 0.835 ns with the sign-off
+  extraction. The ECO stage (`flow/eco.tcl`) takes it to -0.07 ns with that extraction; the ECO database is not yet
+  signed off. Splitting the square over two stages is the RTL fix.
+- Setup in `shift`: the reset synchronizer bypass hands the raw reset to the synchronous reset net, and the reset inputs'
+  7.3 ns bound then covers the whole reset fan-out. The flow repairs `func` timing only.
+- Hold misses of 0.020 ns at two scan inputs, clock slew at 33 flops whose leaf buffer stands far from them, the slew of
+  the `scan_mode` net and the load of 31 SRAM read-data pins. The ECO stage repairs the last two.
+- Rule 1 on routed wires: the global router's clock layer range did not hold the trunks.
+- Every chain ends on a flop without reset, so the scan outputs are unknown after reset; the stitching now ends each chain
+  on a flop with a synchronous reset, which takes effect at the next build.
+- The tool's `rtl` check leaves 1,437 registers unmatched by name and one differing; not analysed yet.
+- Neither lane count comes near the planned 31,000 cells (64,764 logic cells with two lanes, 82,669 with three). No function
+  was cut to approach it.
+- Two mutants survive: an extra SRAM write to a row that is always rewritten before it is read (`amc_buffer`), and a step
+  index whose two values select the same decode arm (`amc_prune`).
 
 The block is flat, so there is no hierarchy to time flat.
 
 ## Use
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
-cases, the sign-off tool's lock, design, bench and mutant checks, the flow through global placement with the project's checks,
-and the sign-off tool's early run on the placed database. It took 11 minutes 35 seconds on a clean checkout with four threads.
+cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
+through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
+database. Its time on a clean checkout is given in the closing lines of this file.
 
 | Command | Result |
 |---|---|
 | `make test` | the checks above |
-| `make place` | synthesis, floorplan, grid and placement in `build/flow`, with the rule, floorplan and flow checks |
+| `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow`, with the rule, floorplan, flow and size checks |
+| `make final` | clock tree, global and detailed routing, fill and the base flow's GDS |
+| `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS |
+| `make signoff` | everything from a clean work area to the ECO's GDS, the sign-off run, and the own checks (hours, outside CI) |
+| `make own-checks` | rules on routed wires, size, scan shift, four-state check, current density, idle power |
 | `make count` | synthesis with two and three lanes and both cell counts |
 | `python3 tests/gen_cases.py` | regenerates the testbench's cases from the model |
 | `python3 model/retention.py` | the retention study of the review |
@@ -76,7 +106,8 @@ Each flow stage is redone only when the content of its inputs changes. `build/` 
 ## Tools
 
 - `signoff`, the machine's sign-off command, which judges every check named above.
-- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Python 3 (NumPy optional).
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`, Verilator 5, Icarus Verilog 13, KLayout,
+  Python 3 (NumPy optional).
 - The IHP SG13G2 kit in `$PDK_ROOT`, with its standard cells and the RM_IHPSG13_1P_256x48 and 256x32 SRAMs.
 
 ## Layout of the repository
@@ -89,6 +120,6 @@ Each flow stage is redone only when the content of its inputs changes. `build/` 
 | `tb/`, `tests/` | top-level testbench, case generator and generated cases |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and Tcl hooks |
-| `scripts/` | floorplan, rule and flow checks, cell count |
+| `scripts/` | floorplan, rule, flow, size, current-density and idle-power checks, scan shift and four-state simulations |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
