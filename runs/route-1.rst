@@ -106,6 +106,11 @@ Own checks on the same database:
   2 failed on four antenna diodes that the router's repair placed against padded flops. Rule 3 found no Metal5 wire on or
   beside a reserved track, but 363 router patches on Metal5 cannot be measured, so the check fails.
 - Scan shift (``scripts/scan_shift.py`` on the routed netlist): all 12 chains shift with their stitched lengths.
+- Idle power (``scripts/check_idle_power.py`` on two power runs, ``signoff/amc.toml`` and ``signoff/amc_idle.toml``):
+  passed. Standard-cell power is 11.29 mW in the idle window and 84.91 mW in the busy window, 13.3%. Of the idle power,
+  8.87 mW is the clock tree above the gates and the ungated flops.
+- Four-state check (``scripts/x_check.py`` on the routed netlist): failed. Every ``scan_out`` is unknown after reset,
+  because each chain ends on a flop without reset. The RTL run passes.
 - Current density (``scripts/check_current.py`` on the sign-off IR output): passed, the worst use 27.3% of the limit on
   Metal1 and 4.4% on Via1 to Via3. TopMetal1 carries no current in that analysis, because its pins are the feed points.
 

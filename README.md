@@ -34,7 +34,7 @@ flow at commit 804f2ab, with the bench fix of commit 4642a40 not yet in its gate
 | Static IR drop | at most 3% per rail | 0.12% (1.44 mV) | signoff-1 |
 | Current density against the LEF's DC limits | within | worst 27.3% of the limit (Metal1) | `check_current.py` on signoff-1 |
 | Power, busy window of the workload | | 86.25 mW (clock 33.06 mW) | signoff-1 |
-| Idle power against workload power | at most 15% | not measured yet | |
+| Standard-cell idle power against workload power | at most 15% | 13.3% (11.29 mW against 84.91 mW) | `check_idle_power.py` on route-1 |
 | DRC (kit deck), LVS, router check, antennas | no violation | none | signoff-1 |
 | Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 659 to 660 flops, all shift | `scan_shift.py` on route-1 |
 | Three rules on the routed database | no violation | rule 1: 1,041 trunk nets off Metal4/5 beyond a pin stub; rule 2: 4 diodes; rule 3: clean wires, 363 patches unmeasured | `check_rules.tcl` on route-1 |
@@ -87,7 +87,7 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. Its time on a clean checkout is given in the closing lines of this file.
+database. On a clean checkout with an empty HOME it took 11 minutes 49 seconds (commit 1b6cd1f, four flow threads).
 
 | Command | Result |
 |---|---|
