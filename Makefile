@@ -132,21 +132,25 @@ $(ECO)/6_1_fill.odb: $(RESULTS)/6_final.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flo
 	  </dev/null > $(WORK)/logs/ihp-sg13g2/amc/eco/6_0_eco.log 2>&1
 
 eco: final $(ECO)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	AMC_DB=$(ECO)/6_final.odb AMC_NETLIST=$(WORK)/6_eco.v \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
 
 # SIGN-OFF
 # The whole sign-off from a clean work area, then the project's own checks on the final database.
-# It takes hours and runs outside CI.
-REPORTS := $(WORK)/reports/ihp-sg13g2/amc/base
-SIGNOFF := build/signoff/amc
+# It takes hours and runs outside CI. The final database is the base flow's; the ECO stage is run
+# on its own (make eco) until its database is the better one (runs/eco-1).
+REPORTS   := $(WORK)/reports/ihp-sg13g2/amc/base
+SIGNOFF   := build/signoff/amc
+FINAL_DB  := $(RESULTS)/6_final.odb
+FINAL_NET := $(WORK)/6_final.v
 
 .PHONY: signoff signoff-run own-checks rules-routed size scan-shift x-check current idle-power
 
 signoff:
 	$(MAKE) clean
-	$(MAKE) eco
+	$(MAKE) final
 	$(MAKE) -k signoff-run own-checks
 
 signoff-run:
@@ -156,23 +160,23 @@ signoff-run:
 own-checks: rules-routed size scan-shift x-check current idle-power
 
 rules-routed: $(VARS)
-	$(call CHECK,check_rules,$(ECO)/6_final.odb)
-	$(call CHECK,check_floorplan,$(ECO)/6_final.odb)
+	$(call CHECK,check_rules,$(FINAL_DB))
+	$(call CHECK,check_floorplan,$(FINAL_DB))
 
 size: $(VARS)
-	$(call CHECK,check_size,$(ECO)/6_final.odb)
+	$(call CHECK,check_size,$(FINAL_DB))
 
 scan-shift:
-	python3 scripts/scan_shift.py $(WORK)/6_eco.v $(REPORTS)/scan_chains.txt
+	python3 scripts/scan_shift.py $(FINAL_NET) $(REPORTS)/scan_chains.txt
 
 x-check: x-check-rtl
-	python3 scripts/x_check.py $(WORK)/6_eco.v
+	python3 scripts/x_check.py $(FINAL_NET)
 
 current:
-	python3 scripts/check_current.py $(SIGNOFF) $(ECO)/6_final.odb
+	python3 scripts/check_current.py $(SIGNOFF) $(FINAL_DB)
 
 idle-power:
-	signoff run signoff/amc_idle.toml --only power -j $(NUM_CORES) --out build/signoff/amc_idle || true
+	signoff run signoff/amc_idle.toml --only power -j $(NUM_CORES) --out build/signoff/amc_idle
 	python3 scripts/check_idle_power.py $(SIGNOFF)/report.json build/signoff/amc_idle/report.json
 
 signoff-early: place

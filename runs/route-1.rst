@@ -118,3 +118,11 @@ Fixes that followed: the ECO stage (``flow/eco.tcl``) repairs slew, capacitance,
 the sign-off extraction of each corner, with ``scan_mode`` released during ``repair_design`` and the clock tree held in
 place, and routes the changed nets again (run eco-1). The crossings got their ``[[crossing]]`` entries. The bench got its
 start-up fix.
+
+Repeat after the bench fix (base-function)
+------------------------------------------
+
+``signoff run signoff/amc.toml --only gatesim,crossings,rtl -j 8`` on the same database, with the bench of commit 4642a40
+and the ``[[crossing]]`` entries: gatesim passed every run on both netlists from three random starts and from all ones, and
+crossings passed (each crossing listed and of its scheme's structure). The rtl check is unchanged: 1,437 registers are
+unmatched by name and ``u_buf.tag_offset[0]`` differs.

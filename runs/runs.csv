@@ -14,3 +14,4 @@ synth-6,6aafa9a,synthesis,2,125679,64764,,,,,,,place-5.rst
 place-5,6aafa9a,detailed placement,2,,,0.00,0.00,,,,2944721,place-5.rst
 synth-7,c56361a,synthesis,2,125673,64764,,,,,,,route-1.rst
 route-1,804f2ab,detailed route and sign-off,2,,,-0.835,-9.01,-0.020,0,0,2944728,route-1.rst
+eco-1,bf8b379,ECO on the routed database,2,,,-24.443,-543.1,-0.088,,,2944728,eco-1.rst

@@ -1,9 +1,9 @@
 include = "signoff/amc.limits.toml"
 design = "design.json"
 
-# The final database is the ECO's; the base flow's routed database is read as variant base.
+# The final database is the base flow's; the ECO database is read as variant eco (run eco-1).
 [vars]
-variant = "eco"
+variant = "base"
 
 [files]
 synth = "build/flow/results/ihp-sg13g2/amc/base/1_2_yosys.v"

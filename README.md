@@ -9,13 +9,15 @@ at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the proje
 ![Routed amc, run route-1](doc/amc_routed.png)
 
 **Status: not signed off.** The block is routed to a GDS that the kit's DRC deck finds clean and that matches the database in
-LVS. The full sign-off run on it (run route-1, signoff-1) passes 22 of its 33 checks. The misses are listed below and in
-`signoff/pending`. The RTL is frozen (see below).
+LVS. The full sign-off run on it (run route-1, signoff-1) and the repeat of three checks (base-function) leave five checks
+open: slack, clocks, electrical, rtl and record. The project's own rule check also fails on rule 1. The misses are listed
+below and in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
 Figures come from the runs named, at the commit given (records in `runs/`). Run route-1 is the routed database of the base
-flow at commit 804f2ab, with the bench fix of commit 4642a40 not yet in its gate-level runs.
+flow at commit 804f2ab. Its gate-level, crossing and rtl checks were repeated on the same database with the bench fix and
+the crossing entries of commit 4642a40 (run base-function).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
@@ -24,7 +26,8 @@ flow at commit 804f2ab, with the bench fix of commit 4642a40 not yet in its gate
 | Testbench runs on RTL | all pass | 8 of 8 | signoff-1, 804f2ab |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff-1, 804f2ab |
 | Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-1, 804f2ab |
-| Gate-level bench, synthesized and final netlists | all pass from every start | fail from some random starts (bench fault, fixed in 4642a40, not rerun by the tool) | signoff-1 |
+| Gate-level bench, synthesized and final netlists | all pass from every start | all pass (from three random starts and all ones) | base-function, 4642a40 bench on route-1 |
+| Clock-domain crossings | every crossing listed with its scheme | all listed and of their scheme's structure | base-function, on route-1 |
 | Planned size | about 31,000 cells | 64,764 logic cells (not met) | synth-7, c56361a |
 | Size bar | at most 1.5 x 62,000 synthesized cells | passed | signoff-1 |
 | Starting utilization, 2:1 outline | 52% | 51.9%, 64.6% after routing | route-1 |
@@ -65,12 +68,13 @@ Closed:
 Open (each listed in `signoff/pending`):
 
 - Setup in `func`: the moment unit's 12-bit square is one stage of about 30 cells and misses by 0.835 ns with the sign-off
-  extraction. The ECO stage (`flow/eco.tcl`) takes it to -0.07 ns with that extraction; the ECO database is not yet
-  signed off. Splitting the square over two stages is the RTL fix.
+  extraction. The ECO stage (`flow/eco.tcl`, run eco-1) repaired it to -0.07 ns before rerouting, but left 46 nets without
+  a complete route and 60 antenna violations, so its database is not adopted (runs/eco-1). Splitting the square over two
+  stages is the RTL fix.
 - Setup in `shift`: the reset synchronizer bypass hands the raw reset to the synchronous reset net, and the reset inputs'
   7.3 ns bound then covers the whole reset fan-out. The flow repairs `func` timing only.
 - Hold misses of 0.020 ns at two scan inputs, clock slew at 33 flops whose leaf buffer stands far from them, the slew of
-  the `scan_mode` net and the load of 31 SRAM read-data pins. The ECO stage repairs the last two.
+  the `scan_mode` net and the load of 31 SRAM read-data pins. The ECO stage repaired the last two in eco-1.
 - Rule 1 on routed wires: the global router's clock layer range did not hold the trunks.
 - Every chain ends on a flop without reset, so the scan outputs are unknown after reset; the stitching now ends each chain
   on a flop with a synchronous reset, which takes effect at the next build.
