@@ -10,7 +10,8 @@ at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the proje
 
 **Status: not signed off.** The block is routed to a GDS that the kit's DRC deck finds clean and that matches the database in
 LVS. The full sign-off run on it (run route-1, signoff-1) and the repeat of three checks (base-function) leave five checks
-open: slack, clocks, electrical, rtl and record. The project's own rule check also fails on rule 1. The misses are listed
+open: slack, clocks, electrical, rtl and record. Of the own checks, the rule check and the four-state check on the routed
+netlist fail. The misses are listed
 below and in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
