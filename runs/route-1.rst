@@ -33,8 +33,10 @@ balance the gated branches against the root, which puts the insertion delay at 3
    u_buf.ping\[0\].u_sram.u_macro                  3.105 ns, 15 buffers below core_clk
 
 The root branch's spread comes from the clock gates, which are its sinks and sit 1.9 ns from the port. The SRAM clock pins
-arrive 0.6 to 0.9 ns before their capture flops, somewhat more than the 0.5 ns asked, because the nearest trunk net with
-a free load slot was chosen. After the tree, timing repair left a worst slack of -1.49 ns in the flow's own report.
+arrive 0.58 to 0.75 ns before their capture flops, a little more than the 0.5 ns asked. The chosen trunk nets lie up to
+1.84 mm from the SRAM clock pins, because the selection weighs distance at only 0.4 ns a millimetre, and those long wires
+are the longest off-layer segments of rule 1 below. After the tree, timing repair left a worst slack of -1.49 ns in the
+flow's own report.
 
 Global and detailed routing
 ---------------------------

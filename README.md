@@ -11,8 +11,7 @@ at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the proje
 **Status: not signed off.** The block is routed to a GDS that the kit's DRC deck finds clean and that matches the database in
 LVS. The full sign-off run on it (run route-1, signoff-1) and the repeat of three checks (base-function) leave five checks
 open: slack, clocks, electrical, rtl and record. Of the own checks, the rule check and the four-state check on the routed
-netlist fail. The misses are listed
-below and in `signoff/pending`. The RTL is frozen (see below).
+netlist fail. The misses are listed below and in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
@@ -59,7 +58,7 @@ Closed:
 - RTL of every unit at full size (`rtl/`), with `LANES` = 2, the count nearest the planned size.
 - Scan: 12 chains stitched by location after placement, none over 700 flops, none mixing clocks or ending on a
   synchronizer's first stage, each flushed by the shift simulation on the routed netlist.
-- Clock tree: one tree per clock root and per clock gate, SRAM clocks hung 0.6 to 0.9 ns ahead of their capture flops,
+- Clock tree: one tree per clock root and per clock gate, SRAM clocks hung 0.58 to 0.75 ns ahead of their capture flops,
   the double-width rule on the trunks, and a per-branch report of skew and insertion delay (`clock_branches.txt`).
 - Routing with the reserved Metal5 tracks held empty, antenna repair, GDS without metal fill. The kit's DRC deck, LVS, the
   router's check, antennas, grid, IR drop and current density pass.
@@ -80,6 +79,8 @@ Open (each listed in `signoff/pending`):
 - Every chain ends on a flop without reset, so the scan outputs are unknown after reset; the stitching now ends each chain
   on a flop with a synchronous reset, which takes effect at the next build.
 - The tool's `rtl` check leaves 1,437 registers unmatched by name and one differing; not analysed yet.
+- `make signoff` has not run in one piece. Its stages ran one by one for route-1 (`make final`, the sign-off run, and each
+  own check by hand).
 - Neither lane count comes near the planned 31,000 cells (64,764 logic cells with two lanes, 82,669 with three). No function
   was cut to approach it.
 - Two mutants survive: an extra SRAM write to a row that is always rewritten before it is read (`amc_buffer`), and a step
