@@ -4,7 +4,7 @@ Fretwork-AMC design plan
 
 Fretwork-AMC classifies the modulation order of a live backhaul link. It takes equalized symbols in blocks of 2,048, forms
 fourth- and sixth-order cumulants to keep the two most likely square QAM orders, scores the block's likelihood under each of
-them and reports the winner. The block is one flat level, ``amc``, closed on IHP SG13G2 at 137 MHz with about 31,000 cells and
+them and reports the winner. The block is one flat level, ``amc``, closed on IHP SG13G2 at 137 MHz with about 65,000 logic cells and
 nine SRAMs. The port-level behaviour is specified in the interface document; this plan gives the structure behind it.
 
 Units and data flow
@@ -61,6 +61,15 @@ buffer once per retained order, and the decision unit sends the result.
 
 ``LANES`` sets the size. Two lanes are planned and two or three are accepted. Every lane reads one 48-bit word (two symbols) every
 second cycle, so each lane scores one symbol a cycle and a pass takes ``2 * ceil(1024 / LANES)`` cycles.
+
+Size
+====
+
+The specification estimates the block at about 31,000 cells. Synthesis of the full RTL with ``LANES`` = 2, nothing cut and
+nothing padded, gives 64,764 logic cells (run synth-7), and three lanes give 82,669. We therefore plan for about 65,000 logic
+cells with two lanes and keep the specification's figure as its estimate. The size check holds
+the placed design's logic cells to within 15% of that figure, and the sign-off's size bar holds logic cells and inverters to
+1.5 times the locked 62,000.
 
 The arithmetic is given once, in the interface document, as integer formulas with their rounding. Each per-symbol term of the
 moment unit fits 31 bits, so the sums stay under 43 bits. Pruning normalizes with fixed shifts that hold the nominal signal

@@ -16,9 +16,11 @@ read_db $::env(AMC_CHECK_DB)
 set block [ord::get_db_block]
 
 # SIZE TARGETS
-# The plan asks for about 31,000 cells. The size bar holds logic cells and inverters, without
-# buffers, delay cells and ties, to 1.5 times the locked size, which is read from the locked limits.
-set planned 31000
+# The plan's corrected size is about 65,000 logic cells with two lanes, and the count must stay
+# within 15% of it. The size bar holds logic cells and inverters, without buffers, delay cells and
+# ties, to 1.5 times the locked size, which is read from the locked limits.
+set planned 65000
+set tolerance 0.15
 set size_bar 0
 set limits [file join [file dirname [info script]] .. signoff amc.limits.toml]
 if {[catch {open $limits} stream]} {
@@ -112,6 +114,9 @@ if {$count(macro) != 9} {
 }
 if {$count(logic) == 0} {
   fail "no logic cells found"
+}
+if {abs(double($count(logic)) / $planned - 1) > $tolerance} {
+  fail [format "%d logic cells are more than %.0f%% from the planned %d" $count(logic) [expr {100 * $tolerance}] $planned]
 }
 if {$size_bar > 0 && $sized > $size_bar} {
   fail [format "%d logic cells and inverters exceed the size bar of %.0f" $sized $size_bar]

@@ -64,3 +64,7 @@ max = 2400
 [[goal]]
 figure = "bench_stall_cycles"
 max = 0
+
+[[goal]]
+figure = "die_area_um2"
+max = 3024689
