@@ -62,10 +62,15 @@ $(STAMPS)/route: $(INPUTS)/flow/route.tcl
 	rm -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
+$(STAMPS)/finish: $(INPUTS)/flow/extraction.tcl
+	rm -f $(RESULTS)/6_final.odb
+	touch $@
+
 # CHECKS
 # The checks run in the flow's own environment (libraries, corners, layers) and fail when they
 # cannot run.
 VARS  := $(WORK)/objects/ihp-sg13g2/amc/base/vars.tcl
+REPORTS := $(WORK)/reports/ihp-sg13g2/amc/base
 CHECK  = cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_CHECK_DB=$(2) $(3) openroad -exit -no_init -no_splash \
          -threads $(NUM_CORES) $(ROOT)/scripts/$(1).tcl
 
@@ -97,17 +102,26 @@ flow-ci: floorplan $(STAMPS)/place $(STAMPS)/stitch $(VARS)
 	$(call CHECK,check_floorplan,$(RESULTS)/3_3_place_gp.odb)
 	$(call CHECK,check_size,$(RESULTS)/3_3_place_gp.odb)
 
+# Both modes are reported after each stage from the clock tree on, since the flow repairs func
+# with scan_en free and shift would otherwise first be timed at sign-off.
+MODES = $(call CHECK,report_mode,$(1),AMC_CHECK_SDC=$(ROOT)/constraints/amc_func.sdc \
+          AMC_MODE_REPORT=$(REPORTS)/func_$(2).txt) && \
+        $(call CHECK,report_mode,$(1),AMC_CHECK_SDC=$(ROOT)/constraints/amc_shift.sdc \
+          AMC_MODE_REPORT=$(REPORTS)/shift_$(2).txt)
+
 cts: place $(STAMPS)/cts
 	$(ORFS) cts
 	$(call CHECK,check_floorplan,$(RESULTS)/4_cts.odb)
+	$(call MODES,$(RESULTS)/4_cts.odb,cts)
 
 global-route: cts $(STAMPS)/route
 	$(ORFS) $(RESULTS)/5_1_grt.odb
+	$(call MODES,$(RESULTS)/5_1_grt.odb,grt)
 
 route: global-route
 	$(ORFS) route
 
-final: route
+final: route $(STAMPS)/finish
 	$(ORFS) finish
 	AMC_DB=$(RESULTS)/6_final.odb AMC_NETLIST=$(WORK)/6_final.v \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
@@ -141,7 +155,6 @@ eco: final $(ECO)/6_1_fill.odb
 # The whole sign-off from a clean work area, then the project's own checks on the final database.
 # It takes hours and runs outside CI. The final database is the base flow's; the ECO stage is run
 # on its own (make eco) until its database is the better one (runs/eco-1).
-REPORTS   := $(WORK)/reports/ihp-sg13g2/amc/base
 SIGNOFF   := build/signoff/amc
 FINAL_DB  := $(RESULTS)/6_final.odb
 FINAL_NET := $(WORK)/6_final.v
@@ -154,7 +167,7 @@ signoff:
 	$(MAKE) -k signoff-run own-checks
 
 signoff-run:
-	signoff run signoff/amc.toml -j $(NUM_CORES) --out $(SIGNOFF)
+	signoff run signoff/amc.toml -j $(NUM_CORES) --record --out $(SIGNOFF)
 
 # The checks that read the sign-off run's outputs follow it.
 own-checks: rules-routed size scan-shift x-check current idle-power
@@ -222,3 +235,4 @@ x-check-rtl:
 
 early-ci: flow-ci
 	signoff run signoff/amc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early-ci
+include mk/power.mk

@@ -66,18 +66,13 @@ set_output_delay {*}$core_outside -max 20.0 [get_ports {m_axis_tdata[*] m_axis_t
 set_output_delay {*}$core_outside -min 0.0 [get_ports {m_axis_tdata[*] m_axis_tvalid m_axis_tlast m_axis_tuser}]
 
 # RESETS
-# Both resets are asynchronous to either clock and are sampled only by the reset synchronizers
-# (and by the synchronizer bypass in test). The delay is bounded to one core period instead of a
-# clock relation, and removal is not checked because the synchronizers resolve the release.
-set_input_delay {*}$core_outside -max 0.0 [get_ports core_rst_n]
+# Test mode bypasses the reset synchronizers, so each reset input reaches the synchronous reset
+# of its own domain as data. The tester drives it like a scan input, against that domain's shift
+# clock with the scan ports' budget, and its hold check stays.
+set_input_delay {*}$core_outside -max 20.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
-set_input_delay {*}$eq_outside -max 0.0 [get_ports eq_rst_n]
+set_input_delay {*}$eq_outside -max 20.0 [get_ports eq_rst_n]
 set_input_delay {*}$eq_outside -min 0.0 [get_ports eq_rst_n]
-
-# Reset inputs into the synchronizers of both domains, bounded to one core period.
-set_max_delay 7.3 -ignore_clock_latency -from $resets
-# Hold is not checked on asynchronous reset inputs, the synchronizers resolve the release.
-set_false_path -hold -from $resets
 
 # CLOCK DOMAIN CROSSINGS
 set core_synchronizers [get_cells {u_ingress.u_write_ptr_sync.meta*}]
@@ -85,12 +80,15 @@ set eq_synchronizers   [get_cells {u_ingress.u_read_ptr_sync.meta* u_ingress.u_l
 set fifo_words         [get_cells {u_ingress.slot*word*}]
 
 # Gray pointers and the read-side release flag cross into two-flop synchronizers. One core period
-# bounds the skew between pointer bits.
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks eq_clk] -to $core_synchronizers
-set_max_delay 7.3 -ignore_clock_latency -from [get_clocks core_clk] -to $eq_synchronizers
+# bounds the skew between pointer bits. The bound starts at the other domain's registers, because
+# in this mode a reset input also reaches the synchronizers, as shift data with its own budget.
+set eq_registers   [all_registers -clock eq_clk]
+set core_registers [all_registers -clock core_clk]
+set_max_delay 7.3 -ignore_clock_latency -from $eq_registers -to $core_synchronizers
+set_max_delay 7.3 -ignore_clock_latency -from $core_registers -to $eq_synchronizers
 # Hold is meaningless between asynchronous clocks, the synchronizers take any arrival.
-set_false_path -hold -from [get_clocks eq_clk] -to $core_synchronizers
-set_false_path -hold -from [get_clocks core_clk] -to $eq_synchronizers
+set_false_path -hold -from $eq_registers -to $core_synchronizers
+set_false_path -hold -from $core_registers -to $eq_synchronizers
 
 # FIFO words are held data. A word is written before its pointer value leaves the synchronizer,
 # so one core period bounds the read path.
