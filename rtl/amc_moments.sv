@@ -31,15 +31,16 @@ module amc_moments (
   // no stage below carries more than about 24 bits. Wide sums are split into a low part with a
   // registered carry and a high part one stage later.
 
-  // Reduces up to 24 rows to two with levels of 3:2 counters. Unused rows are zero and fold away.
-  function automatic logic [1:0][63:0] compress(input logic [23:0][63:0] rows);
+  // Reduces up to 24 rows with levels of 3:2 counters. Seven levels leave two rows, five leave at
+  // most four. Unused rows are zero and fold away.
+  function automatic logic [23:0][63:0] reduce(input logic [23:0][63:0] rows, input int levels);
     logic [23:0][63:0] current;
     logic [23:0][63:0] reduced;
     int count;
     int used;
     current = rows;
     count   = 24;
-    for (int level = 0; level < 8; level++) begin
+    for (int level = 0; level < levels; level++) begin
       reduced = '0;
       used    = 0;
       for (int i = 0; i < 8; i++) begin
@@ -58,7 +59,13 @@ module amc_moments (
       count   = used + count - 3 * (count / 3);
       current = reduced;
     end
-    return {current[1], current[0]};
+    return current;
+  endfunction
+
+  function automatic logic [1:0][63:0] compress(input logic [23:0][63:0] rows);
+    logic [23:0][63:0] reduced;
+    reduced = reduce(rows, 7);
+    return {reduced[1], reduced[0]};
   endfunction
 
   function automatic logic [63:0] sum_rows(input logic [23:0][63:0] rows);
@@ -69,7 +76,7 @@ module amc_moments (
 
   // Square of m, or of -(m+1) when negative is set, from folded partial-product rows. Each cross
   // term m[i]*m[j] with i < j is placed once at weight i+j+1, and (m+1)^2 = m*m + 2*m + 1.
-  function automatic logic [25:0] square_of(input logic [11:0] magnitude, input logic negative);
+  function automatic logic [23:0][63:0] square_rows(input logic [11:0] magnitude, input logic negative);
     logic [23:0][63:0] rows;
     rows = '0;
     for (int i = 0; i < 12; i++) begin
@@ -79,7 +86,11 @@ module amc_moments (
       end
     end
     rows[12] = negative ? 64'({magnitude, 1'b1}) : 64'd0;
-    return 26'(sum_rows(rows));
+    return rows;
+  endfunction
+
+  function automatic logic [25:0] square_of(input logic [11:0] magnitude, input logic negative);
+    return 26'(sum_rows(square_rows(magnitude, negative)));
   endfunction
 
   function automatic logic [16:0] product_of(input logic [10:0] x, input logic [5:0] y);
@@ -299,30 +310,43 @@ module amc_moments (
   // STAGE 5: PARTIAL SQUARES OF A AND B/2
   // Each square is split at bit 12 into two squares and a cross product, and the cross product
   // again at bit 6 of its low factor.
+  // The 12-bit squares of the low halves are registered as carry-save rows and resolved by the
+  // adder of stage 6, because their rows and carry chain together do not fit the 137 MHz cycle.
+  logic [1:0][63:0] a_low_pair;
+  logic [1:0][63:0] h_low_pair;
   logic [21:0] a_high;              // |a|[22:12]^2
   logic [16:0] a_cross_high;        // |a|[22:12] * |a|[11:6]
   logic [16:0] a_cross_low;         // |a|[22:12] * |a|[5:0]
-  logic [23:0] a_low;               // |a|[11:0]^2
+  logic [23:0] a_low_sum;           // |a|[11:0]^2 = sum + carry
+  logic [23:0] a_low_carry;
   logic [21:0] h_high;
   logic [16:0] h_cross_high;
   logic [16:0] h_cross_low;
-  logic [23:0] h_low;
+  logic [23:0] h_low_sum;
+  logic [23:0] h_low_carry;
   logic [23:0] p_stage5;
+
+  assign a_low_pair = compress(square_rows(abs_a[11:0], 1'b0));
+  assign h_low_pair = compress(square_rows(abs_h[11:0], 1'b0));
 
   always_ff @(posedge gated_clk) begin
     a_high       <= 22'(square_of({1'b0, abs_a[22:12]}, 1'b0));
     a_cross_high <= product_of(abs_a[22:12], abs_a[11:6]);
     a_cross_low  <= product_of(abs_a[22:12], abs_a[5:0]);
-    a_low        <= 24'(square_of(abs_a[11:0], 1'b0));
+    a_low_sum    <= a_low_pair[0][23:0];
+    a_low_carry  <= a_low_pair[1][23:0];
     h_high       <= 22'(square_of({1'b0, abs_h[22:12]}, 1'b0));
     h_cross_high <= product_of(abs_h[22:12], abs_h[11:6]);
     h_cross_low  <= product_of(abs_h[22:12], abs_h[5:0]);
-    h_low        <= 24'(square_of(abs_h[11:0], 1'b0));
+    h_low_sum    <= h_low_pair[0][23:0];
+    h_low_carry  <= h_low_pair[1][23:0];
     p_stage5     <= p_stage4;
   end
 
   // STAGE 6: LOW HALVES OF A^2 AND (B/2)^2
   // The cross terms sit at weight 2^13 and 2^19, and only their bits below 2^24 are added here.
+  logic [23:0][63:0] a_square_rows;
+  logic [23:0][63:0] h_square_rows;
   logic [23:0] a_square_low;
   logic [1:0]  a_square_carry;
   logic [21:0] a_high_stage6;
@@ -335,11 +359,22 @@ module amc_moments (
   logic [11:0] h_cross_high_top;
   logic [23:0] p_stage6;
 
+  always_comb begin
+    a_square_rows    = '0;
+    a_square_rows[0] = 64'(a_low_sum);
+    a_square_rows[1] = 64'(a_low_carry);
+    a_square_rows[2] = 64'({a_cross_low[10:0], 13'd0});
+    a_square_rows[3] = 64'({a_cross_high[4:0], 19'd0});
+    h_square_rows    = '0;
+    h_square_rows[0] = 64'(h_low_sum);
+    h_square_rows[1] = 64'(h_low_carry);
+    h_square_rows[2] = 64'({h_cross_low[10:0], 13'd0});
+    h_square_rows[3] = 64'({h_cross_high[4:0], 19'd0});
+  end
+
   always_ff @(posedge gated_clk) begin
-    {a_square_carry, a_square_low} <= {2'b0, a_low} + {2'b0, a_cross_low[10:0], 13'd0} +
-                                      {2'b0, a_cross_high[4:0], 19'd0};
-    {h_square_carry, h_square_low} <= {2'b0, h_low} + {2'b0, h_cross_low[10:0], 13'd0} +
-                                      {2'b0, h_cross_high[4:0], 19'd0};
+    {a_square_carry, a_square_low} <= 26'(sum_rows(a_square_rows));
+    {h_square_carry, h_square_low} <= 26'(sum_rows(h_square_rows));
     a_high_stage6    <= a_high;
     a_cross_low_top  <= a_cross_low[16:11];
     a_cross_high_top <= a_cross_high[16:5];
@@ -390,14 +425,15 @@ module amc_moments (
     p_stage8  <= p_stage7;
   end
 
-  // STAGE 9: Q6 PRODUCT IN CARRY-SAVE FORM
+  // STAGE 9: Q6 PRODUCT AS FOUR ROWS
   // p reaches 2^23 and q4 reaches 2^30 only for the symbol (-2048, -2048), so the product is 30x23
-  // and that symbol sets bit 53 of the sum row, which gives q6 = 2^29. All rows are positive and
-  // below 2^53, so the two outputs add up to q4*p without wrapping.
+  // and that symbol sets bit 53 of the first row, which gives q6 = 2^29. All rows are positive and
+  // below 2^53, so the four add up to q4*p without wrapping.
+  // The 23 product rows pass five of their seven counter levels here and the last two in stage 10,
+  // because the full tree from the wide operand fan-out does not fit the 137 MHz cycle.
   logic [23:0][63:0] q6_rows;
-  logic [1:0][63:0]  q6_pair;
-  logic [53:0]       q6_sum;
-  logic [53:0]       q6_carry;
+  logic [23:0][63:0] q6_reduced;
+  logic [3:0][53:0]  q6_partial;
 
   always_comb begin
     q6_rows = '0;
@@ -406,25 +442,30 @@ module amc_moments (
     end
   end
 
-  assign q6_pair = compress(q6_rows);
+  assign q6_reduced = reduce(q6_rows, 5);
 
   always_ff @(posedge gated_clk) begin
-    q6_sum   <= {p_stage8[23], q6_pair[0][52:0]};
-    q6_carry <= q6_pair[1][53:0];
+    q6_partial[0] <= {p_stage8[23], q6_reduced[0][52:0]};
+    q6_partial[1] <= q6_reduced[1][53:0];
+    q6_partial[2] <= q6_reduced[2][53:0];
+    q6_partial[3] <= q6_reduced[3][53:0];
   end
 
   // STAGE 10: Q6 IN CARRY-SAVE FORM
   // q6 = (sum >> 24) + (carry >> 24) + the carry out of their low 24 bits.
-  logic [29:0] q6_sum_high;
-  logic [29:0] q6_carry_high;
-  logic [24:0] q6_low_sum;
-  logic        q6_round;
+  logic [1:0][63:0]  q6_pair;
+  logic [29:0]       q6_sum_high;
+  logic [29:0]       q6_carry_high;
+  logic [24:0]       q6_low_sum;
+  logic              q6_round;
 
-  assign q6_low_sum = {1'b0, q6_sum[23:0]} + {1'b0, q6_carry[23:0]};
+  assign q6_pair    = compress({{20{64'd0}}, 64'(q6_partial[3]), 64'(q6_partial[2]), 64'(q6_partial[1]),
+                                  64'(q6_partial[0])});
+  assign q6_low_sum = {1'b0, q6_pair[0][23:0]} + {1'b0, q6_pair[1][23:0]};
 
   always_ff @(posedge gated_clk) begin
-    q6_sum_high   <= q6_sum[53:24];
-    q6_carry_high <= q6_carry[53:24];
+    q6_sum_high   <= q6_pair[0][53:24];
+    q6_carry_high <= q6_pair[1][53:24];
     q6_round      <= q6_low_sum[24];
   end
 
