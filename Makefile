@@ -3,7 +3,7 @@ PDK_ROOT  ?= /opt/pdk
 export FLOW_HOME PDK_ROOT
 
 ROOT      := $(abspath .)
-WORK      := $(ROOT)/build/flow
+WORK      ?= $(ROOT)/build/flow
 INPUTS    := $(WORK)/inputs
 RESULTS   := $(WORK)/results/ihp-sg13g2/amc/base
 STAMPS    := $(WORK)/stamps
@@ -32,6 +32,10 @@ endif
 # one of those removes the first result that reads it, and ORFS redoes that stage and the later ones.
 $(STAMPS)/sdc: $(INPUTS)/constraints/amc_func.sdc
 	rm -f $(RESULTS)/1_synth.odb
+	touch $@
+
+$(STAMPS)/synth: $(INPUTS)/flow/synth.tcl
+	rm -f $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.odb
 	touch $@
 
 $(STAMPS)/floorplan: $(addprefix $(INPUTS)/flow/,outline.tcl floorplan.tcl scan.tcl tracks.tcl fastroute.tcl)
@@ -80,7 +84,7 @@ $(VARS): flow/config.mk
 # STAGES
 .PHONY: synth floorplan place cts global-route route final flow-ci signoff-early clean
 
-synth: $(STAMPS)/sdc
+synth: $(STAMPS)/sdc $(STAMPS)/synth
 	$(ORFS) synth
 
 floorplan: synth $(STAMPS)/floorplan $(STAMPS)/grid

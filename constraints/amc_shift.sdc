@@ -73,6 +73,10 @@ set_input_delay {*}$core_outside -max 20.0 [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$eq_outside -max 20.0 [get_ports eq_rst_n]
 set_input_delay {*}$eq_outside -min 0.0 [get_ports eq_rst_n]
+# A reset also reaches the other domain's side of the FIFO, across the clocks, where the tester
+# holds it through every shift. Hold is not checked across, as for the functional crossings.
+set_false_path -hold -from [get_ports eq_rst_n] -to [all_registers -clock core_clk]
+set_false_path -hold -from [get_ports core_rst_n] -to [all_registers -clock eq_clk]
 
 # CLOCK DOMAIN CROSSINGS
 set core_synchronizers [get_cells {u_ingress.u_write_ptr_sync.meta*}]

@@ -37,7 +37,7 @@ buffer once per retained order, and the decision unit sends the result.
    * - ``amc_moments``
      - ``core_clk``
      - the six per-symbol terms and their exact sums, hand-over register
-     - 7 multipliers, 4 pipeline stages
+     - 7 multipliers, 11 pipeline stages
    * - ``amc_prune``
      - ``core_clk``
      - no-signal test, normalized C40, C42 and C63, distances to the six references, retained orders
@@ -193,16 +193,35 @@ subtree.
 Clock tree
 ==========
 
-Each clock gets one tree from the flow's tree builder, with at most eight sinks a buffer (the kit's fanout limit) and a buffer
-every 100 um along the root. The clock gates are sinks of the root tree and each drives a tree of its own, so the gates sit
-above every buffer of their subtree and a closed gate stops that subtree. Once the tree exists, every net above the last buffer
-before the leaves is a trunk net and takes the double-width rule on Metal4 and Metal5 (rule 1).
+Each clock gets one tree, built by the flow's tree builder for the layers that rule 1 gives its trunks. The builder sizes its
+buffer spacing with the wire of Metal4 and Metal5 at double width (half the platform's layer resistance, 0.33 ohm/um and
+0.13 fF/um), and places a buffer every 500 um along the trunk. The platform's own clock estimate is about seven times as
+resistive, and with it every 100 um of trunk became a buffer stage. The tree has these parts:
 
-The SRAM clock pins are taken out of the tree before it is built and hung afterwards on a buffer of the root tree whose
-arrival is about 0.5 ns ahead of the flops that capture the SRAM's read data. The read path from the SRAM clock (5.3 ns at the
-slow corner) gains that time, while the SRAM's address and data inputs have several nanoseconds of slack to give. The flow writes
-each branch (a clock port or a gate, down to the sinks that it reaches through buffers) with its sinks, levels, insertion delay
-and skew to ``clock_branches.txt``.
+- The trunk starts at the ``core_clk`` pin on the east edge, on Metal5, and spreads over the core as an H-tree. Every net from
+  the root down to the last buffer above the registers is a trunk net and takes the double-width rule on Metal4 and Metal5.
+- Every clock gate is a sink of the trunk. The placer puts each gate at the centre of its own registers, since its output net
+  is much the larger. Each gate drives a subtree of its own, so a closed gate stops its whole subtree.
+- At most eight loads hang on any clock net (the kit's fanout limit). Where a branch net of a short subtree ends up with more,
+  its loads are split by location into groups of eight, each behind a buffer at its centre.
+- A register that the builder leaves on a trunk net moves to the nearest leaf net of the same branch, and each leaf buffer moves
+  to the median of its registers, so that legalization cannot leave a leaf buffer far from its registers.
+- The SRAM clock pins are taken out of the tree before it is built. Each SRAM then gets a tap buffer at its clock pin, fed from
+  the ``core_clk`` tree net within 300 um whose arrival is nearest to 0.5 ns plus one buffer ahead of the mean arrival at the
+  flops that capture its read data. The search widens while no net comes within 0.15 ns of that time. The read path from the
+  SRAM clock (5.3 ns at the slow corner) gains that time, while the SRAM's address and data inputs have several nanoseconds of
+  slack to give.
+
+The flow writes each clock's register arrivals, skew and worst clock slew, the largest clock fanout, and each branch (a clock
+port or a gate, down to the sinks that it reaches through buffers) with its sinks, levels, insertion delay and skew to
+``clock_branches.txt``.
+
+The targets follow from the floorplan. The farthest register lies about 2.4 mm along the core and 0.6 mm across it from the
+``core_clk`` pin, which is six trunk stages of 500 um at about 0.12 ns each at the slow corner. Below the trunk, 7,259 registers
+at eight loads a buffer need four or five levels, and a gate adds about 0.25 ns. That gives an insertion delay of 1.6 to 2.0 ns
+at the slow corner, and we hold it under 2.5 ns. Skew is held under 0.3 ns, about two buffer stages or 4% of the period, which
+is what balancing gated against free branches costs. Clock slew at every register stays within 150 ps at the typical corner,
+and the SRAM clocks lead their capture flops by 0.5 ns. Idle power stays under 15% of the power under a sustained workload.
 
 Floorplan
 =========

@@ -28,6 +28,7 @@ proc amc_clock_source {iterm} {
 
 proc amc_clock_report {path} {
   set branches [dict create]
+  set roots [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
@@ -35,15 +36,38 @@ proc amc_clock_report {path} {
     } else {
       set iterm [$inst findITerm CLK]
     }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$master findMTerm X] ne "NULL"} {
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$master findMTerm X] ne "NULL"
+        || [$master findMTerm GCLK] ne "NULL"} {
       continue
     }
     lassign [amc_clock_source $iterm] source levels
     set pin [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
-    dict lappend branches $source [list [get_property $pin arrival_max_rise] $levels [$master isBlock] [$inst getName]]
+    set arrival [get_property $pin arrival_max_rise]
+    dict lappend branches $source [list $arrival $levels [$master isBlock] [$inst getName]]
+    if {![$master isBlock]} {
+      set root [lindex [get_property $pin clocks] 0]
+      dict lappend roots [get_name $root] [list $arrival [get_property $pin slew_max_rise]]
+    }
   }
 
   set stream [open $path w]
+  puts $stream [format "%-10s %6s %8s %8s %8s %10s" clock registers min_ns max_ns skew_ns max_slew_ns]
+  dict for {root sinks} $roots {
+    set arrivals [lmap sink $sinks {lindex $sink 0}]
+    set slews [lmap sink $sinks {lindex $sink 1}]
+    set low [tcl::mathfunc::min {*}$arrivals]
+    set high [tcl::mathfunc::max {*}$arrivals]
+    puts $stream [format "%-10s %6d %8.3f %8.3f %8.3f %10.3f" $root [llength $sinks] $low $high \
+      [expr {$high - $low}] [tcl::mathfunc::max {*}$slews]]
+  }
+  set fanout 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      set fanout [expr {max($fanout, [llength [$net getITerms]] - 1)}]
+    }
+  }
+  puts $stream "largest clock net fanout $fanout"
+  puts $stream ""
   puts $stream [format "%-44s %6s %6s %8s %8s %8s %8s" branch sinks levels min_ns mean_ns max_ns skew_ns]
   dict for {source sinks} $branches {
     set arrivals [lmap sink $sinks {lindex $sink 0}]

@@ -1,6 +1,7 @@
 export DESIGN_NAME     = amc
 export DESIGN_NICKNAME = amc
 export PLATFORM        = ihp-sg13g2
+export SKIP_REPORT_METRICS = 1
 
 # Inputs are read from a content mirror under the work area, so that a stage is redone only
 # when a file it reads has changed, not when a checkout has touched it.
@@ -16,6 +17,7 @@ export SDC_FILE           = $(AMC_INPUTS)/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 7300
 export ABC_AREA           = 1
 export SYNTH_HIERARCHICAL = 0
+export SYNTH_SCRIPT       = $(AMC_FLOW)/synth.tcl
 
 # SRAM views come from the kit, since the platform folder lacks the 256x32
 SRAM_DIR   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -58,11 +60,15 @@ export POST_DETAIL_PLACE_TCL        = $(AMC_FLOW)/place_repair.tcl
 
 # CLOCK TREE
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 500
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL            = $(AMC_FLOW)/clock_tree.tcl
 export POST_CTS_TCL           = $(AMC_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.05
+
+# Repair margins cover the gap between the flow's parasitics and the sign-off extraction on the
+# worst endpoints (runs/gap-1).
+export SETUP_SLACK_MARGIN     = 0.3
+export HOLD_SLACK_MARGIN      = 0.08
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(AMC_FLOW)/route.tcl
@@ -73,3 +79,4 @@ export PRE_DETAIL_ROUTE_TCL = $(AMC_FLOW)/rules.tcl
 # filler cells alone. The GDS carries no metal fill, which the chip adds.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL   = 0
+export PRE_FINAL_REPORT_TCL = $(AMC_FLOW)/extraction.tcl

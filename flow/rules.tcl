@@ -20,8 +20,9 @@ if {[$block findNonDefaultRule amc_clock] eq "NULL"} {
   create_ndr -name amc_clock -width $widths -spacing $spacings
 }
 
-# A leaf net drives only register and SRAM clock pins. Every other clock net, from the root down to
-# the last buffer, is part of the trunk.
+# A leaf net drives only register and SRAM clock pins, besides the tree builder's dummy loads
+# (buffers whose output drives nothing). Every other clock net, from the root down to the last
+# buffer, is part of the trunk.
 proc amc_clock_trunks {} {
   set sinks {}
   foreach pin [all_registers -clock_pins] {
@@ -33,11 +34,20 @@ proc amc_clock_trunks {} {
       continue
     }
     foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT" || [[[$iterm getInst] getMaster] isBlock] || [dict exists $sinks $iterm]} {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] ne "INPUT" || [[$inst getMaster] isBlock] || [dict exists $sinks $iterm]} {
         continue
       }
-      lappend trunks $net
-      break
+      set drives 0
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+          set drives 1
+        }
+      }
+      if {$drives} {
+        lappend trunks $net
+        break
+      }
     }
   }
   return $trunks
