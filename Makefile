@@ -127,6 +127,7 @@ route: global-route
 
 final: route $(STAMPS)/finish
 	$(ORFS) finish
+	$(call MODES,$(RESULTS)/6_final.odb,final)
 	AMC_DB=$(RESULTS)/6_final.odb AMC_NETLIST=$(WORK)/6_final.v \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
 
@@ -168,10 +169,12 @@ FINAL_NET := $(WORK)/6_final.v
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	$(MAKE) -k signoff-run own-checks
+	$(MAKE) -k signoff-run own-checks handoff handoff-check power-reports
+
+WORK_VAR := -D work=$(patsubst $(ROOT)/%,%,$(WORK))
 
 signoff-run:
-	signoff run signoff/amc.toml -j $(NUM_CORES) --record --out $(SIGNOFF)
+	signoff run signoff/amc.toml -j $(NUM_CORES) $(WORK_VAR) --record --out $(SIGNOFF)
 
 # The checks that read the sign-off run's outputs follow it.
 own-checks: rules-routed size scan-shift x-check current idle-power
@@ -193,7 +196,7 @@ current:
 	python3 scripts/check_current.py $(SIGNOFF) $(FINAL_DB)
 
 idle-power:
-	signoff run signoff/amc_idle.toml --only power -j $(NUM_CORES) --out build/signoff/amc_idle
+	signoff run signoff/amc_idle.toml --only power -j $(NUM_CORES) $(WORK_VAR) --out build/signoff/amc_idle
 	python3 scripts/check_idle_power.py $(SIGNOFF)/report.json build/signoff/amc_idle/report.json
 
 signoff-early: place
@@ -240,3 +243,4 @@ x-check-rtl:
 early-ci: flow-ci
 	signoff run signoff/amc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early-ci
 include mk/power.mk
+include mk/handoff.mk

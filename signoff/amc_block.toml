@@ -4,11 +4,12 @@ design = "design.json"
 # The final database is the base flow's; the ECO database is read as variant eco (run eco-1).
 [vars]
 variant = "base"
+work = "build/flow"
 
 [files]
-synth = "build/flow/results/ihp-sg13g2/amc/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/amc/$variant/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/amc/$variant/6_final.gds"
+synth = "$work/results/ihp-sg13g2/amc/base/1_2_yosys.v"
+odb = "$work/results/ihp-sg13g2/amc/$variant/6_final.odb"
+gds = "$work/results/ihp-sg13g2/amc/$variant/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
