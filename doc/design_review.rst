@@ -4,8 +4,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix taken into the plan or the interface, and the test or run that covers it. A second pass over the plan added
-the findings R1 to R6. Where a cover is still open, the row says so and the item is listed in ``signoff/pending`` or
-``tb/pending``.
+the findings R1 to R6, and a review of the rebuilt clock tree the findings C1 to C8. Where a cover is still open, the row says
+so and the item is listed in ``signoff/pending`` or ``tb/pending``.
 
 .. list-table::
    :header-rows: 1
@@ -152,6 +152,53 @@ the findings R1 to R6. Where a cover is still open, the row says so and the item
      - minor
      - Reads wait in the configuration queue, and every read gets one reply, in order.
      - Bench run ``test=ordering`` (two reads back to back with the result port stalled).
+
+   * - C1
+     - An SRAM tap fed from a gated net (a lane's gate output arrives inside the tap's window) would clock that SRAM only while
+       the lanes work, and a block written while they are idle would be lost without any timing report showing it.
+     - serious
+     - Tap candidates are only nets whose trace to the clock port passes no gate (the flow's candidate filter).
+     - ``clock_branches.txt`` gives every SRAM clock pin with the branch it hangs below, which must be ``core_clk``; bench runs
+       on the routed netlist (gatesim) write blocks after idle gaps.
+   * - C2
+     - A tap added after balancing can make a ninth load, loads its net with up to 300 um of stub, turns a leaf net into a trunk
+       net, and is picked from arrivals taken before the stub exists.
+     - moderate
+     - Candidates carry at most seven loads, the trunk rule is applied after the taps, and the lead is reported after repair.
+     - ``clock_branches.txt`` (largest clock fanout, SRAM lead); the sign-off electrical and clocks checks; rule 1 on routed wires.
+   * - C3
+     - A size-1 clock gate driving its subtree root net directly, with up to eight loads over a 600 um row, may exceed the slew
+       limit and the 0.25 ns gate delay assumed.
+     - moderate
+     - None in the plan yet; the tree builder puts the root buffer of each subtree near the gate. Slew at every gate output is
+       judged by sign-off.
+     - Sign-off electrical check (slew at every pin) and clocks check (clock pins at typical).
+   * - C4
+     - SRAM inputs clocked 0.5 ns early and gate enables sampled at the gate have less than a cycle over long wires.
+     - moderate
+     - The SRAM address, data and enables come from flops at the SRAM wrapper, and the read capture flops move to the pins.
+     - Sign-off setup at the slow corner, which times every SRAM input and gate enable.
+   * - C5
+     - The 15% idle limit is not derived; the trunk, the ungated SRAM clock pins and the gates' own clock pins keep running.
+     - moderate
+     - Measured on the routed database in the idle and busy windows of the workload run.
+     - ``make idle-power`` (``check_idle_power.py``) and ``make power-reports``.
+   * - C6
+     - Chains stitched by location cross branches with up to 0.3 ns of skew over a few micrometres, so shift hold can fail.
+     - moderate
+     - The flow repairs hold with ``scan_en`` free, and sign-off times ``shift`` at the fast corner.
+     - Sign-off hold in ``shift``; the flow's shift reports after each stage; ``scan_shift.py`` on the routed netlist.
+   * - C7
+     - The edits after the tree (register moves, net splits, leaf moves) in the wrong order give eleven loads on a net or an
+       extra level.
+     - minor
+     - The order is split, taps, register moves (only onto leaf nets with a free load), leaf moves; the report is written last.
+     - ``clock_branches.txt`` from the tree stage (largest clock fanout); sign-off electrical (fanout 8 on clocks).
+   * - C8
+     - The reset release flag is a crossing that neither bound seemed to cover.
+     - minor
+     - It is the read side's release flag (``u_ingress.read_live``), synchronized and bounded with the pointers.
+     - Sign-off crossings (every crossing listed and of its scheme) and constrained (no unconstrained crossing).
 
 Each threshold write must reach only its own order. The bench run ``test=thresholds`` writes one order's threshold at its default
 and the other five to zero, then sends a block whose second-nearest order is that one, for every order.

@@ -81,7 +81,17 @@ Ports
      - scan chains, chain 0 on ``eq_clk``, chains 1 to 11 on ``core_clk``
 
 Both streams follow AXI4-Stream: a beat transfers on a rising clock edge at which valid and ready are both high. The block never
-lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` while a beat waits for ``m_axis_tready``, except by a core reset.
+lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` while a beat waits for ``m_axis_tready``, except by a core reset. Within a
+packet ``m_axis_tvalid`` stays high from the first beat to the last, and the next packet can start on the edge at which the last
+beat transfers, with no idle cycle between them.
+
+``eq_clk`` and ``core_clk`` are asynchronous to each other. ``s_axis_tready`` comes from a flop and does not depend on
+``s_axis_tvalid``. It falls when the input FIFO of 16 beats is full, and rises again once a freed entry has been seen through the
+read pointer's synchronizer, a few ``eq_clk`` cycles after the core has taken a beat.
+
+In functional use ``scan_en`` and ``scan_mode`` are held low. ``scan_mode`` high opens every clock gate and bypasses the reset
+synchronizers, so each reset input acts directly on the next edge of each clock. ``scan_en`` high shifts the chains. The chains
+are stitched into the netlist after placement, so in the RTL ``scan_in`` is unused and ``scan_out`` is tied low.
 
 Input stream
 ============
@@ -190,7 +200,9 @@ has ``s_axis_tlast``; a status read is the command beat alone, with ``s_axis_tla
 Bits ``[27:8]`` of the command beat are ignored. A packet is malformed, dropped whole and counted in the configuration error
 counter when its opcode is not 1, 2 or 3, a threshold address exceeds 5, a write ends on its command beat, a packet does not end
 on the beat where it should, or a beat inside it has ``s_axis_tuser`` low. The beats of a malformed packet are discarded up to and
-including the next beat with ``s_axis_tlast``.
+including the next beat with ``s_axis_tlast``, whatever their ``s_axis_tuser``. A block that follows a malformed packet without
+``s_axis_tlast`` is therefore discarded with it, up to its last symbol, and no framing error is counted for it. A malformed packet
+has no effect on the table, the thresholds or the queue.
 
 Configuration packets are sent only between blocks. A beat with ``s_axis_tuser`` high inside a block drops that block (see
 Errors) and is taken as the command beat of a configuration packet.
@@ -222,7 +234,10 @@ The constellation table has 256 rows of 32 bits and keeps its contents through a
      - ``[15:0]``
      - reference C63, signed Q4.12
 
-Rows 210 to 255 and the upper bits of rows 192 to 209 are stored and read back but not used.
+Rows 210 to 255 and the upper bits of rows 192 to 209 are stored and read back but not used. Pruning reads rows 192 to 209 for
+every block with signal, and scoring reads row ``order*32 + bin`` of each retained order. A block with no signal reads no row.
+A row that has not been written since power-up reads back an undefined value, so every row that a block reads must have been
+written before that block.
 
 There are six threshold registers, ``thr[0]`` to ``thr[5]``, unsigned 32 bits, one per order code. A core reset sets them all to
 ``0xFFFFFFFF``.
@@ -242,10 +257,14 @@ Ordering of configuration
 - A table or threshold write applies to every block whose header follows it on the stream and to no block before it. It leaves
   the queue once every earlier accepted block has made all its table reads and threshold comparisons.
 - A block's first table read waits until every write ahead of its header has been applied.
-- A status read leaves the queue when it reaches the head and the result port is free of a decision packet. Every valid status read
-  gets exactly one status packet, in stream order. A second read waits in the queue behind the first.
-- The table has one port. Requests that meet on it are served in a fixed order, and the rules above make the outcome independent of
-  that order.
+- A status read reads its table row as soon as it reaches the head of the queue, so it sees every write ahead of it and none
+  behind it. It leaves the queue when its status packet starts (see Ordering of results). Every valid status read gets exactly
+  one status packet, in stream order. A second read waits in the queue behind the first.
+- The queue is served in order. A status read behind a write waits until that write has been applied, and a status read that
+  waits for the result port holds every packet behind it, writes included.
+- The table has one port. Requests that meet on it are served one a cycle in a fixed order (the head of the configuration queue,
+  then the scale and gain fetch of scoring, then the reference reads of pruning), and the rules above make the outcome
+  independent of that order.
 
 Classification
 ==============
@@ -424,18 +443,23 @@ Two beats, ``m_axis_tuser`` high on both, ``m_axis_tlast`` on beat 1.
      - ``[50:48]``
      - configuration packets still queued behind this read (0 to 3)
 
-The counters wrap and are cleared by a core reset. The decision counter counts a decision when it enters the two-entry result
-queue, so a status packet may report a decision that it overtakes on the port.
+The counters wrap and are cleared by a core reset. The counters of beat 0 and bits ``[50:32]`` of beat 1 are sampled on the
+edge at which beat 0 becomes valid, and the table row when the read reached the head of the configuration queue. The decision
+counter counts a decision when it enters the two-entry result queue. A status packet starts only while that queue is empty, so
+its decision count equals the number of decision packets sent before it since the core reset. Bits ``[50:48]`` count packets in
+the configuration queue only, and a packet that waits on the input stream because the queue is full is not counted.
 
 Ordering of results
 -------------------
 
 - Decisions leave in block order, one per accepted block.
-- A status read is answered as soon as it reaches the head of the configuration queue and no decision packet is being sent. It
-  may overtake the decision of a block that came before it. Decision and status packets never interleave, and when both could
-  start in one cycle the decision goes first.
-- While ``m_axis_tready`` is low, decisions wait in a two-entry result queue. Once it is full, scoring stops, the block buffers stay
-  full and ``s_axis_tready`` falls when the input FIFO fills. Nothing is lost, and the stream resumes when ``m_axis_tready`` rises.
+- A status read is answered as soon as it reaches the head of the configuration queue, the result queue is empty and no packet
+  is in progress on the port. It may overtake the decision of a block that came before it. Decision and status packets never
+  interleave, and when both could start in one cycle the decision goes first.
+- While ``m_axis_tready`` is low, decisions wait in a two-entry result queue. A decision leaves the queue when its last beat is
+  loaded onto the port. A block's scoring starts only while the queue has a free entry, so once it is full the next block waits
+  with its pruning result, the block buffers stay full and ``s_axis_tready`` falls when the input FIFO fills. Nothing is lost,
+  and the stream resumes when ``m_axis_tready`` rises.
 
 Errors
 ======
@@ -448,7 +472,8 @@ Errors
    * - ``s_axis_tlast`` before the 2,048th symbol, or on the header
      - block dropped at that beat, framing error counted
    * - no ``s_axis_tlast`` on the 2,048th symbol
-     - block dropped, beats discarded up to the next ``s_axis_tlast``, framing error counted once
+     - block dropped, beats discarded up to the next ``s_axis_tlast`` or up to a beat with ``s_axis_tuser`` high, which starts a
+       configuration packet, framing error counted once
    * - ``s_axis_tuser`` high inside a block
      - block dropped, framing error counted, the beat starts a configuration packet
    * - malformed configuration packet
@@ -473,7 +498,9 @@ Resets
 
 Both resets are asynchronous inputs, active low, and must each be held low for at least 16 cycles of both clocks with both clocks
 running. Each domain samples them through its own synchronizers, so a reset takes effect in a domain within three edges of that
-domain's clock, never between edges.
+domain's clock, never between edges. Until then both ports keep working. A beat accepted on the input stream in that time is
+either taken by the core before its side stops or lost with the FIFO. After either reset the parser starts at a packet boundary,
+so a sender that resumes inside a packet has its remaining beats parsed as if a new packet started there.
 
 .. list-table::
    :header-rows: 1
@@ -481,12 +508,18 @@ domain's clock, never between edges.
    * - Reset
      - Outcome
    * - ``eq_rst_n`` alone
-     - ``s_axis_tready`` falls. The input FIFO, a partial block (counted as a framing error) and a partial configuration packet
-       are dropped. Full block buffers are still classified and queued configuration packets are still applied.
+     - ``s_axis_tready`` falls. The input FIFO with every beat in it, a partial block, a partial configuration packet and a complete
+       configuration packet that waits in the parser because the queue is full are dropped. The partial block is counted as a
+       framing error once its header has left the FIFO, and a header still waiting in the FIFO for a free buffer is dropped
+       uncounted. No configuration error is counted. Full block buffers are still classified, queued configuration packets are
+       still applied, and the counters and thresholds keep their values.
    * - ``core_rst_n`` alone
-     - All core state clears, including the block buffers' contents, the queues and the counters. The thresholds return to their
-       defaults and the table keeps its contents, with no row written by the reset. ``s_axis_tready`` falls, the FIFO empties and
-       the block in flight is lost. A packet being sent on the result port is cut without ``m_axis_tlast``.
+     - All core state clears, including the block buffers' contents, the block in pruning or scoring, the result queue, the
+       configuration queue with its status reads, and the counters. The thresholds return to their defaults. The table keeps its
+       contents. A table write that has left the configuration queue completes whole, and one still in the FIFO, the parser or the
+       queue is lost, so a write sent just before the reset may or may not be applied, and no row is written in part or at
+       another address. ``s_axis_tready`` falls, the FIFO empties and the block in flight is lost. A packet being sent on the
+       result port is cut without ``m_axis_tlast``.
    * - both
      - as ``core_rst_n``
 

@@ -195,8 +195,8 @@ Clock tree
 
 Each clock gets one tree, built by the flow's tree builder for the layers that rule 1 gives its trunks. The builder sizes its
 buffer spacing with the wire of Metal4 and Metal5 at double width (half the platform's layer resistance, 0.33 ohm/um and
-0.13 fF/um), and places a buffer every 500 um along the trunk. The platform's own clock estimate is about seven times as
-resistive, and with it every 100 um of trunk became a buffer stage. The tree has these parts:
+0.13 fF/um), and places a buffer every 500 um along the trunk. The first build set a buffer every 100 um with the platform's
+clock estimate (2.5 ohm/um), which took 3.5 to 4.0 ns of insertion delay at the slow corner. The tree has these parts:
 
 - The trunk starts at the ``core_clk`` pin on the east edge, on Metal5, and spreads over the core as an H-tree. Every net from
   the root down to the last buffer above the registers is a trunk net and takes the double-width rule on Metal4 and Metal5.
@@ -207,7 +207,7 @@ resistive, and with it every 100 um of trunk became a buffer stage. The tree has
 - A register that the builder leaves on a trunk net moves to the nearest leaf net of the same branch, and each leaf buffer moves
   to the median of its registers, so that legalization cannot leave a leaf buffer far from its registers.
 - The SRAM clock pins are taken out of the tree before it is built. Each SRAM then gets a tap buffer at its clock pin, fed from
-  the ``core_clk`` tree net within 300 um whose arrival is nearest to 0.5 ns plus one buffer ahead of the mean arrival at the
+  the ungated ``core_clk`` tree net with at most seven loads within 300 um whose arrival is nearest to 0.5 ns plus one buffer ahead of the mean arrival at the
   flops that capture its read data. The search widens while no net comes within 0.15 ns of that time. The read path from the
   SRAM clock (5.3 ns at the slow corner) gains that time, while the SRAM's address and data inputs have several nanoseconds of
   slack to give.
@@ -216,12 +216,17 @@ The flow writes each clock's register arrivals, skew and worst clock slew, the l
 port or a gate, down to the sinks that it reaches through buffers) with its sinks, levels, insertion delay and skew to
 ``clock_branches.txt``.
 
+The edits after the tree run in this order: net splits, SRAM taps, register moves (only onto a leaf net with a free load), leaf
+moves, then the trunk rule and timing repair. The report is written last.
+
 The targets follow from the floorplan. The farthest register lies about 2.4 mm along the core and 0.6 mm across it from the
-``core_clk`` pin, which is six trunk stages of 500 um at about 0.12 ns each at the slow corner. Below the trunk, 7,259 registers
-at eight loads a buffer need four or five levels, and a gate adds about 0.25 ns. That gives an insertion delay of 1.6 to 2.0 ns
-at the slow corner, and we hold it under 2.5 ns. Skew is held under 0.3 ns, about two buffer stages or 4% of the period, which
-is what balancing gated against free branches costs. Clock slew at every register stays within 150 ps at the typical corner,
-and the SRAM clocks lead their capture flops by 0.5 ns. Idle power stays under 15% of the power under a sustained workload.
+``core_clk`` pin, which is six trunk stages of 500 um. A ``sg13g2_buf_16`` stage with that wire takes about 0.12 ns at the slow
+corner, so the trunk takes about 0.7 ns. A gate adds about 0.25 ns, and below it one level (a capture group of 48 flops) to four
+levels (a lane's 1,195 flops), about 0.5 ns at most. The builder balances the shallow branches to the deep ones with delay
+buffers, so every register sees about the deepest path, 1.5 ns, plus the clock input and the root's drive. We hold the insertion
+delay at the slow corner under 2.5 ns. Skew between registers of one clock is held under 0.3 ns (4% of the period), slew at every
+register clock pin within 150 ps at the typical corner, where sign-off judges it, and the SRAM clocks lead their capture flops by
+0.5 ns, within 0.15 ns. Idle power stays under 15% of the power under a sustained workload, measured on the routed database.
 
 Floorplan
 =========
@@ -235,7 +240,7 @@ and the outline is fixed at RTL freeze. The floorplan script computes
    core area   = (synthesized cell area + macro area) / 0.52
    core height = sqrt(core area / 2), core width = 2 * core height
 
-and rounds both to the site and row grid. The die adds a margin of 10.08 um on each side. With the
+and rounds both to the site and row grid. The die adds a margin of 10.08 um east and west and 11.34 um (three rows) north and south. With the
 synthesized cell area of run place-4 this gives a core of 2,426.88 x 1,213.38 um (2.94 mm\ :sup:`2`) and a die of
 2,447.04 x 1,236.06 um. Placement, repair and padding raise the utilization to about 59%.
 

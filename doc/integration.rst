@@ -1,0 +1,396 @@
+=================================
+Fretwork-AMC integration notes
+=================================
+
+``amc`` is delivered as one flat hard block on IHP SG13G2. It takes the equalizer's symbol stream on its west edge and
+sends decisions from its east edge, runs on two asynchronous clocks, and takes a single 1.20 V supply on TopMetal1. The
+behaviour at the ports is given in the Fretwork-AMC interface specification and is not repeated here.
+
+Figures taken from the routed database are those of run route-1 and its sign-off run signoff-1.
+The routed database is being rebuilt, and these figures will be refreshed from the new one. Pin and strap positions must be
+taken from ``amc.lef`` of the hand-off, never from this note. Figures that rest on the typical-only power analysis, and so on
+the kit's typical SRAM model, are marked as estimates.
+
+Outline and pins
+================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die (block boundary)
+     - 2,447.04 x 1,236.06 um, origin at the lower left corner
+   * - Core
+     - 2,426.88 x 1,213.38 um, inset 10.08 um on the west and east edges and 11.34 um on the south and north edges
+   * - Rows
+     - 3.78 um high on a 0.48 um site
+   * - Macros
+     - nine SRAMs inside the core, none at the boundary
+   * - Top layers used by the block
+     - signals up to Metal5, supplies on TopMetal1, nothing on TopMetal2
+
+All signal pins sit on the west and east edges. The north and south edges carry no pins. Signal pins are Metal3 rectangles of
+0.72 x 0.20 um at the die edge. Both clock pins are on Metal5, 2.0 x 0.40 um (the width of a double-width wire), each on the
+middle track of a free Metal5 band, so that the clock root keeps the double-width rule from the pin onwards.
+
+.. list-table:: Pin map of route-1
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - Position (y, um)
+   * - west
+     - Metal5
+     - ``eq_clk``
+     - 616.98
+   * - west
+     - Metal3
+     - ``s_axis_tdata[31:0]``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser``, ``s_axis_tready``
+     - 186.06 to 307.86
+   * - west
+     - Metal3
+     - ``eq_rst_n``, ``scan_out[0]``
+     - 177.66, 217.98
+   * - west
+     - Metal3
+     - ``scan_mode``, ``scan_in[0]``, ``scan_en``
+     - 1,063.02 to 1,084.86
+   * - east
+     - Metal5
+     - ``core_clk``
+     - 855.54
+   * - east
+     - Metal3
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser``, ``m_axis_tready``
+     - 628.74 to 693.42
+   * - east
+     - Metal3
+     - ``core_rst_n``, ``scan_in[11:1]``
+     - 694.26 to 703.50
+   * - east
+     - Metal3
+     - ``scan_out[11:1]``
+     - 627.90 to 678.30
+
+The floorplan confines the west pins to y = 150.62 to 1,085.36 um, between the south and north SRAM rows, and the east pins
+to y = 627.74 to 1,085.36 um, above the table SRAM. The pin placer orders the pins inside those windows, so the order within a
+group changes from one build to the next.
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Pin
+     - Insertion delay, slow corner (route-1)
+     - Reaches
+   * - ``eq_clk``
+     - 8.928 ns (112 MHz)
+     - west edge, Metal5
+     - 0.8 to 1.5 ns
+     - stream input, FIFO write side, scan chain 0
+   * - ``core_clk``
+     - 7.30 ns (137 MHz)
+     - east edge, Metal5
+     - 3.5 to 4.0 ns
+     - everything else, including the result port and scan chains 1 to 11
+
+The insertion delays come from the flow's own extraction (``clock_branches.txt``). The clocks are asynchronous to each other,
+and the chip must not assume any phase relation between them. The only crossing inside the block is the ingress FIFO (Gray
+pointers through two-flop synchronizers, the FIFO words read as held data), bounded at 7.3 ns. No chip path may run between
+logic on one clock and a block port of the other.
+
+The block's constraints carry 0.22 ns of setup and 0.05 ns of hold uncertainty and 5% early and late derates. Jitter and
+chip-level skew beyond that belong to the chip's own budget. Each clock pin is timed as driven by an ``sg13g2_buf_2``, so the
+chip's clock must reach the pin with a slew no worse than that cell gives. Inside the block each clock pin feeds two
+``sg13g2_buf_16``. In ``shift`` both clocks run at 40 ns.
+
+Resets
+======
+
+Both resets are asynchronous and active low, and each must be held low for at least 16 cycles of both clocks while both
+clocks run. Each domain samples them through its own two-flop synchronizer, so a reset acts within three edges of the
+domain's clock. The reset pins are bounded at 7.3 ns inside the block and have no clock relation, so the chip's reset
+network needs no timing against either clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Pin
+     - What it does alone
+   * - ``eq_rst_n``
+     - west, Metal3
+     - Stops and clears the input FIFO and the parser. ``s_axis_tready`` falls, and the FIFO contents, a partial block and a
+       partial configuration packet are lost. Full block buffers are still classified, queued configuration is still applied,
+       and the counters and thresholds are kept.
+   * - ``core_rst_n``
+     - east, Metal3
+     - Clears the whole core, the FIFO included. Blocks in flight, queued decisions and configuration are lost, counters clear
+       and the thresholds return to their defaults. The constellation table keeps its contents. A packet on the result port
+       is cut without ``m_axis_tlast``.
+
+With both asserted the outcome is that of ``core_rst_n``. ``s_axis_tready`` rises only once both sides of the FIFO are out of
+reset. Because the table has no reset value, the chip's start-up sequence must write table rows 0 to 209 once after power-up.
+Thresholds other than the default must be written again after every core reset.
+
+Modes, test pins and scan
+=========================
+
+The block has two modes. In ``func`` both ``scan_mode`` and ``scan_en`` are held low. In ``shift`` both are high and both clocks
+run at 40 ns (25 MHz). ``scan_mode`` opens every clock gate through its test enable and bypasses the reset synchronizers, so in
+test the reset pins act directly on the next clock edge. The shift simulation holds both resets high, and the chip should do the
+same while it shifts.
+
+.. list-table:: Scan chains of route-1
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Ports
+   * - 0
+     - ``eq_clk``
+     - 574
+     - ``scan_in[0]``, ``scan_out[0]``, west edge
+   * - 1 to 11
+     - ``core_clk``
+     - 659 or 660 each
+     - ``scan_in[1..11]``, ``scan_out[1..11]``, east edge
+
+Every flop of the block is a scan flop (7,833 in route-1). The chains are stitched by location after placement, so their lengths
+move a little with every build. No chain mixes clocks or ends on a synchronizer's first stage, and each holds at most 700 flops.
+``scan_en`` and ``scan_mode`` reach both domains and are timed against both clocks in ``shift``.
+
+Note the following for test integration:
+
+- Only the shift is constrained. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints and no ATPG patterns
+  exist.
+- In the route-1 netlist every ``scan_out`` is unknown after reset, because each chain ends on a flop without reset. The chip
+  must not use ``scan_out`` in functional mode. The stitching now ends each chain on a flop with a synchronous reset, which
+  takes effect with the rebuilt database.
+
+Port budgets
+============
+
+The budgets count from the mean clock arrival at the block's registers, not from the clock pin. The chip must therefore clock
+its partner registers at the block's insertion delay (see Clocks) or take the difference out of its share. The outside share is
+what the chip may use for its launch, wires and capture. The block keeps the rest of the period, less its uncertainty.
+
+.. list-table:: Port budgets in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside share, max / min
+     - Block share
+     - Assumed at the pin
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tuser`` (in)
+     - ``eq_clk``
+     - 3.6 ns / 0.0 ns
+     - 5.33 ns
+     - driven by ``sg13g2_buf_2``
+   * - ``s_axis_tready`` (out)
+     - ``eq_clk``
+     - 3.6 ns / 0.0 ns
+     - 5.33 ns
+     - 10 fF load
+   * - ``m_axis_tready`` (in)
+     - ``core_clk``
+     - 3.65 ns / 0.0 ns
+     - 3.65 ns
+     - driven by ``sg13g2_buf_4``
+   * - ``m_axis_tdata``, ``m_axis_tvalid``, ``m_axis_tlast``, ``m_axis_tuser`` (out)
+     - ``core_clk``
+     - 3.65 ns / 0.0 ns
+     - 3.65 ns
+     - 25 fF load
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``eq_clk``
+     - 4.464 ns / 0.0 ns
+     - 4.464 ns
+     - ``sg13g2_buf_2``, 10 fF
+   * - ``scan_in[1..11]``, ``scan_out[1..11]``
+     - ``core_clk``
+     - 3.65 ns / 0.0 ns
+     - 3.65 ns
+     - ``sg13g2_buf_2``, 10 fF
+   * - ``eq_rst_n``, ``core_rst_n``
+     - none
+     - no clock relation
+     - 7.3 ns to the synchronizers
+     - ``sg13g2_buf_2``
+
+In ``shift`` every stream, result and scan port has half the 40 ns period (20 ns) outside and 20 ns inside.
+
+West side. The equalizer abuts the west edge, so its wires are short. Its stream outputs must reach the pins at most 3.6 ns
+after the block's mean ``eq_clk`` arrival and must not change before that arrival, and each must be driven at least as
+strongly as an ``sg13g2_buf_2``. ``s_axis_tready`` is valid at its pin within 5.33 ns of the mean arrival and does not change
+before it, so the equalizer's wire and setup must fit in 3.6 ns. The equalizer's load on ``s_axis_tready`` must stay under
+10 fF.
+
+East side. The capture block sits across a channel, so the channel wire and any repeaters in it come out of the outside share.
+The result outputs are valid at the pins within 3.65 ns of the mean ``core_clk`` arrival, and the wire, repeaters and the
+capture register's setup must fit in the other 3.65 ns. Each output is sized for 25 fF, so a channel wire heavier than that
+needs a repeater next to the pin. ``m_axis_tready`` must reach its pin within 3.65 ns of the mean arrival, driven at the pin at
+least as strongly as an ``sg13g2_buf_4``. Because ``core_clk`` reaches the block's registers 3.5 to 4.0 ns after its pin, the
+capture block's clock must be balanced to that delay, or the difference is lost from the 3.65 ns.
+
+Supplies
+========
+
+The block has one supply, VDD at 1.20 V, and ground, VSS. The SRAM array supply is joined to VDD inside the block. Its supply
+pins are the vertical TopMetal1 straps, which run the full core height (y = 11.12 to 1,225.35 um in route-1).
+
+.. list-table:: Supply straps of route-1
+   :header-rows: 1
+
+   * - Net
+     - Straps
+     - Width
+     - Centres (x, um)
+   * - VDD
+     - 32
+     - 3.0 um
+     - 61.48 + 75.6 k, k = 0 to 31
+   * - VSS
+     - 32
+     - 3.0 um
+     - 23.68 + 75.6 k, k = 0 to 31
+
+The chip must connect every strap, normally through TopVia2 from a horizontal TopMetal2 grid. The block's own static analysis fed
+every TopMetal1 strap as a source, so a strap left unconnected invalidates the block's figures below.
+
+IR drop. The block's limit is 3% of the supply on each rail, counted from its TopMetal1 pins to the cells. It uses 0.12%
+(1.44 mV) worst case (signoff-1, estimate, typical corner only). The chip's drop from its supply to the straps and along them adds
+to this, and the chip's own limit must cover the sum.
+
+Current. The busy window of the workload draws 86.25 mW (signoff-1, estimate), about 72 mA per rail at 1.20 V, or about
+2.2 mA a strap if the 32 straps share it evenly. The technology LEF allows 15 mA per um of TopMetal1 width, which is 45 mA
+for a 3.0 um strap. Inside the block the worst current density is 27.3% of the LEF limit on Metal1 and 4.4% on Via1 to Via3
+(``check_current.py`` on signoff-1, estimate). TopMetal1 itself carried no current in that analysis, because its straps were
+the feed points, so the chip's analysis must cover the straps and the vias onto them. Only static current was analysed. With
+the stream idle and both clocks running, the standard cells draw 11.29 mW (route-1, estimate).
+
+Routing over the block
+======================
+
+- TopMetal2 is free for the chip over the whole block.
+- On Metal5 every fourth horizontal track is reserved for the chip, power and pins included. Tracks are at 0.42 um pitch from
+  the die origin, and track ``k`` with ``k mod 4 = 3`` is reserved, which gives 736 tracks at y = 1.26 + 1.68 m um
+  (m = 0 to 735). Each is kept clear as if it held a minimum-width wire (0.20 um), so the chip may route one minimum-width
+  Metal5 wire on each, across the full width. A wider wire would break the spacing to the block's own shapes.
+- TopMetal1 carries the supply straps. Metal1 to Metal4 and the other Metal5 tracks are the block's.
+
+The rule check on route-1 found no Metal5 wire on or beside a reserved track, but it could not measure 363 router patches on
+Metal5, so the reserved tracks are not yet proven clear (see Open items).
+
+Metal fill and density
+======================
+
+The block is delivered without metal fill. Its rows hold filler cells only, without decap cells, because decap cells break the
+kit's Metal1 spacing rule beside some cells. The kit's DRC deck finds the GDS clean (signoff-1), but the density rules were not
+run at block level and the block's layer densities have not been measured.
+
+The chip must add fill over the block's area on Metal1 to Metal5, TopMetal1 and TopMetal2, to meet the density rules of the
+SG13G2 Layout Rules (sections 5.16 to 5.18 for Metal1 to Metal5, including the 800 x 800 um window rules, section 5.22 for
+TopMetal1 and section 5.25 for TopMetal2). Fill must keep clear of every reserved Metal5 track that the chip routes. The
+block's timing was closed without fill, so the chip must extract and time the block again with its fill in place.
+
+Antennas at the pins
+====================
+
+Inside the block, the router's check and the sign-off antenna check pass (signoff-1). Those checks see only the block's own
+wires. A chip wire that ends on an input pin adds its area to the gate behind that pin, which is small:
+
+.. list-table:: What the pins present in route-1
+   :header-rows: 1
+
+   * - Pins
+     - Connected inside to
+     - Diode on the net inside
+   * - stream inputs, ``m_axis_tready``, ``eq_rst_n``
+     - the input of one ``sg13g2_buf_1`` (gate 0.18 um²)
+     - on ``s_axis_tuser`` and 6 of the 32 ``s_axis_tdata`` bits
+   * - ``core_rst_n``, ``scan_en``
+     - the input of one ``sg13g2_buf_8`` (gate 0.73 um²)
+     - none
+   * - ``eq_clk``, ``core_clk``
+     - the inputs of two ``sg13g2_buf_16`` (gate 1.45 um² each)
+     - none
+   * - ``scan_in[0..11]``
+     - the scan input of one scan flop (gate 0.23 um²)
+     - on 7 of the 12
+   * - ``scan_mode``
+     - an unbuffered net to the test enables of 82 clock gates and two logic gates
+     - 698 diodes
+   * - every output
+     - the output of one ``sg13g2_buf_1`` (diffusion 0.71 um²)
+     - not needed
+
+Outputs are discharged by their driver's diffusion and need nothing from the chip. For every input the chip must run its own
+antenna check with the pin areas of ``amc.lef``, and add a diode next to the pin or a jump to a higher layer wherever its wire
+breaks the ratio. The diodes listed above come from the block's repair and will not be the same in the rebuilt database.
+
+Hand-off views
+==============
+
+``make handoff`` writes the views of the final database to ``build/handoff/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``amc.gds``
+     - layout with the SRAMs merged, without metal fill
+   * - ``amc.lef``
+     - abstract: outline, pins, obstructions, with the reserved Metal5 tracks left open
+   * - ``amc_slow.lib``, ``amc_typ.lib``, ``amc_fast.lib``
+     - timing models at 1.08 V 125 °C, 1.20 V 25 °C and 1.32 V −40 °C
+   * - ``amc.v``
+     - netlist with the scan chains, for gate-level simulation and chip timing
+   * - ``amc_pg.v``
+     - netlist with the supply connections, for chip LVS
+   * - ``amc_slow.spef``, ``amc_typ.spef``, ``amc_fast.spef``
+     - parasitics at the three corners
+   * - ``amc_func.sdc``, ``amc_shift.sdc``
+     - the block's constraints for both modes
+
+The kit has SRAM views at 1.32 V only for −55 °C, so the fast corner pairs those with the −40 °C cell library. The block's
+constraints in the repository take the mean clock arrival from a helper of the sign-off tool, so the hand-off copies must carry
+that arrival as plain numbers to be read outside this flow. No hand-off set
+has been built from a signed-off database yet, so none of these views has been checked against the block, and neither the open
+reserved tracks nor the antenna areas in ``amc.lef`` have been seen.
+
+Open items
+==========
+
+The block is not signed off. The items below are open on route-1 and listed in ``signoff/pending``:
+
+- Setup in ``func`` misses by 0.835 ns at the slow corner on 27 endpoints of the moment unit's square (``u_mom.a_low``,
+  signoff-1). Splitting the square over two stages is the fix.
+- Setup in ``shift`` misses by 4.276 ns on 980 endpoints, from the reset pins through the synchronizer bypass into the
+  synchronous reset net (signoff-1).
+- Hold misses by 0.020 ns at two scan inputs at the fast corner (signoff-1).
+- Clock slew at the typical corner reaches 490 ps against 150 ps at 33 flop pins, the ``scan_mode`` net is over its slew limit
+  at 827 pins, and 31 SRAM read-data pins carry more than 64 fF (signoff-1).
+- Rule 1 (clock trunks on Metal4 and Metal5) fails on 1,041 trunk nets, rule 2 on four antenna diodes, and rule 3 (reserved
+  tracks) cannot measure 363 router patches on Metal5 (``check_rules.tcl`` on route-1).
+- Every ``scan_out`` is unknown after reset in the routed netlist (``x_check.py`` on route-1).
+- The tool's ``rtl`` check leaves 1,437 registers unmatched by name and one differing, not yet analysed.
+- The ECO stage (run eco-1) left 46 nets without a complete route and 60 antenna violations, and its database is not adopted.
+
+Not yet run or measured:
+
+- ``make handoff`` on a signed-off database, and every check of the views above.
+- Power, IR drop and current density at the slow and fast corners, and any dynamic analysis. The figures above are typical
+  only.
+- Layer densities of the block, and timing with the chip's fill.
+- Capture-mode constraints and ATPG.
+- ``make signoff`` in one piece. Its stages have run one by one for route-1.
