@@ -284,13 +284,136 @@ density rules are not run at this level.
 Manufacturability rules
 =======================
 
-A Tcl set-up, derived from the installed kit at build time, applies the three rules, and a check reads them back from the
-database:
+The block keeps three manufacturability rules of its own on top of the kit's design rules. ``flow/rules.tcl`` applies them in
+every flow session that places or routes, and it takes every value from the installed kit when it runs, so no width, pitch or
+cell list is typed in. ``scripts/check_rules.tcl`` reads the rules back from a database after placement (``make place``) and
+after routing (``make rules-routed``).
 
-1. Clock nets from the root down to the last buffer above the leaves route on Metal4 and Metal5 only, under a non-default rule of
-   double width and double spacing.
-2. Every cell with five or more signal pins, scan flops included, is padded by one site on each side. The cells are found by
-   querying the library.
-3. Every fourth Metal5 track stays empty, power and pins included. The tracks are at 0.42 um pitch from the die origin, and track
-   ``k`` with ``k mod 4 = 3`` is reserved. Each reserved track is blocked as if it held a minimum-width wire, so every neighbour
-   keeps the spacing that its own width or rule needs. A double-width clock wire therefore uses the middle track of a free band.
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Set-up
+     - Values from the kit
+     - What it tightens
+   * - 1, clock trunks
+     - non-default rule ``amc_clock`` on every trunk net, clock layers Metal4 to Metal5
+     - Metal4 and Metal5 minimum width 0.20 um and spacing 0.21 um, doubled to 0.40 um and 0.42 um
+     - lower resistance per length and less coupling than a minimum wire, and no trunk on the lower layers
+   * - 2, padding
+     - one site of padding on each side of every master with five or more signal pins
+     - site width 0.48 um, signal pins counted from the library views
+     - a free site on both sides of each of the 9,347 padded cells
+   * - 3, reserved Metal5 tracks
+     - a minimum-width obstruction across the die on every track ``k`` with ``k mod 4 = 3``
+     - Metal5 pitch 0.42 um, width 0.20 um, die height
+     - 736 of the 2,944 Metal5 tracks are left to the chip
+
+Rule 1: clock trunks
+--------------------
+
+Once the clock tree is built, a trunk net is a clock net that drives anything other than register and SRAM clock pins. An antenna
+diode or a dummy load of the tree builder (a cell whose outputs drive nothing) on a leaf net does not make it a trunk. ``amc_clock`` doubles the minimum width and spacing of Metal4 and Metal5 and keeps
+the minimum values on the other routing layers, so that the rule is complete for the pin stubs. The tree builder estimates the
+trunk wires at half the layer resistance to match.
+
+A trunk on Metal5 takes a whole free band. On the middle track of the band its edge is 0.54 um from a reserved track, but only
+0.12 um from a minimum wire on the next track.
+
+The check judges rule 1 only when the database contains a clock tree:
+
+- Every trunk must carry ``amc_clock``.
+- Global-route guides show whether the global router kept the trunk on Metal4 and Metal5. The check lists the guides of each trunk
+  by layer. A guide on another layer is pin access when it spans at most one routing cell (7.2 um) each way and touches a pin of
+  the net, and any other such guide fails.
+- Wires show whether the detailed router kept it there. Every shape of the trunk on another layer (wire segment, via enclosure or
+  patch) must lie within 1 um of a pin of the net. The check reports how far each trunk reaches past its pins.
+
+On the first routed database (run route-1) 517 trunks had guides off Metal4 and Metal5, and 483 had no Metal4 or Metal5 guide
+at all. Each of them also drove a register clock pin or a dummy load of the tree builder, and the global router takes a net with
+a register clock pin for a leaf and routes it on the signal layers, although it carries ``amc_clock``. The clock tree stage now
+moves every register off the trunk nets, and dummy loads no longer count (see Clock tree). On the global route of run route-2,
+all but 19 of 479 trunks have guides only on Metal4 and Metal5 beyond their pins.
+
+Rule 2: padding
+---------------
+
+The set-up counts the pins of every core master in the loaded libraries, clock pins included and supplies left out, and pads each
+master with five or more signal pins by one site on each side. ``rules.tcl`` is sourced in every session that legalizes: global
+placement, resizing, detailed placement, the clock tree stage, global routing and detailed routing.
+
+Cells that a tool inserts after detailed placement are put next to their pins by that tool. The antenna repair after detailed
+routing places its diodes against padded cells even with the padding set, which left four such pairs in run route-1. The global
+routing stage legalizes the whole placement after its repairs and kept the padding there. ``flow/padding.tcl`` runs after global
+routing and after detailed routing. It finds every pair of cells closer than one site where one is padded, and if there is any, it
+legalizes the placement again with the padding. The global routes of moved cells are redone incrementally. After detailed routing
+the stage's own routing command runs again, followed by one more antenna repair, because the new routes can collect charge
+differently. Diodes from that repair are checked in the next pass, and a pair that is still too close after three passes stops the
+flow.
+
+The check takes every placed core cell with signal pins, row by row, and fails on each neighbour less than one site from a padded
+cell. Fillers and decaps have no signal pins and may fill the gap. Before detailed placement the cells are off their rows and the
+rule is not judged.
+
+Rule 3: reserved Metal5 tracks
+------------------------------
+
+Track ``k`` of Metal5 lies at ``y = k * 0.42 um`` from the die origin. Each reserved track is blocked across the die by an
+obstruction of minimum width, so the router keeps every neighbour at the spacing that its own width or rule needs, and the supply
+grid is drawn around the same tracks. A minimum wire still fits on the tracks on either side, 0.22 um from the reserved one
+against the kit's 0.21 um.
+
+The check fails when a reserved track has no obstruction, and it then measures every Metal5 shape against the reserved tracks:
+supply wires and vias, block pins, routed wires, vias and router patches. Each shape must keep from a minimum-width wire on the
+track the spacing that the kit's table gives for its width and parallel run, or the spacing of its net's non-default rule where
+that is larger. A standard cell or macro master with Metal5 geometry fails the check, since that geometry is not measured.
+
+Reading routed shapes
+---------------------
+
+Wire segments and vias are read with the database's wire path iterator, each segment at the width of its own path's rule and each
+via as one shape on each of its metal layers. The iterator skips the detailed router's patches, and no binding of the wire decoder
+returns their offsets. The check therefore writes a DEF from the loaded database and reads every ``RECT`` of its regular wiring,
+which is given relative to the point before it. Two counts guard the reading. Every line with a ``RECT`` must parse, and on every
+net the vias and the patches of each layer must match the counts of the wire decoder. Any difference fails the check, because the
+shapes can then not be trusted. On the first routed database this gives 125,479 patches on all layers, 363 of them on Metal5, and
+every count agrees.
+
+Bad inputs
+----------
+
+Each bad input below is a copy of a database changed by ``tests/damage_rules.tcl``, which reads ``AMC_DAMAGE_IN``, applies the
+change named by ``AMC_DAMAGE`` (the input names of the table) and writes ``AMC_DAMAGE_OUT``. The trunk changes act on the net
+named by ``AMC_DAMAGE_NET``. The routed inputs start from the first routed database (run route-1), where rule 3 passes and rule 1
+fails on 986 trunks. The other two start from its global-route database, where rule 2 passes and 517 trunks have guides off Metal4
+and Metal5. Each was run through ``check_rules.tcl``, and every one failed on the change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Change
+     - Result of the check
+   * - ``track-patch``
+     - a 0.40 x 0.20 um Metal5 patch added to net ``_000125_``, centred on the reserved track at 241.50 um
+     - rule 3 fails on that patch, 1 shape too close
+   * - ``track-via``
+     - a Via4 added at the same point
+     - rule 3 fails on its Metal5 enclosure
+   * - ``track-wire``
+     - a 10 um Metal5 wire added on the same track
+     - rule 3 fails on that wire
+   * - ``trunk-wire``
+     - the 45 um Metal5 segment of trunk ``clknet_0_u_buf.pong[2].u_sram.din_clk`` repeated on Metal3
+     - rule 1 fails on the trunk, 37.73 um past its pins, 987 trunks
+   * - ``trunk-guide``
+     - the largest Metal5 guide of the same trunk moved to Metal3
+     - rule 1 fails on one guide of the trunk, 518 trunks
+   * - ``diode``
+     - antenna diode ``ANTENNA_950`` moved against the padded flop ``u_ingress.slot[2].word[9]``
+     - rule 2 fails on that pair
+   * - patch reader
+     - a copy of the check whose ``RECT`` pattern never matches, on the unchanged routed database
+     - fails on 125,479 unparsed lines and on 55,283 nets whose patch counts differ
+
+Given a database that does not exist, the check ends with an error and ``openroad`` exits with status 1.
