@@ -53,6 +53,28 @@ proc amc_clock_trunks {} {
   return $trunks
 }
 
+# The clock wire estimate is that of the trunk layers at double width, from the platform's layer values.
+proc amc_clock_wire_rc {} {
+  set stream [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set resistance {}
+  set capacitance {}
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]
+        && $layer in $::amc_clock_layers} {
+      lappend resistance [expr {$r / 2.0}]
+      lappend capacitance $c
+    }
+  }
+  close $stream
+  if {[llength $resistance] != [llength $::amc_clock_layers]} {
+    utl::error FLW 912 "setRC.tcl gives no layer RC for $::amc_clock_layers"
+  }
+  set resistance [expr {[tcl::mathop::+ {*}$resistance] / [llength $resistance]}]
+  set capacitance [expr {[tcl::mathop::+ {*}$capacitance] / [llength $capacitance]}]
+  set_wire_rc -clock -resistance $resistance -capacitance $capacitance
+  utl::report [format "Clock wires: %.3g kohm/um, %.3g pF/um" $resistance $capacitance]
+}
+
 proc amc_apply_clock_rule {} {
   set rule [[ord::get_db_block] findNonDefaultRule amc_clock]
   foreach net [amc_clock_trunks] {
