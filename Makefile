@@ -141,7 +141,8 @@ ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/amc/eco
 
 ECO_SPEF    := build/signoff/base/parasitics
 
-$(ECO)/6_1_fill.odb: $(RESULTS)/6_final.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/rules.tcl
+$(ECO)/6_1_fill.odb: $(RESULTS)/6_final.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/rules.tcl $(INPUTS)/flow/route.tcl \
+  $(INPUTS)/flow/extraction.tcl
 	mkdir -p $(ECO) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/amc/eco
 	signoff run signoff/amc.toml --only parasitics -D variant=base -j $(NUM_CORES) --out build/signoff/base || true
 	test -f $(ECO_SPEF)/slow_1p08V_125C.spef -a -f $(ECO_SPEF)/fast_1p32V_m40C.spef
@@ -244,3 +245,29 @@ early-ci: flow-ci
 	signoff run signoff/amc.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff-early-ci
 include mk/power.mk
 include mk/handoff.mk
+
+# MUTANT PROOFS
+# The two surviving mutants of amc_prune and amc_buffer are shown equivalent on their units.
+.PHONY: prove-mutants
+
+prove-mutants:
+	python3 scripts/prove_mutant.py
+
+# LONG BENCH RUN
+# The decision counter's carry at 65,536 needs 65,538 full blocks, about two hours, so the run stays
+# out of design.json and CI.
+LONG        := build/bench-long
+SRAM_MODELS := $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,RM_IHPSG13_1P_256x48_c2_bm_bist.v \
+               RM_IHPSG13_1P_256x32_c2_bm_bist.v RM_IHPSG13_1P_core_behavioral_bm_bist.v)
+
+.PHONY: bench-long
+
+bench-long:
+	mkdir -p $(LONG)
+	printf '%s\n' 'module sg13g2_slgcp_1 (output logic GCLK, input logic CLK, GATE, SCE);' '  logic open_q;' \
+	  '  always_latch if (!CLK) open_q = GATE | SCE;' '  assign GCLK = CLK & open_q;' 'endmodule' > $(LONG)/gate_model.sv
+	verilator --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(LONG)/obj --top-module amc_tb -o bench -j $(NUM_CORES) \
+	  $(SRAM_MODELS) $(LONG)/gate_model.sv $(wildcard rtl/*.sv) tb/amc_tb.sv > $(LONG)/build.log
+	$(LONG)/obj/bench +test=decision_wrap +period_ns=7.3 > $(LONG)/decision_wrap.log
+	test "$$(grep -v '^-' $(LONG)/decision_wrap.log | tail -n 1)" = "BENCH PASS"

@@ -61,7 +61,8 @@
       "+test=errors",
       "+test=ordering",
       "+test=classify",
-      "+test=thresholds"
+      "+test=thresholds",
+      "+test=counter_wrap"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,6 +23,8 @@ module amc_tb;
   localparam logic [7:0] OP_IDLE_WINDOW = 8'h32;
   localparam logic [7:0] OP_STALL_COUNT = 8'h33;
   localparam logic [7:0] OP_FIGURES     = 8'h34;
+  localparam logic [7:0] OP_REPEAT      = 8'h40;
+  localparam logic [7:0] OP_SAME        = 8'h41;
 
   // TIMING AND LIMITS
   localparam real EQ_PERIOD           = 8.928;
@@ -101,6 +103,7 @@ module amc_tb;
   int      errors   = 0;
   bit      finished = 1'b0;
   int      in_ptr   = 0;
+  longint  repeated_beats = 0;
   bit      figures  = 1'b0;
   realtime busy_start = -1.0;
   realtime busy_end   = -1.0;
@@ -150,6 +153,14 @@ module amc_tb;
     s_axis_tvalid = 1'b0;
     repeat (cycles) @(posedge eq_clk);
     #(DRIVE_DELAY);
+  endtask
+
+  // The span is offered again back to back, so the stream keeps its full rate.
+  task automatic replay(int stop, int beats, int times);
+    repeat (times) begin
+      in_ptr = stop - beats;
+      drive_to(stop);
+    end
   endtask
 
   // RESET PULSES
@@ -289,6 +300,8 @@ module amc_tb;
   logic [63:0] status_beat0 = '0;
   int          beats_out   = 0;
   int          latency_max = -1;
+  int          repeats [EXP_DEPTH / 3];   // further decisions checked against the same entry
+  longint      decisions_seen = 0;
   int          latency_blocks = 0;
   int          cut_packets = 0;
 
@@ -313,7 +326,9 @@ module amc_tb;
       report($sformatf("decision %0d beat %0d: m_axis_tlast is %b", dec_ptr, out_pos, last));
     if (out_pos == 2 || last === 1'b1) begin
       out_pos = 0;
-      dec_ptr++;
+      decisions_seen++;
+      if (dec_ptr < exp_count && repeats[dec_ptr] > 0) repeats[dec_ptr]--;
+      else dec_ptr++;
     end else begin
       out_pos++;
     end
@@ -392,6 +407,7 @@ module amc_tb;
       report($sformatf("%0d decisions before the core reset, at most %0d expected", dec_ptr, dec_target));
     else
       dec_ptr = dec_target;
+    for (int k = 0; k < dec_target; k++) repeats[k] = 0;
     if (st_ptr > st_target)
       report($sformatf("%0d status packets before the core reset, at most %0d expected", st_ptr, st_target));
     else
@@ -511,7 +527,7 @@ module amc_tb;
       $display("FIGURE busy_end_ns %0d", longint'(busy_end));
     end
     $display("SUMMARY test %s: %0d decisions, %0d status packets, %0d core resets, %0d eq resets, %0d beats taken in the first cycle after reset, %0d errors",
-             test_name, dec_ptr, st_ptr, core_resets, eq_resets, first_accesses, total);
+             test_name, decisions_seen, st_ptr, core_resets, eq_resets, first_accesses, total);
     if (total == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;
@@ -557,8 +573,12 @@ module amc_tb;
       report("case file too long or without its end marker");
       finish_run();
     end
-    $display("CASE %s: %0d beats, %0d decisions, %0d status packets, %0d directives",
-             test_name, in_count, exp_count, st_count, ctl_count);
+    foreach (repeats[k]) repeats[k] = 0;
+    for (int k = 0; k < ctl_count; k++) begin
+      if (ctl_mem[k][39:32] == OP_REPEAT) repeated_beats += longint'(ctl_mem[k][31:16]) * longint'(ctl_mem[k][15:0]);
+    end
+    $display("CASE %s: %0d beats and %0d repeated, %0d decisions, %0d status packets, %0d directives",
+             test_name, in_count, repeated_beats, exp_count, st_count, ctl_count);
   endtask
 
   // SEQUENCER
@@ -576,6 +596,14 @@ module amc_tb;
       OP_BUSY_END:    busy_end = $realtime;
       OP_STALL_COUNT: stall_count = (arg0 != 0);
       OP_FIGURES:     figures = 1'b1;
+      OP_REPEAT:      replay(index, arg0, arg1);
+      OP_SAME: begin
+        if (arg0 >= exp_count) begin
+          report($sformatf("directive %0d: decision %0d is not in the case", index, arg0));
+          finish_run();
+        end
+        repeats[arg0] += arg1;
+      end
       OP_IDLE_WINDOW: begin
         s_axis_tvalid = 1'b0;
         idle_start = $realtime;
@@ -616,7 +644,7 @@ module amc_tb;
       finish_run();
     end
     load_case();
-    limit = in_count * 30.0 + ctl_count * 2000.0 + 200000.0;
+    limit = (in_count + repeated_beats) * 30.0 + ctl_count * 2000.0 + 200000.0;
 
     fork
       begin

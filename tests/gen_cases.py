@@ -37,11 +37,16 @@ BUSY_END = 0x31
 IDLE_WINDOW = 0x32  # us
 STALL_COUNT = 0x33
 FIGURES = 0x34
+REPEAT = 0x40       # beats before this index, further times
+SAME = 0x41         # decision index, further decisions that must equal it
 
 EQ_PERIOD_PS = 8928
 FIFO_POINTER_WRAP = 32
 MIN_RESET_CYCLES = 16
 RESET_CYCLES = 20
+DECISION_MASK = 0xFFFFFFFF
+COUNTER_MASK = 0xFFFF
+COUNTER_WRAP = 1 << 16
 
 
 class Segment:
@@ -109,6 +114,29 @@ class Case:
     def block(self, order, snr_db, scale=1.0, **options):
         symbols, v = model.make_block(order, snr_db, self.rng, scale)
         return self.send_block(symbols, v, **options)
+
+    # REPEATS
+    # A repeated span is written once and offered again by the testbench. The model takes the first copy beat by
+    # beat, and for a block only counts the others, because every copy gets the same decision.
+    def repeat(self, beats, times):
+        reads = len(self.stream.status_reads)
+        for beat in beats:
+            self.beat(*beat)
+        self.directive(REPEAT, len(beats), times - 1)
+        for _ in range(times - 1):
+            for beat in beats:
+                self.stream.beat(*beat)
+        assert len(self.stream.status_reads) == reads, "a repeated span must not hold a status read"
+
+    def repeat_block(self, symbols, v, times):
+        tag = self.send_block(symbols, v)
+        decision = self.stream.decisions[-1]
+        self.directive(SAME, len(self.stream.decisions) - 1, times - 1)
+        self.directive(REPEAT, model.BLOCK_SYMBOLS + 1, times - 1)
+        self.stream.decision_count += times - 1
+        if decision.nosig:
+            self.stream.nosig_count += times - 1
+        return tag
 
     def decision_for(self, order, snr_db, table, thr, scale=1.0):
         """Draw a block and return it with its decision, without sending it."""
@@ -193,13 +221,18 @@ class Case:
         # most packets that can still be queued behind the read.
         segment = entry["segment"]
         assert segment.end is not None, "every status read must be followed by a drain or a reset"
-        decisions_low, nosig_low = segment.start
-        decisions_high, nosig_high, framing_high, config_high = segment.end
+        # The counters wrap, and the testbench compares each with its bounds, which must not straddle a wrap.
+        decisions = [count & DECISION_MASK for count in (segment.start[0], segment.end[0])]
+        nosig = [count & COUNTER_MASK for count in (segment.start[1], segment.end[1])]
+        framing = [count & COUNTER_MASK for count in (entry["framing"], segment.end[2])]
+        config = [count & COUNTER_MASK for count in (entry["config"], segment.end[3])]
+        for low, high in (decisions, nosig, framing, config):
+            assert low <= high, "a counter wraps between a status read and its bound"
         behind = min(3, segment.packets - entry["packet"] - 1)
-        low = entry["config"] << 48 | entry["framing"] << 32 | decisions_low
-        high = config_high << 48 | framing_high << 32 | decisions_high
-        row_a = nosig_low << 32 | entry["row"]
-        row_b = behind << 48 | nosig_high << 32 | entry["alternative"]
+        low = config[0] << 48 | framing[0] << 32 | decisions[0]
+        high = config[1] << 48 | framing[1] << 32 | decisions[1]
+        row_a = nosig[0] << 32 | entry["row"]
+        row_b = behind << 48 | nosig[1] << 32 | entry["alternative"]
         return [low, high, row_a, row_b]
 
     def files(self):
@@ -749,8 +782,79 @@ def case_thresholds():
     return case
 
 
+# A one-beat packet with tlast on its header beat is a framing error, and one with opcode 0 a configuration error.
+FRAMING_BEAT = (0, 1, 0x00AB0000)
+CONFIG_BEAT = (1, 1, 0x00000000)
+
+
+def case_counter_wrap():
+    case = started("counter_wrap", 909)
+    stream = case.stream
+    case.block(2, 22)
+
+    # both error counters up to the last value before the wrap, then each wraps on its own
+    case.repeat([FRAMING_BEAT, CONFIG_BEAT], COUNTER_WRAP - 1)
+    case.drain()
+    case.status_read(3)
+    case.drain()
+    assert (stream.framing_errors, stream.config_errors) == (COUNTER_WRAP - 1, COUNTER_WRAP - 1)
+    case.beat(*FRAMING_BEAT)
+    case.status_read(4)
+    case.drain()
+    case.beat(*CONFIG_BEAT)
+    case.status_read(5)
+    case.drain()
+
+    case.block(4, 34)
+    case.beat(*FRAMING_BEAT)
+    case.drain()
+    case.status_read(6)
+    case.drain()
+    return case
+
+
+# The decision counter's upper half takes the carry a cycle after the lower half wraps. The burst of status reads
+# is sent so that it meets the decision that carries, and each read must give one of the two counts on either side.
+CARRY_IDLE = 8
+CARRY_READS = 16
+
+
+def case_decision_wrap():
+    case = started("decision_wrap", 1010)
+    stream = case.stream
+    zeros = [(0, 0)] * model.BLOCK_SYMBOLS
+    case.block(2, 22)
+    case.drain()
+
+    case.repeat_block(zeros, 0, COUNTER_WRAP - 2)
+    case.drain()
+    case.status_read(7)
+    case.drain()
+    assert (stream.decision_count, stream.nosig_count) == (COUNTER_WRAP - 1, COUNTER_WRAP - 2)
+
+    case.send_block(zeros, 0)
+    case.idle(CARRY_IDLE)
+    for row in range(CARRY_READS):
+        case.status_read(row)
+    case.drain()
+    case.status_read(8)
+    case.drain()
+
+    # the no-signal counter wraps one block later
+    case.send_block(zeros, 0)
+    case.drain()
+    case.status_read(9)
+    case.drain()
+    case.block(4, 34)
+    case.drain()
+    case.status_read(10)
+    case.drain()
+    assert (stream.decision_count, stream.nosig_count) == (COUNTER_WRAP + 2, COUNTER_WRAP)
+    return case
+
+
 CASES = [case_workload, case_resets, case_reset_sweep, case_reset_table, case_errors, case_ordering, case_classify,
-         case_thresholds]
+         case_thresholds, case_counter_wrap, case_decision_wrap]
 
 
 def main():

@@ -1,2 +1,0 @@
-source $::env(AMC_FLOW)/drc_repair.tcl
-source $::env(AMC_FLOW)/padding.tcl
