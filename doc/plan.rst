@@ -345,11 +345,10 @@ placement, resizing, detailed placement, the clock tree stage, global routing an
 Cells that a tool inserts after detailed placement are put next to their pins by that tool. The antenna repair after detailed
 routing places its diodes against padded cells even with the padding set, which left four such pairs in run route-1. The global
 routing stage legalizes the whole placement after its repairs and kept the padding there. ``flow/padding.tcl`` runs after global
-routing and after detailed routing. It finds every pair of cells closer than one site where one is padded, and if there is any, it
-legalizes the placement again with the padding. The global routes of moved cells are redone incrementally. After detailed routing
-the stage's own routing command runs again, followed by one more antenna repair, because the new routes can collect charge
-differently. Diodes from that repair are checked in the next pass, and a pair that is still too close after three passes stops the
-flow.
+routing. It finds every pair of cells closer than one site where one is padded, and if there is any, it legalizes the placement
+again with the padding, and the global routes of moved cells are redone incrementally. After detailed routing the same script
+would have to route again and repair antennas once more, which took over 90 minutes on a copy of the routed database, so it is
+not attached there yet, and the diodes of the post-route antenna repair can still abut padded cells (three pairs in run route-2).
 
 The check takes every placed core cell with signal pins, row by row, and fails on each neighbour less than one site from a padded
 cell. Fillers and decaps have no signal pins and may fill the gap. Before detailed placement the cells are off their rows and the

@@ -74,11 +74,9 @@ export HOLD_SLACK_MARGIN      = 0.08
 export PRE_GLOBAL_ROUTE_TCL  = $(AMC_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(AMC_FLOW)/padding.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(AMC_FLOW)/rules.tcl
-export POST_DETAIL_ROUTE_TCL = $(AMC_FLOW)/post_route.tcl
 
 # The router's last iterations only circle round a few shorts at SRAM pins under a rail's via
-# stack, which the post-route hook reroutes, so detailed routing stops after 20 iterations and two
-# antenna rounds (run route-2).
+# stack, so detailed routing stops after 20 iterations and two antenna rounds (run route-2).
 export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 

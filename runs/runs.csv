@@ -15,3 +15,6 @@ place-5,6aafa9a,detailed placement,2,,,0.00,0.00,,,,2944721,place-5.rst
 synth-7,c56361a,synthesis,2,125673,64764,,,,,,,route-1.rst
 route-1,804f2ab,detailed route and sign-off,2,,,-0.835,-9.01,-0.020,0,0,2944728,route-1.rst
 eco-1,bf8b379,ECO on the routed database,2,,,-24.443,-543.1,-0.088,,,2944728,eco-1.rst
+gap-1,804f2ab,flow against sign-off parasitics on route-1,2,,,-0.840,,-0.020,,,2944728,gap-1.rst
+synth-8,68a0827,synthesis,2,126188,64969,,,,,,,route-2.rst
+route-2,68a0827,detailed route and sign-off,2,,,-0.695,-0.722,,0,27,2944728,route-2.rst

@@ -20,7 +20,7 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 
 # UTILIZATION
 # The plan sizes the outline at 52% of the synthesized cells (buffers left out) plus the macros,
-# on a 2:1 core. The floorplan records the synthesized area on the block.
+# on a 2:1 core. The floorplan records the synthesized area on the block. Filler cells do not count.
 set macro_area 0.0
 set cell_area 0.0
 foreach inst [$block getInsts] {
@@ -28,7 +28,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
-  } elseif {[$master isCore]} {
+  } elseif {[$master isCore] && [$master getType] ne "CORE_SPACER" && ![string match sg13g2_fill_* [$master getName]]} {
     set cell_area [expr {$cell_area + $area}]
   }
 }

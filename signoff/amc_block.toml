@@ -66,6 +66,12 @@ driver = "sg13g2_buf_2"
 name = "*_rst_n"
 driver = "sg13g2_buf_2"
 
+# In shift the synchronizer bypass makes each reset shift data of its own domain, with the scan ports' budget.
+[[timing.port]]
+name = "*_rst_n"
+modes = ["shift"]
+input_pct = [0, 50]
+
 # CLOCK DOMAIN CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -6,85 +6,82 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed amc, run route-1](doc/amc_routed.png)
+![Routed amc, run route-2](doc/amc_routed.png)
 
-**Status: not signed off.** The block is routed to a GDS that the kit's DRC deck finds clean and that matches the database in
-LVS. The full sign-off run on it (run route-1, signoff-1) and the repeat of three checks (base-function) leave five checks
-open: slack, clocks, electrical, rtl and record. Of the own checks, the rule check and the four-state check on the routed
-netlist fail. The misses are listed below and in `signoff/pending`. The RTL is frozen (see below).
+**Status: not signed off.** The second full build (run route-2, commit 68a0827) carries the RTL fix of the moment unit, the
+rebuilt clock tree, flop names kept through synthesis and the repair margins measured in run gap-1. Its sign-off run
+(signoff-2) is summarized below and in `runs/signoff.csv`. Detailed routing did not converge in the first row above one SRAM
+(`u_buf.ping[3]`), so the GDS carries DRC violations there, and a repair of those nets left 64 nets open. The misses are
+listed below and in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from the runs named, at the commit given (records in `runs/`). Run route-1 is the routed database of the base
-flow at commit 804f2ab. Its gate-level, crossing and rtl checks were repeated on the same database with the bench fix and
-the crossing entries of commit 4642a40 (run base-function).
+Figures come from the runs named (records in `runs/`). Run route-2 is the routed database of commit 68a0827 in
+`build/flow-r2`; signoff-2 is the sign-off command's run on it.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, 4642a40 |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, 4642a40 |
-| Testbench runs on RTL | all pass | 8 of 8 | signoff-1, 804f2ab |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | signoff-1, 804f2ab |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-1, 804f2ab |
-| Gate-level bench, synthesized and final netlists | all pass from every start | all pass (from three random starts and all ones) | base-function, 4642a40 bench on route-1 |
-| Clock-domain crossings | every crossing listed with its scheme | all listed and of their scheme's structure | base-function, on route-1 |
-| Planned size | about 31,000 cells | 64,764 logic cells (not met) | synth-7, c56361a |
-| Size bar | at most 1.5 x 62,000 synthesized cells | passed | signoff-1 |
-| Starting utilization, 2:1 outline | 52% | 51.9%, 64.6% after routing | route-1 |
-| Setup, `func`, slow corner | no violation | -0.835 ns, 27 endpoints (moment square `u_mom.a_low`) | signoff-1 |
-| Setup, `shift`, slow corner | no violation | -4.276 ns, 980 endpoints (reset bypass) | signoff-1 |
-| Hold, both modes, fast corner | no violation | -0.020 ns, 2 endpoints | signoff-1 |
-| Static IR drop | at most 3% per rail | 0.12% (1.44 mV) | signoff-1 |
-| Current density against the LEF's DC limits | within | worst 27.3% of the limit (Metal1) | `check_current.py` on signoff-1 |
-| Power, busy window of the workload | | 86.25 mW (clock 33.06 mW) | signoff-1 |
-| Standard-cell idle power against workload power | at most 15% | 13.3% (11.29 mW against 84.91 mW) | `check_idle_power.py` on route-1 |
-| DRC (kit deck), LVS, router check, antennas | no violation | none | signoff-1 |
-| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 659 to 660 flops, all shift | `scan_shift.py` on route-1 |
-| Three rules on the routed database | no violation | rule 1: 1,041 trunk nets off Metal4/5 beyond a pin stub; rule 2: 4 diodes; rule 3: clean wires, 363 patches unmeasured | `check_rules.tcl` on route-1 |
-| No control output unknown after reset (Icarus) | none | RTL: none; routed netlist: every `scan_out` unknown | `x_check.py`, route-1 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-2, 68a0827 |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-2 |
+| Testbench runs on RTL | all pass | 13 of 13 | signoff-2 |
+| Coverage | 90% lines and branches | passed | signoff-2 |
+| Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-2; synth-8, 68a0827 |
+| Size bar | at most 1.5 x 62,000 | passed (65,485 logic and inverters) | signoff-2 |
+| Utilization, 2:1 outline | 52% at synthesis | 51.8%, 63.7% routed without fillers | `check_floorplan.tcl`, route-2 |
+| Setup, `func`, slow corner | no violation | -0.695 ns, 3 endpoints (clock-gate enables in pruning) | signoff-2 |
+| Setup, `shift`, slow corner | no violation | met | signoff-2 |
+| Hold, both modes, fast corner | no violation | met | signoff-2 |
+| Flow against sign-off, 200 worst endpoints | | placement estimate up to 0.53 ns optimistic at p90, post-route extraction 0.30 ns | gap-1, on route-1 |
+| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 1.74 to 2.44 ns (tree stage, placement parasitics) | route-2 |
+| Clock skew, `core_clk` registers | under 0.3 ns | 0.70 ns (not met) | route-2 |
+| Clock slew at registers | at most 150 ps at typical | see signoff-2 `clocks` | signoff-2 |
+| SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.36 to 0.53 ns | route-2 |
+| Clock fanout | at most 8 | 8 | route-2 |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 668 flops, all shift | `scan_shift.py`, route-2 |
+| Three rules on the routed database | no violation | rule 3 passes (379 Metal5 patches measured); rule 2: 3 diodes; rule 1: 343 of 479 trunks leave Metal4/5 by more than 1 um at a pin | `check_rules.tcl`, route-2 |
+| No control output unknown after reset (Icarus) | none | RTL: none; routed netlist: `scan_out` unknown | `x_check.py`, route-2 |
+| Idle against busy standard-cell power | at most 15% | 13.3% on route-1 | power-route-1 |
 
 ## RTL freeze
 
-The RTL is frozen at commit 4642a40 with twelve scan chains. The outline that 52% starting utilization at 2:1 fixes is a core
-of 2,426.88 x 1,213.38 um and a die of 2,447.04 x 1,236.06 um (3,024,688 um²). Later RTL changes need a reason from a
-report, a review or a failing test. From the freeze on, CI also runs coverage.
+The RTL was frozen at commit 4642a40 with twelve scan chains. The outline that 52% starting utilization at 2:1 fixes is a core
+of 2,426.88 x 1,213.38 um and a die of 2,447.04 x 1,236.06 um (3,024,688 um²), which the locked limits now hold as a goal.
+Since then one change went in, for a reason from a report: the moment unit's 12-bit squares and its sixth-order reduction are
+split over two stages (route-1 missed setup there by 0.84 ns), at the same latency.
 
 ## What is closed and what is open
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`) and review table (`doc/design_review.rst`).
-- Bit-exact reference model with its self-test (`model/`).
-- RTL of every unit at full size (`rtl/`), with `LANES` = 2, the count nearest the planned size.
-- Scan: 12 chains stitched by location after placement, none over 700 flops, none mixing clocks or ending on a
-  synchronizer's first stage, each flushed by the shift simulation on the routed netlist.
-- Clock tree: one tree per clock root and per clock gate, SRAM clocks hung 0.58 to 0.75 ns ahead of their capture flops,
-  the double-width rule on the trunks, and a per-branch report of skew and insertion delay (`clock_branches.txt`).
-- Routing with the reserved Metal5 tracks held empty, antenna repair, GDS without metal fill. The kit's DRC deck, LVS, the
-  router's check, antennas, grid, IR drop and current density pass.
-- Constraints for `func` and `shift`, with every exception's reason; the tool's `sdc`, `constrained` and `exceptions`
-  checks pass.
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table with the clock-tree findings C1 to C8
+  (`doc/design_review.rst`) and integration notes for the chip team (`doc/integration.rst`).
+- Bit-exact reference model with its self-test (`model/`), and RTL of every unit at full size (`rtl/`) with `LANES` = 2.
+- Synthesis keeps every flop's own name (`flow/synth.tcl`), so the sign-off `rtl` check pairs every register of the
+  synthesized netlist with the RTL (0 unmatched, 0 differing, 5 left to random runs).
+- Clock tree: trunk buffers every 500 um sized for double-width Metal4/5, no clock net over fanout 8, registers off the trunk
+  nets, leaf buffers at their sinks, SRAM tap buffers fed from nearby ungated nets, and a per-clock and per-branch report.
+- Constraints for `func` and `shift`; in `shift` the reset inputs are timed as shift data. The flow reports both modes
+  after every stage.
+- Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, stand-alone SDCs) and their
+  read-back check `make handoff-check`; power reports by `make power-reports`.
 
 Open (each listed in `signoff/pending`):
 
-- Setup in `func`: the moment unit's 12-bit square is one stage of about 30 cells and misses by 0.835 ns with the sign-off
-  extraction. The ECO stage (`flow/eco.tcl`, run eco-1) repaired it to -0.07 ns before rerouting, but left 46 nets without
-  a complete route and 60 antenna violations, so its database is not adopted (runs/eco-1). Splitting the square over two
-  stages is the RTL fix.
-- Setup in `shift`: the reset synchronizer bypass hands the raw reset to the synchronous reset net, and the reset inputs'
-  7.3 ns bound then covers the whole reset fan-out. The flow repairs `func` timing only.
-- Hold misses of 0.020 ns at two scan inputs, clock slew at 33 flops whose leaf buffer stands far from them, the slew of
-  the `scan_mode` net and the load of 31 SRAM read-data pins. The ECO stage repaired the last two in eco-1.
-- Rule 1 on routed wires: the global router's clock layer range did not hold the trunks.
-- Every chain ends on a flop without reset, so the scan outputs are unknown after reset; the stitching now ends each chain
-  on a flop with a synchronous reset, which takes effect at the next build.
-- The tool's `rtl` check leaves 1,437 registers unmatched by name and one differing; not analysed yet.
-- `make signoff` has not run in one piece. Its stages ran one by one for route-1 (`make final`, the sign-off run, and each
-  own check by hand).
-- Neither lane count comes near the planned 31,000 cells (64,764 logic cells with two lanes, 82,669 with three). No function
-  was cut to approach it.
-- Two mutants survive: an extra SRAM write to a row that is always rewritten before it is read (`amc_buffer`), and a step
-  index whose two values select the same decode arm (`amc_prune`).
+- Detailed routing leaves shorts in the first row above `u_buf.ping[3]`, where the SRAM's pins lie under the rail stacks and
+  the capture flops now stand at the pins. The repair attempt on route-2 left 64 nets open, so DRC, LVS, the parasitics and
+  the antenna checks fail on that database (runs/route-2).
+- Setup in `func` misses by 0.695 ns at three clock-gate enables (`u_prune.u_cg_c42` and others), next to nets that the repair
+  left open.
+- Electrical: 42 pins over the slew limit and 9 over the capacitance limit at the slow corner, one SRAM data pin over 64 fF,
+  and 14 scan ports without a port buffer.
+- Clock skew 0.70 ns against the plan's 0.3 ns.
+- Rule 1 at pin stubs (343 trunks), rule 2 at three post-route diodes (the padding hook runs after global routing only).
+- The four-state check on the routed netlist: the chains end on flops with a synchronous reset, but those flops sit behind
+  clock gates that are closed during reset.
+- The ECO stage is being rebuilt (`flow/eco.tcl`); no ECO database is adopted.
+- `make signoff` has not run in one piece; route-2's stages ran one by one, with the route stage restarted by hand.
+- The specification and the model disagree on two corner cases of `eq_rst_n` (a header still in the FIFO, a complete packet
+  held in the parser); the specification follows the RTL.
 
 The block is flat, so there is no hierarchy to time flat.
 
@@ -101,13 +98,16 @@ database. On a clean checkout with an empty HOME it took 13 minutes 36 seconds (
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow`, with the rule, floorplan, flow and size checks |
 | `make final` | clock tree, global and detailed routing, fill and the base flow's GDS |
 | `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS |
-| `make signoff` | everything from a clean work area to the ECO's GDS, the sign-off run, and the own checks (hours, outside CI) |
-| `make own-checks` | rules on routed wires, size, scan shift, four-state check, current density, idle power |
+| `make signoff` | everything from a clean work area to the GDS, the sign-off run with `--record`, the own checks, the hand-off views and the power reports (hours, outside CI) |
+| `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their read-back check |
+| `make power-reports` | busy and idle power by group in `build/power` |
+| `make own-checks` | rules on routed wires, floorplan, size, scan shift, four-state check, current density, idle power |
 | `make count` | synthesis with two and three lanes and both cell counts |
 | `python3 tests/gen_cases.py` | regenerates the testbench's cases from the model |
 | `python3 model/retention.py` | the retention study of the review |
 
-Each flow stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder.
+Each flow stage is redone only when the content of its inputs changes. `build/` may be a link to a cache folder. `WORK` sets
+the work folder (default `build/flow`), and the sign-off takes it as `-D work=...`.
 
 ## Tools
 
