@@ -23,8 +23,13 @@ Figures come from the runs named (records in `runs/`). Run route-2 is the routed
 |---|---|---|---|
 | Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-2, 68a0827 |
 | Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-2 |
-| Testbench runs on RTL | all pass | 13 of 13 | signoff-2 |
-| Coverage | 90% lines and branches | passed | signoff-2 |
+| Testbench runs on RTL | all pass | 9 of 9 (13 of 13 items) | signoff-2 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-2 |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff-2 |
+| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-2 |
+| RTL against the final netlist | every register | passed (`rtl`, 6 of 25,911 points on random runs) | signoff-2 |
+| Busy power, workload window | | see `runs/signoff.csv` | signoff-2 |
+| Static IR drop | at most 3% per rail | passed (`ir`) | signoff-2 |
 | Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-2; synth-8, 68a0827 |
 | Size bar | at most 1.5 x 62,000 | passed (65,485 logic and inverters) | signoff-2 |
 | Utilization, 2:1 outline | 52% at synthesis | 51.8%, 63.7% routed without fillers | `check_floorplan.tcl`, route-2 |
@@ -34,7 +39,7 @@ Figures come from the runs named (records in `runs/`). Run route-2 is the routed
 | Flow against sign-off, 200 worst endpoints | | placement estimate up to 0.53 ns optimistic at p90, post-route extraction 0.30 ns | gap-1, on route-1 |
 | Clock insertion delay, `core_clk`, slow | under 2.5 ns | 1.74 to 2.44 ns (tree stage, placement parasitics) | route-2 |
 | Clock skew, `core_clk` registers | under 0.3 ns | 0.70 ns (not met) | route-2 |
-| Clock slew at registers | at most 150 ps at typical | see signoff-2 `clocks` | signoff-2 |
+| Clock slew at registers, port registers' skew | at most 150 ps at typical | passed (`clocks`) | signoff-2 |
 | SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.36 to 0.53 ns | route-2 |
 | Clock fanout | at most 8 | 8 | route-2 |
 | Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 668 flops, all shift | `scan_shift.py`, route-2 |
@@ -63,7 +68,9 @@ Closed:
 - Constraints for `func` and `shift`; in `shift` the reset inputs are timed as shift data. The flow reports both modes
   after every stage.
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, stand-alone SDCs) and their
-  read-back check `make handoff-check`; power reports by `make power-reports`.
+  read-back check `make handoff-check`, which passed on the views of route-1 and failed on seven damaged ones. On route-2 the
+  build stops, as it should, because the sign-off SPEF leaves the 64 open nets partly annotated. The Liberty abstracts carry no
+  OCV derate (see `doc/integration.rst`). Power reports by `make power-reports` (runs/power-route-1).
 
 Open (each listed in `signoff/pending`):
 
@@ -79,6 +86,9 @@ Open (each listed in `signoff/pending`):
 - The four-state check on the routed netlist: the chains end on flops with a synchronous reset, but those flops sit behind
   clock gates that are closed during reset.
 - The ECO stage is being rebuilt (`flow/eco.tcl`); no ECO database is adopted.
+- A mutant of the new moment-unit adder (a constant 32 added to a² for every symbol) survives; the bench compares decisions
+  only, which it barely moves. The bars are met (27 of 30).
+- Release 1.0 has not been made.
 - `make signoff` has not run in one piece; route-2's stages ran one by one, with the route stage restarted by hand.
 - The specification and the model disagree on two corner cases of `eq_rst_n` (a header still in the FIFO, a complete packet
   held in the parser); the specification follows the RTL.
@@ -90,7 +100,7 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it took 13 minutes 36 seconds (commit eb5d394, four flow threads).
+database. On a clean checkout with an empty HOME it took 12 minutes 12 seconds (commit d92eacc, four flow threads).
 
 | Command | Result |
 |---|---|
