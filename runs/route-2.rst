@@ -72,6 +72,17 @@ antenna rounds, which saves about 40 minutes of iterations that change nothing.
 Next: keep the capture flops of each SRAM off the columns of the rail stacks (or one row further up), and reroute from the
 global route.
 
+Sign-off
+--------
+
+signoff-2 passed lock, design, bench, size, placement, structure, grid, coverage, crossings, equiv, macros, power, ir,
+corners, constrained, clocks, exceptions, gatesim, mutants and rtl. It failed slack (func slow setup -0.695 ns, three
+clock-gate enables), electrical (42 slew and 9 capacitance pins at slow, 14 scan ports without a buffer), antenna (2 nets),
+parasitics (64 nets incomplete), routing (64 opens, shorts and spacing above ``u_buf.ping[3]``, minimum area on rerouted clock
+nets) and lvs (64 opens, 3 shorts). The sdc check failed on the reset inputs' shift budget, which had no port entry; the
+entry was added after the run started, and the early run on the placed database of the same commit then passed sdc. The DRC
+deck was still running when this record was written.
+
 Own checks
 ----------
 

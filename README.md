@@ -10,7 +10,8 @@ at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the proje
 
 **Status: not signed off.** The second full build (run route-2, commit 68a0827) carries the RTL fix of the moment unit, the
 rebuilt clock tree, flop names kept through synthesis and the repair margins measured in run gap-1. Its sign-off run
-(signoff-2) is summarized below and in `runs/signoff.csv`. Detailed routing did not converge in the first row above one SRAM
+(signoff-2) is summarized below and in `runs/route-2.rst`; its DRC deck was still running when this state landed, so
+`runs/signoff.csv` is not written yet. Detailed routing did not converge in the first row above one SRAM
 (`u_buf.ping[3]`), so the GDS carries DRC violations there, and a repair of those nets left 64 nets open. The misses are
 listed below and in `signoff/pending`. The RTL is frozen (see below).
 
@@ -28,7 +29,7 @@ Figures come from the runs named (records in `runs/`). Run route-2 is the routed
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff-2 |
 | Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-2 |
 | RTL against the final netlist | every register | passed (`rtl`, 6 of 25,911 points on random runs) | signoff-2 |
-| Busy power, workload window | | see `runs/signoff.csv` | signoff-2 |
+| Busy power, workload window | | passed (`power`) | signoff-2 |
 | Static IR drop | at most 3% per rail | passed (`ir`) | signoff-2 |
 | Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-2; synth-8, 68a0827 |
 | Size bar | at most 1.5 x 62,000 | passed (65,485 logic and inverters) | signoff-2 |
