@@ -1,5 +1,5 @@
-# OUTLINE FROM AREA
-# The core is a 2:1 rectangle at 52% utilization of standard cells plus macros. Synthesis buffers
+# OUTLINE
+# The core is a 2:1 rectangle, sized at RTL freeze for 52% utilization of standard cells plus macros. Synthesis buffers
 # are left out of the cell area because the floorplan stage removes them.
 set utilization 0.52
 set block [ord::get_db_block]
@@ -27,9 +27,16 @@ foreach lib [[ord::get_db] getLibs] {
 set row_height [ord::dbu_to_microns [$site getHeight]]
 set site_width [ord::dbu_to_microns [$site getWidth]]
 
+# FROZEN OUTLINE
+# The outline was fixed at RTL freeze from that RTL's synthesized area (run place-4), and later RTL
+# changes keep it. A core computed afresh from a larger netlist grew the die past the locked goal.
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [expr {ceil(sqrt($core_area / 2.0) / $row_height) * $row_height}]
-set core_width [expr {ceil(2.0 * $core_height / $site_width) * $site_width}]
+set core_height 1213.38
+set core_width 2426.88
+if {abs($core_height - round($core_height / $row_height) * $row_height) > 0.001
+    || abs($core_width - round($core_width / $site_width) * $site_width) > 0.001} {
+  utl::error FLW 914 "the frozen core $core_width x $core_height um is off the row and site grid"
+}
 
 # The margins are about 10 um, a whole number of sites across and of rows up, so that rows, cell
 # pins and the reserved Metal5 tracks keep one grid from the die origin (a row is nine tracks).
@@ -45,5 +52,5 @@ set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 
-utl::report "Outline: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2"
+utl::report "Outline: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, [format %.1f [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]% of the core"
 utl::report "Outline: core [format %.2f $core_width] x [format %.2f $core_height] um, die $::env(DIE_AREA)"

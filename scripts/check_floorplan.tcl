@@ -39,8 +39,9 @@ if {$property eq "NULL"} {
   set synth_area [expr {[$property getValue] * pow([$block getDbUnitsPerMicron], 2)}]
   set planned [expr {($synth_area + $macro_area) / $core_area}]
   puts [format "utilization at synthesis %.3f, now %.3f" $planned [expr {($cell_area + $macro_area) / $core_area}]]
-  if {$planned > 0.52 || $planned < 0.50} {
-    fail [format "utilization at synthesis is %.3f, the plan asks for 0.52" $planned]
+  # RTL changes after the freeze may raise it by up to a point, since the outline stays.
+  if {$planned > 0.53 || $planned < 0.50} {
+    fail [format "utilization at synthesis is %.3f, the plan asks for 0.52 at RTL freeze" $planned]
   }
 }
 if {($cell_area + $macro_area) / $core_area > 0.70} {
@@ -51,6 +52,10 @@ if {abs($aspect - 2.0) > 0.01} {
   fail [format "core aspect is %.3f, not 2:1" $aspect]
 }
 puts "core [um [$core dx]] x [um [$core dy]] um, die [um [$die dx]] x [um [$die dy]] um"
+# The outline is frozen at RTL freeze.
+if {abs([um [$core dx]] - 2426.88) > 0.001 || abs([um [$core dy]] - 1213.38) > 0.001} {
+  fail "core [um [$core dx]] x [um [$core dy]] um is not the frozen 2426.88 x 1213.38 um"
+}
 
 # MACROS
 # Each macro lies inside the core together with its halo, on the manufacturing grid, fixed, and
