@@ -80,8 +80,13 @@ corners, constrained, clocks, exceptions, gatesim, mutants and rtl. It failed sl
 clock-gate enables), electrical (42 slew and 9 capacitance pins at slow, 14 scan ports without a buffer), antenna (2 nets),
 parasitics (64 nets incomplete), routing (64 opens, shorts and spacing above ``u_buf.ping[3]``, minimum area on rerouted clock
 nets) and lvs (64 opens, 3 shorts). The sdc check failed on the reset inputs' shift budget, which had no port entry; the
-entry was added after the run started, and the early run on the placed database of the same commit then passed sdc. The DRC
-deck was still running when this record was written.
+entry was added after the run started, and the early run on the placed database of the same commit then passed sdc. The kit's
+DRC deck found 139 violations: 14 Metal2 spacing at the shorts above ``u_buf.ping[3]``, one Metal4 spacing, and 57 Metal4 and
+67 Metal5 minimum areas on the clock nets that the repair left unfinished. The goal ``die_area_um2`` failed at 3,043,460 um2
+against 3,024,689: the outline script had recomputed the core from route-2's larger synthesized area, and now keeps the frozen
+core. The run ended SIGNOFF FAIL, with 18 checks passed, and wrote ``runs/signoff.csv`` (setup -0.695 ns, hold +0.030 ns,
+busy power 82.61 mW). Its failures of ``clocks``, ``rtl`` and ``record`` were only rows of the pending list that no longer
+applied.
 
 Own checks
 ----------

@@ -10,8 +10,7 @@ at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the proje
 
 **Status: not signed off.** The second full build (run route-2, commit 68a0827) carries the RTL fix of the moment unit, the
 rebuilt clock tree, flop names kept through synthesis and the repair margins measured in run gap-1. Its sign-off run
-(signoff-2) is summarized below and in `runs/route-2.rst`; its DRC deck was still running when this state landed, so
-`runs/signoff.csv` is not written yet. Detailed routing did not converge in the first row above one SRAM
+(signoff-2, SIGNOFF FAIL with 18 checks passed) is summarized below, in `runs/route-2.rst` and in `runs/signoff.csv`. Detailed routing did not converge in the first row above one SRAM
 (`u_buf.ping[3]`), so the GDS carries DRC violations there, and a repair of those nets left 64 nets open. The misses are
 listed below and in `signoff/pending`. The RTL is frozen (see below).
 
@@ -29,14 +28,14 @@ Figures come from the runs named (records in `runs/`). Run route-2 is the routed
 | Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff-2 |
 | Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-2 |
 | RTL against the final netlist | every register | passed (`rtl`, 6 of 25,911 points on random runs) | signoff-2 |
-| Busy power, workload window | | passed (`power`) | signoff-2 |
+| Busy power, workload window | | 82.61 mW | signoff-2 |
 | Static IR drop | at most 3% per rail | passed (`ir`) | signoff-2 |
 | Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-2; synth-8, 68a0827 |
 | Size bar | at most 1.5 x 62,000 | passed (65,485 logic and inverters) | signoff-2 |
 | Utilization, 2:1 outline | 52% at synthesis | 51.8%, 63.7% routed without fillers | `check_floorplan.tcl`, route-2 |
 | Setup, `func`, slow corner | no violation | -0.695 ns, 3 endpoints (clock-gate enables in pruning) | signoff-2 |
 | Setup, `shift`, slow corner | no violation | met | signoff-2 |
-| Hold, both modes, fast corner | no violation | met | signoff-2 |
+| Hold, both modes, fast corner | no violation | met (+0.030 ns) | signoff-2 |
 | Flow against sign-off, 200 worst endpoints | | placement estimate up to 0.53 ns optimistic at p90, post-route extraction 0.30 ns | gap-1, on route-1 |
 | Clock insertion delay, `core_clk`, slow | under 2.5 ns | 1.74 to 2.44 ns (tree stage, placement parasitics) | route-2 |
 | Clock skew, `core_clk` registers | under 0.3 ns | 0.70 ns (not met) | route-2 |
@@ -83,6 +82,8 @@ Open (each listed in `signoff/pending`):
 - Electrical: 42 pins over the slew limit and 9 over the capacitance limit at the slow corner, one SRAM data pin over 64 fF,
   and 14 scan ports without a port buffer.
 - Clock skew 0.70 ns against the plan's 0.3 ns.
+- The die of route-2 (3,043,460 um²) breaks the locked outline goal, because the outline script recomputed the core from the
+  larger netlist; it now keeps the frozen core, from the next build.
 - Rule 1 at pin stubs (343 trunks), rule 2 at three post-route diodes (the padding hook runs after global routing only).
 - The four-state check on the routed netlist: the chains end on flops with a synchronous reset, but those flops sit behind
   clock gates that are closed during reset.
