@@ -102,7 +102,7 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it took 12 minutes 12 seconds (commit d92eacc, four flow threads).
+database. On a clean checkout with an empty HOME it took 11 minutes 57 seconds (commit 1a73892, four flow threads).
 
 | Command | Result |
 |---|---|
