@@ -70,6 +70,11 @@ export POST_CTS_TCL           = $(AMC_FLOW)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0.3
 export HOLD_SLACK_MARGIN      = 0.08
 
+# Design repair keeps a fifth of each slew and capacitance limit in hand: route-2's routed nets
+# came out up to 13% over the capacitance limit and its placement estimates had met it.
+export CAP_MARGIN             = 20
+export SLEW_MARGIN            = 20
+
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(AMC_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(AMC_FLOW)/padding.tcl

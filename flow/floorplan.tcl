@@ -67,8 +67,11 @@ set table_y [snap [expr {$core_middle - $table_height}] $band down]
 # Buffer rows face the centre: ping along the north edge (pins on the bottom edge, R0), pong along
 # the south edge (mirrored, MX). The fourth SRAM of each bank sits back to back at the west end of
 # the centre band with its pins towards its own bank. The table faces the centre band at the east end.
-# The back-to-back pair shares one halo between them. Only the lower SRAM carries it, because a
-# halo is stored as a box and cannot be empty on the top side alone.
+# The back-to-back pair stands one halo apart. Every macro keeps a full halo: a halo is stored as
+# a normalized box and turned with the instance when rows are cut, so a halo empty on one side of a
+# mirrored SRAM ends up empty on the other. Run route-2 gave the upper SRAM of the pair an empty
+# bottom side, which cut_rows took as its pin side, and a row with its rail's via stacks ran 0.9 um
+# above that SRAM's pins.
 set halo_dbu [ord::microns_to_dbu $halo]
 set full [list $halo_dbu $halo_dbu $halo_dbu $halo_dbu]
 set placement {}
@@ -76,7 +79,7 @@ for {set index 0} {$index < 3} {incr index} {
   lappend placement [list [dict get $buffers ping $index] [lindex $columns $index] $north_y R0 $full]
   lappend placement [list [dict get $buffers pong $index] [lindex $columns $index] $south_y MX $full]
 }
-lappend placement [list [dict get $buffers ping 3] [lindex $columns 0] $ping3_y MX [lreplace $full 1 1 0]]
+lappend placement [list [dict get $buffers ping 3] [lindex $columns 0] $ping3_y MX $full]
 lappend placement [list [dict get $buffers pong 3] [lindex $columns 0] $pong3_y R0 $full]
 lappend placement [list $table $table_x $table_y MX $full]
 

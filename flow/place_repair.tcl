@@ -39,7 +39,7 @@ detailed_placement
 # every clock gate and reset bypass. The case is lifted for one design repair.
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 
 # Setup repair on the legal placement, ahead of the clock tree, because the lane multipliers and the

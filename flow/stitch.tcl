@@ -78,16 +78,40 @@ proc amc_band_order {flops start_side pass_height} {
 }
 
 # A chain must not end on the first stage of a synchronizer, whose data input is asynchronous. It
-# ends on a flop with a synchronous reset (named $_SDFF* by synthesis), so that its scan output is
-# known once the reset has acted.
+# ends on a flop whose synchronous reset wins over its enable (named $_SDFF_* or $_SDFFE_* by
+# synthesis, not $_SDFFCE_*) and whose clock comes from no clock gate, so that the reset acts
+# while every gate is closed and the scan output is known once the reset has acted (run route-2
+# ended eight chains on flops behind closed gates, and their scan outputs stayed unknown).
+proc amc_clock_gated {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match {*lgcp*} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc amc_can_end {inst} {
+  set name [$inst getName]
+  return [expr {![string match {*.meta*} $name] &&
+                ([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]) &&
+                ![amc_clock_gated $inst]}]
+}
+
+# The flop nearest the end of the order that can end it becomes the last one. A band without such
+# a flop is left as it is and takes one from another band below.
 proc amc_end_safe {order} {
   set last [expr {[llength $order] - 1}]
-  set index $last
-  while {$index > 0 && ([string match {*.meta*} [[lindex $order $index] getName]] ||
-                        ![string match {*$_SDFF*} [[lindex $order $index] getName]])} {
-    incr index -1
+  for {set index $last} {$index >= 0} {incr index -1} {
+    if {[amc_can_end [lindex $order $index]]} {
+      break
+    }
   }
-  if {$index != $last} {
+  if {$index >= 0 && $index != $last} {
     set swap [lindex $order $index]
     lset order $index [lindex $order $last]
     lset order $last $swap
@@ -95,9 +119,52 @@ proc amc_end_safe {order} {
   return $order
 }
 
+proc amc_distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+# A chain that cannot end safely takes the nearest flop that can from another chain of its clock,
+# where that chain keeps another one for its own end.
+proc amc_borrow_ends {chains} {
+  for {set taker 0} {$taker < [llength $chains]} {incr taker} {
+    set order [lindex $chains $taker 1]
+    if {[amc_can_end [lindex $order end]]} {
+      continue
+    }
+    set best ""
+    foreach giver_index [lsearch -all -exact [lmap chain $chains {lindex $chain 2}] [lindex $chains $taker 2]] {
+      set giver [lindex $chains $giver_index 1]
+      if {$giver_index == $taker || ![amc_can_end [lindex $giver end]]} {
+        continue
+      }
+      foreach inst [lrange $giver 0 end-1] {
+        if {![amc_can_end $inst]} {
+          continue
+        }
+        set distance [amc_distance $inst [lindex $order end]]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+          set best [list $distance $giver_index $inst]
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 903 "no flop can end the chain starting at [[lindex $order 0] getName]"
+    }
+    lassign $best distance giver_index inst
+    set giver [lindex $chains $giver_index 1]
+    set position [lsearch -exact $giver $inst]
+    lset chains $giver_index 1 [lreplace $giver $position $position]
+    lset chains $taker 1 [linsert $order end $inst]
+    utl::report "Scan chain [lindex $chains $taker 0] ends on [$inst getName], taken from chain [lindex $chains $giver_index 0]"
+  }
+  return $chains
+}
+
 set pass_height [expr {[ord::microns_to_dbu 27.0]}]
 set chains {}
-lappend chains [list 0 [amc_end_safe [amc_band_order [dict get $domain_flops eq_clk] west $pass_height]]]
+lappend chains [list 0 [amc_end_safe [amc_band_order [dict get $domain_flops eq_clk] west $pass_height]] eq_clk]
 set bands [amc_split [lsort -command amc_by_y [dict get $domain_flops core_clk]] $core_chains]
 
 # Core chains take the east ports in the order of their height.
@@ -108,8 +175,9 @@ for {set chain 1} {$chain < $core_ports} {incr chain} {
 }
 set east_ports [lsort -integer -index 1 $east_ports]
 foreach band $bands port $east_ports {
-  lappend chains [list [lindex $port 0] [amc_end_safe [amc_band_order $band east $pass_height]]]
+  lappend chains [list [lindex $port 0] [amc_end_safe [amc_band_order $band east $pass_height]] core_clk]
 }
+set chains [amc_borrow_ends $chains]
 
 # STITCH
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -147,5 +215,45 @@ foreach chain [lsort -integer -index 0 $chains] {
   utl::report "Scan chain $index: [llength $order] flops on $clock"
 }
 close $report
+
+# PORT BUFFERS
+# The flow buffers ports before the chains exist, when the scan ports are still unconnected or
+# tied, so each scan port gets its own buffer here, beside the port inside the core.
+set core [$block getCoreArea]
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+proc amc_port_buffer {block master bterm name core} {
+  set inst [odb::dbInst_create $block $master $name]
+  lassign [$bterm getFirstPinLocation] found x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+set buffered 0
+foreach chain $chains {
+  set index [lindex $chain 0]
+  set port [$block findBTerm "scan_in\[$index\]"]
+  set outer [$port getNet]
+  set inner [odb::dbNet_create $block "scan_in_buffered_$index"]
+  foreach iterm [$outer getITerms] {
+    $iterm disconnect
+    $iterm connect $inner
+  }
+  set inst [amc_port_buffer $block $buffer_master $port "scan_in_buffer_$index" $core]
+  [$inst findITerm A] connect $outer
+  [$inst findITerm X] connect $inner
+
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set inner [$port getNet]
+  set outer [odb::dbNet_create $block "scan_out_buffered_$index"]
+  $port disconnect
+  $port connect $outer
+  set inst [amc_port_buffer $block $buffer_master $port "scan_out_buffer_$index" $core]
+  [$inst findITerm A] connect $inner
+  [$inst findITerm X] connect $outer
+  incr buffered 2
+}
+utl::report "Scan port buffers: $buffered"
 
 source $::env(AMC_FLOW)/supplies.tcl

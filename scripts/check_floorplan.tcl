@@ -79,8 +79,15 @@ foreach inst $macros {
     fail "$name has no halo"
     continue
   }
-  set outer [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
-    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]]
+  # The halo is stored in the master's frame: a mirrored instance turns it over.
+  set halo_bottom [$halo yMin]
+  set halo_top [$halo yMax]
+  if {[$inst getOrient] in {MX R180}} {
+    set halo_bottom [$halo yMax]
+    set halo_top [$halo yMin]
+  }
+  set outer [list [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - $halo_bottom}] \
+    [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + $halo_top}]]
   lassign $outer left bottom right top
   if {$left < [$core xMin] || $bottom < [$core yMin] || $right > [$core xMax] || $top > [$core yMax]} {
     fail "$name with its halo leaves the core"
@@ -111,6 +118,27 @@ foreach inst $macros {
     fail "$name is not a known SRAM instance"
   } elseif {[$inst getOrient] ne $orient} {
     fail "$name is [$inst getOrient], expected $orient"
+  }
+}
+
+# No row reaches within 10 um of a macro's pin edge (bottom in R0, top in MX), so that no rail and
+# none of its via stacks stand in front of the pins.
+set keep [ord::microns_to_dbu 9.9]
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set low [expr {[$box yMin] - $keep}]
+    set high [$box yMin]
+  } else {
+    set low [$box yMax]
+    set high [expr {[$box yMax] + $keep}]
+  }
+  foreach row [$block getRows] {
+    set area [$row getBBox]
+    if {[$area xMin] < [$box xMax] && [$area xMax] > [$box xMin] && [$area yMin] < $high && [$area yMax] > $low} {
+      fail "row [$row getName] at y [um [$area yMin]] stands within 10 um of the pin edge of [$inst getName]"
+      break
+    }
   }
 }
 
