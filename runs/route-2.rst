@@ -96,3 +96,16 @@ Own checks
   pin, most by a via stack of 2 to 7 um on Metal3 at a pin, up to 28.5 um, and 9 trunks have guides off Metal4 and Metal5.
 - ``x_check.py`` on the routed netlist fails: the chains now end on flops with a synchronous reset, but those flops sit
   behind clock gates that stay closed during reset, so ``scan_out`` stays unknown.
+
+Diagnosis after the run
+-----------------------
+
+The row in question should not have existed. The floorplan gave every macro a 10 um halo that rows are cut to, except the
+bottom side of the upper SRAM of the back-to-back pair, which faces the lower one. A halo is stored as a normalized box, and
+``cut_rows`` turns it with the instance: on the mirrored ``u_buf.ping[3]`` the empty side became the top, its pin side. Rows
+were therefore cut 10 um below every other SRAM's pin edge but ran on 0.9 um above this one, with a rail and its via stacks
+right over the pins. Read back from the floorplan database of route-2: rows ``ROW_194`` (y = 744.66 um) and up span the SRAM,
+while the rows in front of ``u_buf.ping[0]`` start 10 um below its pins. Commit f6b7655 gives every macro a full halo and
+makes ``check_floorplan.tcl`` fail when a row stands within 10 um of a pin edge; on route-2's placed database it fails with
+``row ROW_194 at y 744.660 stands within 10 um of the pin edge of u_buf.ping[3]``, and on the placement of f6b7655 it passes.
+

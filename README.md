@@ -74,24 +74,29 @@ Closed:
 
 Open (each listed in `signoff/pending`):
 
-- Detailed routing leaves shorts in the first row above `u_buf.ping[3]`, where the SRAM's pins lie under the rail stacks and
-  the capture flops now stand at the pins. The repair attempt on route-2 left 64 nets open, so DRC, LVS, the parasitics and
+- Detailed routing leaves shorts in the first row above `u_buf.ping[3]`. The cause was found after the run: the halo of that
+  mirrored SRAM was empty on its pin side, so a row and its rail's via stacks ran 0.9 um above the pins (runs/route-2).
+  Commit f6b7655 gives every macro a full halo, and the floorplan check now fails on such a row. The repair attempt on route-2 left 64 nets open, so DRC, LVS, the parasitics and
   the antenna checks fail on that database (runs/route-2).
 - Setup in `func` misses by 0.695 ns at three clock-gate enables (`u_prune.u_cg_c42` and others), next to nets that the repair
   left open.
 - Electrical: 42 pins over the slew limit and 9 over the capacitance limit at the slow corner, one SRAM data pin over 64 fF,
-  and 14 scan ports without a port buffer.
+  and 14 scan ports without a port buffer. Commit f6b7655 buffers every scan port after stitching and gives design repair a
+  20% margin on slew and capacitance.
 - Clock skew 0.70 ns against the plan's 0.3 ns.
 - The die of route-2 (3,043,460 um²) breaks the locked outline goal, because the outline script recomputed the core from the
   larger netlist; it now keeps the frozen core, from the next build.
 - Rule 1 at pin stubs (343 trunks), rule 2 at three post-route diodes (the padding hook runs after global routing only).
 - The four-state check on the routed netlist: the chains end on flops with a synchronous reset, but those flops sit behind
-  clock gates that are closed during reset.
+  clock gates that are closed during reset. Commit f6b7655 ends every chain on a flop with a dominant synchronous reset on an
+  ungated clock (a chain whose band has none borrows the nearest from another band).
 - The ECO stage is being rebuilt (`flow/eco.tcl`); no ECO database is adopted.
 - A mutant of the new moment-unit adder (a constant 32 added to a² for every symbol) survives; the bench compares decisions
   only, which it barely moves. The bars are met (27 of 30).
 - Release 1.0 has not been made.
-- `make signoff` has not run in one piece; route-2's stages ran one by one, with the route stage restarted by hand.
+- `make signoff` has not run in one piece; route-2's stages ran one by one, with the route stage restarted by hand. A run
+  of `make signoff` from a clean checkout of f6b7655 (signoff-3) was started after these fixes; its results are not in this
+  README until it ends.
 - The specification and the model disagree on two corner cases of `eq_rst_n` (a header still in the FIFO, a complete packet
   held in the parser); the specification follows the RTL.
 
@@ -102,7 +107,7 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it took 11 minutes 57 seconds (commit 1a73892, four flow threads).
+database. On a clean checkout with an empty HOME it took 9 minutes 29 seconds (commit f6b7655, four flow threads).
 
 | Command | Result |
 |---|---|
