@@ -62,7 +62,8 @@
       "+test=ordering",
       "+test=classify",
       "+test=thresholds",
-      "+test=counter_wrap"
+      "+test=counter_wrap",
+      "+test=moment_steps"
     ]
   },
   "spec": "doc/interface.rst",

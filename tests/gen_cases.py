@@ -853,8 +853,101 @@ def case_decision_wrap():
     return case
 
 
+# Blocks at the no-signal floor with v set so that C21 lies in [16384, 16416), where C is 256 and D4 is 4096, so
+# one unit of M40 or M42 moves C40n or C42n. Each block puts S(x4) and S(q4) on the edge of a step of 2,048 and
+# holds symbols whose a*a - b*b or p*p lies within EDGE of a multiple of 2^16. An error of EDGE or more in the
+# a*a of those symbols, upward in a rising block and downward in a falling one, then changes the decision.
+STEP = 1 << 16
+EDGE = 32
+EDGE_SYMBOLS = 8
+REACH = 20          # LSB per component that an edge or trim symbol may move
+FLOOR_SNR_DB = 45
+FLOOR_ORDERS = [1, 2, 3]
+
+
+def fourth_terms(i, q):
+    a = i * i - q * q
+    b = 2 * i * q
+    return a * a - b * b, a * a + b * b
+
+
+def moved_symbols(symbol):
+    for i in range(symbol[0] - REACH, symbol[0] + REACH + 1):
+        for q in range(symbol[1] - REACH, symbol[1] + REACH + 1):
+            if -2048 <= i <= 2047 and -2048 <= q <= 2047:
+                yield i, q
+
+
+def on_edge(term, rising):
+    residue = term % STEP
+    return residue >= STEP - EDGE if rising else residue < EDGE
+
+
+def step_block(rng, order, rising):
+    """Draw a block at the floor and move a few symbols until the step conditions above hold."""
+    scale = math.sqrt((model.NOSIG_FLOOR + 256) / model.SIGNAL_POWER)
+    symbols, _ = model.make_block(order, FLOOR_SNR_DB, rng, scale)
+    symbols = list(symbols)
+
+    # edge symbols, alternately for x4 and q4
+    edge = []
+    for index, symbol in enumerate(symbols):
+        if len(edge) == EDGE_SYMBOLS:
+            break
+        kind = len(edge) % 2
+        for moved in moved_symbols(symbol):
+            if on_edge(fourth_terms(*moved)[kind], rising):
+                symbols[index] = moved
+                edge.append(index)
+                break
+    assert len(edge) == EDGE_SYMBOLS
+
+    # Two more symbols bring S(x4) and S(q4) to the step edge together. The second one's moves are indexed by
+    # what they add modulo a step, so each move of the first needs one look-up.
+    target = model.BLOCK_SYMBOLS - 1 if rising else 0
+    sums = model.moment_sums(symbols)
+    spare = [index for index in range(model.BLOCK_SYMBOLS) if index not in edge]
+    for first, second in zip(spare[0:40:2], spare[1:40:2]):
+        rest = [sums[name] - sum(fourth_terms(*symbols[index])[kind] >> 16 for index in (first, second))
+                for kind, name in enumerate(("x4", "q4"))]
+        by_residue = {}
+        for moved in moved_symbols(symbols[second]):
+            x4, q4 = (term >> 16 for term in fourth_terms(*moved))
+            by_residue.setdefault((x4 % model.BLOCK_SYMBOLS, q4 % model.BLOCK_SYMBOLS), moved)
+        for moved in moved_symbols(symbols[first]):
+            x4, q4 = (term >> 16 for term in fourth_terms(*moved))
+            key = ((target - rest[0] - x4) % model.BLOCK_SYMBOLS, (target - rest[1] - q4) % model.BLOCK_SYMBOLS)
+            if key in by_residue:
+                symbols[first], symbols[second] = moved, by_residue[key]
+                sums = model.moment_sums(symbols)
+                v = ((sums["p"] >> 11) - model.NOSIG_FLOOR) // 32
+                return symbols, v
+    raise AssertionError("no pair of moves reaches the step edge")
+
+
+def case_moment_steps():
+    case = started("moment_steps", 1111)
+    table = case.stream.table
+    thr = case.stream.thr
+    for order in FLOOR_ORDERS:
+        for rising in (True, False):
+            symbols, v = step_block(case.rng, order, rising)
+            sums = model.moment_sums(symbols)
+            pruned = model.prune(sums, v, table, thr)
+            assert not pruned["nosig"] and (sums["p"] >> 11) - 32 * v < model.NOSIG_FLOOR + 32
+
+            # one symbol more over the edge must move C40n, and likewise for C42n
+            shift = 1 if rising else -1
+            for name, cumulant in (("x4", "c40"), ("q4", "c42")):
+                moved = model.prune(dict(sums, **{name: sums[name] + shift}), v, table, thr)
+                assert moved[cumulant] != pruned[cumulant], f"{name} of order {order} is not on a step"
+            case.send_block(symbols, v)
+    case.drain()
+    return case
+
+
 CASES = [case_workload, case_resets, case_reset_sweep, case_reset_table, case_errors, case_ordering, case_classify,
-         case_thresholds, case_counter_wrap, case_decision_wrap]
+         case_thresholds, case_counter_wrap, case_decision_wrap, case_moment_steps]
 
 
 def main():

@@ -23,9 +23,9 @@ Figures come from the runs named (records in `runs/`). Run route-2 is the routed
 |---|---|---|---|
 | Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-2, 68a0827 |
 | Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-2 |
-| Testbench runs on RTL | all pass | 9 of 9 (13 of 13 items) | signoff-2 |
+| Testbench runs on RTL | all pass | 10 of 10 (14 of 14 items) | signoff-ms |
 | Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-2 |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | signoff-2 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-ms (bench and mutants only), commit of the `moment_steps` case |
 | Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-2 |
 | RTL against the final netlist | every register | passed (`rtl`, 6 of 25,911 points on random runs) | signoff-2 |
 | Busy power, workload window | | 82.61 mW | signoff-2 |
@@ -91,8 +91,7 @@ Open (each listed in `signoff/pending`):
   clock gates that are closed during reset. Commit f6b7655 ends every chain on a flop with a dominant synchronous reset on an
   ungated clock (a chain whose band has none borrows the nearest from another band).
 - The ECO stage is being rebuilt (`flow/eco.tcl`); no ECO database is adopted.
-- A mutant of the new moment-unit adder (a constant 32 added to a² for every symbol) survives; the bench compares decisions
-  only, which it barely moves. The bars are met (27 of 30).
+
 - Release 1.0 has not been made.
 - `make signoff` has not run in one piece; route-2's stages ran one by one, with the route stage restarted by hand. A run
   of `make signoff` from a clean checkout of f6b7655 (signoff-3) was started after these fixes; its results are not in this
