@@ -268,7 +268,8 @@ bank sits back to back with its twin at the west end of the center band, pins fa
 reads across one channel. The ingress is a west strip of about 120 um, sized from its flops at 50% density. The channel height
 is derived from the core height by the floorplan script, never typed in. The crossbar and lanes take the middle of the center
 band. Pruning, decision and the table sit at the east end, next to the result pins and the ``core_clk`` pin. Soft blockages keep
-the placer to 60% density at the pin rows. Both clock pins are on Metal5, so the clock root obeys rule 1 from the pin.
+the placer to 60% density at the pin rows. Every macro keeps a 10 um halo on all four sides, and rows are cut to it, so no rail
+and none of its via stacks stand in front of a pin edge. Both clock pins are on Metal5, so the clock root obeys rule 1 from the pin.
 
 Power grid
 ==========
