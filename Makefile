@@ -167,10 +167,13 @@ FINAL_NET := $(WORK)/6_final.v
 
 .PHONY: signoff signoff-run own-checks rules-routed size scan-shift x-check current idle-power
 
+# The hand-off views pick the sign-off run's SPEF files by name when make reads its rules, so they
+# are built by a make of their own once the sign-off run has written them (route-3 stopped there).
 signoff:
 	$(MAKE) clean
 	$(MAKE) final
-	$(MAKE) -k signoff-run own-checks handoff handoff-check power-reports
+	$(MAKE) -k signoff-run own-checks; status=$$?; \
+	  $(MAKE) -k handoff handoff-check power-reports || status=1; exit $$status
 
 WORK_VAR := -D work=$(patsubst $(ROOT)/%,%,$(WORK))
 

@@ -81,7 +81,7 @@ proc amc_band_order {flops start_side pass_height} {
 # ends on a flop whose synchronous reset wins over its enable (named $_SDFF_* or $_SDFFE_* by
 # synthesis, not $_SDFFCE_*) and whose clock comes from no clock gate, so that the reset acts
 # while every gate is closed and the scan output is known once the reset has acted (run route-2
-# ended eight chains on flops behind closed gates, and their scan outputs stayed unknown).
+# ended seven chains on flops behind closed gates, and their scan outputs stayed unknown).
 proc amc_clock_gated {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {

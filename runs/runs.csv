@@ -18,3 +18,5 @@ eco-1,bf8b379,ECO on the routed database,2,,,-24.443,-543.1,-0.088,,,2944728,eco
 gap-1,804f2ab,flow against sign-off parasitics on route-1,2,,,-0.840,,-0.020,,,2944728,gap-1.rst
 synth-8,68a0827,synthesis,2,126188,64969,,,,,,,route-2.rst
 route-2,68a0827,detailed route and sign-off,2,,,-0.695,-0.722,,0,27,2944728,route-2.rst
+route-3,f6b7655,make signoff from a clean checkout,2,126179,64969,-0.269,-1.324,0.017,0,0,2944728,route-3.rst
+signoff-ms,97910ff,bench and mutants only,2,,,,,,,,,signoff-ms.rst

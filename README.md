@@ -6,46 +6,51 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed amc, run route-2](doc/amc_routed.png)
+![Routed amc, run route-3](doc/amc_routed.png)
 
-**Status: not signed off.** The second full build (run route-2, commit 68a0827) carries the RTL fix of the moment unit, the
-rebuilt clock tree, flop names kept through synthesis and the repair margins measured in run gap-1. Its sign-off run
-(signoff-2, SIGNOFF FAIL with 18 checks passed) is summarized below, in `runs/route-2.rst` and in `runs/signoff.csv`. Detailed routing did not converge in the first row above one SRAM
-(`u_buf.ping[3]`), so the GDS carries DRC violations there, and a repair of those nets left 64 nets open. The misses are
-listed below and in `signoff/pending`. The RTL is frozen (see below).
+**Status: not signed off.** The third full build (run route-3, commit f6b7655) ran as `make signoff` from a clean checkout,
+in one piece: synthesis to GDS, the sign-off run signoff-3 with `--record`, the own checks, the hand-off views and the power
+reports. Detailed routing converged to zero violations, and DRC, LVS, routing, parasitics and the outline goal pass on the
+database itself. signoff-3 ended SIGNOFF FAIL with 21 checks passed: drc, lvs, routing, parasitics and goals failed only
+because `signoff/pending` still held their route-2 rows, which are now removed, and three checks are open: slack (func slow
+setup -0.269 ns, 14 endpoints), electrical (20 slew pins at the slow corner) and antenna (one net). The misses are listed
+below and in `signoff/pending`, with their causes in `runs/route-3.rst`. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). Run route-2 is the routed database of commit 68a0827 in
-`build/flow-r2`; signoff-2 is the sign-off command's run on it.
+Figures come from the runs named (records in `runs/`). Run route-3 is the routed database of commit f6b7655, built by
+`make signoff` in a clean checkout; signoff-3 is the sign-off command's run on it, and its figures are in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-2, 68a0827 |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-2 |
-| Testbench runs on RTL | all pass | 10 of 10 (14 of 14 items) | signoff-ms |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-2 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-ms (bench and mutants only), commit of the `moment_steps` case |
-| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-2 |
-| RTL against the final netlist | every register | passed (`rtl`, 6 of 25,911 points on random runs) | signoff-2 |
-| Busy power, workload window | | 82.61 mW | signoff-2 |
-| Static IR drop | at most 3% per rail | passed (`ir`) | signoff-2 |
-| Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-2; synth-8, 68a0827 |
-| Size bar | at most 1.5 x 62,000 | passed (65,485 logic and inverters) | signoff-2 |
-| Utilization, 2:1 outline | 52% at synthesis | 51.8%, 63.7% routed without fillers | `check_floorplan.tcl`, route-2 |
-| Setup, `func`, slow corner | no violation | -0.695 ns, 3 endpoints (clock-gate enables in pruning) | signoff-2 |
-| Setup, `shift`, slow corner | no violation | met | signoff-2 |
-| Hold, both modes, fast corner | no violation | met (+0.030 ns) | signoff-2 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-3, f6b7655 |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-3 |
+| Testbench runs on RTL | all pass | 10 of 10 (14 of 14 items) | signoff-ms, 97910ff |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-3 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-ms, 97910ff (signoff-3 ran without the `moment_steps` case: 27 of 30) |
+| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-3 |
+| RTL against the final netlist | every register | passed (`rtl`, 4 of 25,911 points on random runs) | signoff-3 |
+| Busy power, workload window | | 83.04 mW | signoff-3 |
+| Static IR drop | at most 3% per rail | passed (`ir`) | signoff-3 |
+| Current density on the supply grid | within the LEF limits | passed, worst 25.4% of the limit (Metal1) | `check_current.py`, route-3 |
+| Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-3 |
+| Size bar | at most 1.5 x 62,000 | passed (64,969 cells, buffers and ties aside) | signoff-3 |
+| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 63.3% routed without fillers | `check_floorplan.tcl`, route-3 |
+| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-3 |
+| Setup, `func`, slow corner | no violation | -0.269 ns, 14 endpoints, -1.32 ns in all | signoff-3 |
+| Setup, `shift`, slow corner | no violation | met (+2.286 ns) | signoff-3 |
+| Hold, both modes, every corner | no violation | met (+0.017 ns, fast corner) | signoff-3 |
 | Flow against sign-off, 200 worst endpoints | | placement estimate up to 0.53 ns optimistic at p90, post-route extraction 0.30 ns | gap-1, on route-1 |
-| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 1.74 to 2.44 ns (tree stage, placement parasitics) | route-2 |
-| Clock skew, `core_clk` registers | under 0.3 ns | 0.70 ns (not met) | route-2 |
-| Clock slew at registers, port registers' skew | at most 150 ps at typical | passed (`clocks`) | signoff-2 |
-| SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.36 to 0.53 ns | route-2 |
-| Clock fanout | at most 8 | 8 | route-2 |
-| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 668 flops, all shift | `scan_shift.py`, route-2 |
-| Three rules on the routed database | no violation | rule 3 passes (379 Metal5 patches measured); rule 2: 3 diodes; rule 1: 343 of 479 trunks leave Metal4/5 by more than 1 um at a pin | `check_rules.tcl`, route-2 |
-| No control output unknown after reset (Icarus) | none | RTL: none; routed netlist: `scan_out` unknown | `x_check.py`, route-2 |
-| Idle against busy standard-cell power | at most 15% | 13.3% on route-1 | power-route-1 |
+| Flow against sign-off, worst setup endpoint | | flow +0.025 ns, sign-off -0.269 ns | route-3, signoff-3 |
+| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 1.64 to 2.51 ns (tree stage, placement parasitics) | route-3 |
+| Clock skew, `core_clk` registers | under 0.3 ns | 0.87 ns (not met) | route-3 |
+| Clock slew at registers, port registers' skew | at most 150 ps at typical | passed (`clocks`, worst 134 ps) | signoff-3 |
+| SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.36 to 0.53 ns | route-2 (not measured on route-3) |
+| Clock fanout | at most 8 | 8 | route-3 |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-3 |
+| Three rules on the routed database | no violation | rule 3 passes (391 Metal5 patches measured); rule 2: 9 router diodes abut padded flops; rule 1: 334 of 491 trunks leave Metal4/5 beyond pin access | `check_rules.tcl`, route-3 |
+| No control output unknown after reset (Icarus) | none | RTL: none; routed netlist: `scan_out[0]` unknown at eq_clk edges 4 to 8 | `x_check.py`, route-3 |
+| Idle against busy standard-cell power | at most 15% | 11.1% (9.07 mW against 81.71 mW) | `check_idle_power.py`, route-3 |
 
 ## RTL freeze
 
@@ -67,35 +72,33 @@ Closed:
   nets, leaf buffers at their sinks, SRAM tap buffers fed from nearby ungated nets, and a per-clock and per-branch report.
 - Constraints for `func` and `shift`; in `shift` the reset inputs are timed as shift data. The flow reports both modes
   after every stage.
+- Routing: route-3 routed to zero violations of the router's check and of the kit's DRC deck (without density), is LVS
+  clean, and its parasitics are complete (signoff-3). The macro halos keep every rail 10 um from the pin edges.
+- Constraints for `func` and `shift` pass `sdc`, `constrained` and `exceptions`; setup in `shift` and hold in both modes
+  are met at every corner. The clocks check passes.
+- Scan: every chain ends on a flop with a dominant synchronous reset on an ungated clock, every scan port has a buffer, and
+  all twelve chains shift (route-3).
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, stand-alone SDCs) and their
-  read-back check `make handoff-check`, which passed on the views of route-1 and failed on seven damaged ones. On route-2 the
-  build stops, as it should, because the sign-off SPEF leaves the 64 open nets partly annotated. The Liberty abstracts carry no
-  OCV derate (see `doc/integration.rst`). Power reports by `make power-reports` (runs/power-route-1).
+  read-back check `make handoff-check`, which passed on the views of route-1 and failed on seven damaged ones. The Liberty
+  abstracts carry no OCV derate (see `doc/integration.rst`). Power reports by `make power-reports`.
+- Idle power is 11.1% of busy standard-cell power on route-3, within the 15% target.
 
 Open (each listed in `signoff/pending`):
 
-- Detailed routing leaves shorts in the first row above `u_buf.ping[3]`. The cause was found after the run: the halo of that
-  mirrored SRAM was empty on its pin side, so a row and its rail's via stacks ran 0.9 um above the pins (runs/route-2).
-  Commit f6b7655 gives every macro a full halo, and the floorplan check now fails on such a row. The repair attempt on route-2 left 64 nets open, so DRC, LVS, the parasitics and
-  the antenna checks fail on that database (runs/route-2).
-- Setup in `func` misses by 0.695 ns at three clock-gate enables (`u_prune.u_cg_c42` and others), next to nets that the repair
-  left open.
-- Electrical: 42 pins over the slew limit and 9 over the capacitance limit at the slow corner, one SRAM data pin over 64 fF,
-  and 14 scan ports without a port buffer. Commit f6b7655 buffers every scan port after stitching and gives design repair a
-  20% margin on slew and capacitance.
-- Clock skew 0.70 ns against the plan's 0.3 ns.
-- The die of route-2 (3,043,460 um²) breaks the locked outline goal, because the outline script recomputed the core from the
-  larger netlist; it now keeps the frozen core, from the next build.
-- Rule 1 at pin stubs (343 trunks), rule 2 at three post-route diodes (the padding hook runs after global routing only).
-- The four-state check on the routed netlist: the chains end on flops with a synchronous reset, but those flops sit behind
-  clock gates that are closed during reset. Commit f6b7655 ends every chain on a flop with a dominant synchronous reset on an
-  ungated clock (a chain whose band has none borrows the nearest from another band).
-- The ECO stage is being rebuilt (`flow/eco.tcl`); no ECO database is adopted.
-
+- Setup in `func` at the slow corner misses by 0.269 ns at 14 endpoints. The worst is a clock-gate enable behind the core
+  reset synchronizer, whose output reaches the gates through a tree of buf_1 and buf_2 cells with up to 0.84 ns of slew; the
+  others are pruning clock-gate enables, a lane's squarer and a moment-unit stage. The flow's repair at global route stopped
+  at -0.141 ns against its 0.3 ns margin, and the flow's final report read +0.025 ns where sign-off reads -0.269 ns.
+- Electrical: 20 pins over the slew limit at the slow corner (ten scale1 register inputs of lane 0 driven 435 um by
+  o21ai_1 cells, and the table SRAM's write-data pins) and two table SRAM pins at the typical corner.
+- Antenna: one net over the ratio (249 against 200) after the router's two antenna rounds.
+- Clock skew 0.87 ns against the plan's 0.3 ns.
+- Rule 1 at pin stubs (334 of 491 trunks), rule 2 at nine router diodes beside padded flops (the padding hook runs after
+  global routing only).
+- The four-state check on the routed netlist: `scan_out[0]` is unknown at eq_clk edges 4 to 8 while the reset is held,
+  because chain 0 ends on a FIFO write-pointer flop that the FIFO's clear sequence resets only at the ninth edge.
+- The ECO stage (`flow/eco.tcl`) is not adopted; these misses are its work.
 - Release 1.0 has not been made.
-- `make signoff` has not run in one piece; route-2's stages ran one by one, with the route stage restarted by hand. A run
-  of `make signoff` from a clean checkout of f6b7655 (signoff-3) was started after these fixes; its results are not in this
-  README until it ends.
 - The specification and the model disagree on two corner cases of `eq_rst_n` (a header still in the FIFO, a complete packet
   held in the parser); the specification follows the RTL.
 
