@@ -125,4 +125,16 @@ end on a flop of the eq_clk domain's own reset is the fix.
 
 The hand-off views did not build: ``mk/handoff.mk`` picks the sign-off SPEF files by a wildcard when make reads its rules,
 and in one ``make signoff`` from an empty work area they did not yet exist (``test 0 -eq 1``). The views are now built by a
-make of their own after the sign-off run.
+make of their own after the sign-off run. Run so in the same checkout (``make handoff handoff-check NUM_CORES=8``) they
+built from route-3's database, and the read-back check passed:
+
+.. code-block:: text
+
+   LEF: 736 reserved Metal5 tracks, 100.0% of their bands (track and 0.21 um on each side) open
+   LEF: 136 pins compared with the database
+   amc_slow.lib: 352 arc values compared, largest difference -6.7 ps (rising_edge m_axis_tdata[14] rise)
+   note: slow: the block's derated timing differs from the Liberty setup arcs by up to -212 ps (m_axis_tready fall)
+   check_views: 0 failures
+
+The Liberty abstracts carry no OCV derate, which is why the block's derated timing differs from them by up to 212 ps at the
+slow corner.

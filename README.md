@@ -79,7 +79,8 @@ Closed:
 - Scan: every chain ends on a flop with a dominant synchronous reset on an ungated clock, every scan port has a buffer, and
   all twelve chains shift (route-3).
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, stand-alone SDCs) and their
-  read-back check `make handoff-check`, which passed on the views of route-1 and failed on seven damaged ones. The Liberty
+  read-back check `make handoff-check`, which failed on seven damaged views and passed on the views of route-3 (built by a
+  make of their own after signoff-3, because the one-piece run read their SPEF wildcard too early; fixed). The Liberty
   abstracts carry no OCV derate (see `doc/integration.rst`). Power reports by `make power-reports`.
 - Idle power is 11.1% of busy standard-cell power on route-3, within the 15% target.
 
