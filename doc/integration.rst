@@ -171,9 +171,10 @@ Note the following for test integration:
 
 - Only the shift is constrained. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints and no ATPG patterns
   exist.
-- In the route-1 netlist every ``scan_out`` is unknown after reset, because each chain ends on a flop without reset. The chip
-  must not use ``scan_out`` in functional mode. The stitching now ends each chain on a flop with a synchronous reset, which
-  takes effect with the rebuilt database.
+- ``scan_out`` carries the last flop of each chain in functional mode. In route-3 every chain ends on a flop with a
+  synchronous reset on an ungated clock, and ``scan_out[1..11]`` are known from the fourth ``core_clk`` edge of a reset.
+  ``scan_out[0]`` becomes known only at the ninth ``eq_clk`` edge of the reset, so the chip should ignore ``scan_out`` in
+  functional mode.
 
 Port budgets
 ============
@@ -364,33 +365,30 @@ Hand-off views
 
 The kit has SRAM views at 1.32 V only for −55 °C, so the fast corner pairs those with the −40 °C cell library. The block's
 constraints in the repository take the mean clock arrival from a helper of the sign-off tool, so the hand-off copies must carry
-that arrival as plain numbers to be read outside this flow. No hand-off set
-has been built from a signed-off database yet, so none of these views has been checked against the block, and neither the open
-reserved tracks nor the antenna areas in ``amc.lef`` have been seen.
+that arrival as plain numbers to be read outside this flow. The views of route-3
+were built and read back (``make handoff-check``): the LEF keeps every reserved Metal5 band open and its 136 pins match the
+database, and the slow Liberty's 352 arc values agree with the block's own timing within 7 ps. The database is not signed off,
+so the views carry its open items.
 
 Open items
 ==========
 
-The block is not signed off. The items below are open on route-1 and listed in ``signoff/pending``:
+The block is not signed off. Figures elsewhere in these notes come from route-1 where they say so. The items below are open on
+route-3 (commit f6b7655, sign-off run signoff-3) and listed in ``signoff/pending``:
 
-- Setup in ``func`` misses by 0.835 ns at the slow corner on 27 endpoints of the moment unit's square (``u_mom.a_low``,
-  signoff-1). Splitting the square over two stages is the fix.
-- Setup in ``shift`` misses by 4.276 ns on 980 endpoints, from the reset pins through the synchronizer bypass into the
-  synchronous reset net (signoff-1).
-- Hold misses by 0.020 ns at two scan inputs at the fast corner (signoff-1).
-- Clock slew at the typical corner reaches 490 ps against 150 ps at 33 flop pins, the ``scan_mode`` net is over its slew limit
-  at 827 pins, and 31 SRAM read-data pins carry more than 64 fF (signoff-1).
-- Rule 1 (clock trunks on Metal4 and Metal5) fails on 1,041 trunk nets, rule 2 on four antenna diodes, and rule 3 (reserved
-  tracks) cannot measure 363 router patches on Metal5 (``check_rules.tcl`` on route-1).
-- Every ``scan_out`` is unknown after reset in the routed netlist (``x_check.py`` on route-1).
-- The tool's ``rtl`` check leaves 1,437 registers unmatched by name and one differing, not yet analysed.
-- The ECO stage (run eco-1) left 46 nets without a complete route and 60 antenna violations, and its database is not adopted.
+- Setup in ``func`` misses by 0.269 ns at the slow corner on 14 endpoints, mostly clock-gate enables behind the core reset
+  synchronizer's buffer tree and the pruning unit's enables.
+- 20 pins over the slew limit at the slow corner (single long nets and the table SRAM's write-data pins), and two table SRAM
+  pins at the typical corner.
+- One net over the antenna ratio (249 against 200).
+- Rule 1 (clock trunks on Metal4 and Metal5) fails on 334 of 491 trunk nets at their pin stubs, and rule 2 on nine antenna
+  diodes beside padded flops. Rule 3 (reserved tracks) passes with every Metal5 patch measured.
+- ``scan_out[0]`` is unknown during the first eight ``eq_clk`` edges of a reset.
+- Clock skew between ``core_clk`` registers is 0.87 ns against the plan's 0.3 ns.
 
 Not yet run or measured:
 
-- ``make handoff`` on a signed-off database, and every check of the views above.
-- Power, IR drop and current density at the slow and fast corners, and any dynamic analysis. The figures above are typical
+- Power, IR drop and current density at the slow and fast corners, and any dynamic analysis. The power figures are typical
   only.
 - Layer densities of the block, and timing with the chip's fill.
 - Capture-mode constraints and ATPG.
-- ``make signoff`` in one piece. Its stages have run one by one for route-1.
