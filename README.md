@@ -110,7 +110,7 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it took 15 minutes 27 seconds (commit 97910ff, four flow threads, beside a twelve-thread routing run).
+database. On a clean checkout with an empty HOME it took 11 minutes 17 seconds (commit c2344ce, four flow threads).
 
 | Command | Result |
 |---|---|
