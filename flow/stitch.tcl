@@ -81,7 +81,11 @@ proc amc_band_order {flops start_side pass_height} {
 # ends on a flop whose synchronous reset wins over its enable (named $_SDFF_* or $_SDFFE_* by
 # synthesis, not $_SDFFCE_*) and whose clock comes from no clock gate, so that the reset acts
 # while every gate is closed and the scan output is known once the reset has acted (run route-2
-# ended seven chains on flops behind closed gates, and their scan outputs stayed unknown).
+# ended seven chains on flops behind closed gates, and their scan outputs stayed unknown). The reset
+# is also active low (PN in the synthesized name): the RTL's resets, the reset synchronizers'
+# outputs, are active low, while an active-high synchronous reset is a derived clear, such as the
+# FIFO's clear sequence, which acts nine edges after the reset input falls (route-3 ended chain 0
+# on u_ingress.write_bin[0], and scan_out[0] stayed unknown for edges 4 to 8).
 proc amc_clock_gated {inst} {
   set net [[$inst findITerm CLK] getNet]
   if {$net eq "NULL"} {
@@ -98,7 +102,7 @@ proc amc_clock_gated {inst} {
 proc amc_can_end {inst} {
   set name [$inst getName]
   return [expr {![string match {*.meta*} $name] &&
-                ([string match {*$_SDFF_*} $name] || [string match {*$_SDFFE_*} $name]) &&
+                ([string match {*$_SDFF_PN*} $name] || [string match {*$_SDFFE_PN*} $name]) &&
                 ![amc_clock_gated $inst]}]
 }
 
