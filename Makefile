@@ -159,11 +159,10 @@ eco: final $(ECO)/6_1_fill.odb
 
 # SIGN-OFF
 # The whole sign-off from a clean work area, then the project's own checks on the final database.
-# It takes hours and runs outside CI. The final database is the base flow's; the ECO stage is run
-# on its own (make eco) until its database is the better one (runs/eco-1).
+# It takes hours and runs outside CI. The final database is the ECO stage's (variant eco).
 SIGNOFF   := build/signoff/amc
-FINAL_DB  := $(RESULTS)/6_final.odb
-FINAL_NET := $(WORK)/6_final.v
+FINAL_DB  := $(ECO)/6_final.odb
+FINAL_NET := $(WORK)/6_eco.v
 
 .PHONY: signoff signoff-run own-checks rules-routed size scan-shift x-check current idle-power
 
@@ -171,14 +170,14 @@ FINAL_NET := $(WORK)/6_final.v
 # are built by a make of their own once the sign-off run has written them (route-3 stopped there).
 signoff:
 	$(MAKE) clean
-	$(MAKE) final
+	$(MAKE) eco
 	$(MAKE) -k signoff-run own-checks; status=$$?; \
 	  $(MAKE) -k handoff handoff-check power-reports || status=1; exit $$status
 
 WORK_VAR := -D work=$(patsubst $(ROOT)/%,%,$(WORK))
 
 signoff-run:
-	signoff run signoff/amc.toml -j $(NUM_CORES) $(WORK_VAR) --record --out $(SIGNOFF)
+	signoff run signoff/amc.toml -j $(NUM_CORES) $(WORK_VAR) -D variant=eco --record --out $(SIGNOFF)
 
 # The checks that read the sign-off run's outputs follow it.
 own-checks: rules-routed size scan-shift x-check current idle-power

@@ -1,27 +1,35 @@
 # ECO ON THE ROUTED DATABASE
-# Repairs what the routed database misses with extracted parasitics, then routes the changed nets
+# Repairs what the routed database misses with the sign-off extraction, then routes the changed nets
 # again. The input is the base flow's 6_final.odb; the output is 6_1_fill.odb of the eco variant,
-# from which the flow writes the final views and the GDS.
+# from which the flow writes the final views and the GDS. Only new and resized cells move, and only
+# nets whose pins changed or moved lose their wires, so that the clock trunks and every other net
+# keep their routes (eco-1 moved clock cells, and 46 nets came out without a complete route).
 source [file join [file dirname [info script]] .. scripts flow_env.tcl]
 read_db $::env(AMC_ECO_IN)/6_final.odb
 read_sdc $::env(AMC_ECO_IN)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The sign-off extraction of the routed database gives each corner its parasitics, with the kit's
-# via resistances and its corner scaling, which the flow's own extraction does not apply.
+# via resistances and its corner scaling, which the flow's own extraction does not apply (runs/gap-1).
 read_spef -corner slow $::env(AMC_ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(AMC_ECO_SPEF)/fast_1p32V_m40C.spef
 source $::env(AMC_FLOW)/rules.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
+set reports $::env(AMC_ECO_REPORTS)
 
-# NET SNAPSHOT
+# Margins: nets that the repair changes are timed on placement estimates until they are extracted
+# again, so setup keeps 0.1 ns in hand; hold keeps 0.03 ns (signoff-3 read +0.017 ns at fast).
+set setup_margin 0.1
+set hold_margin 0.03
+
+# SNAPSHOTS
 # A net keeps its wires only if its pins and the cells behind them are where they were.
 proc amc_net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [$inst getMaster] [$inst getLocation] [$inst getOrient]"
+    lappend pins "[$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   }
   return [lsort $pins]
 }
@@ -36,60 +44,202 @@ proc amc_snapshot {block} {
   return $snapshot
 }
 
+proc amc_masters {block} {
+  set masters [dict create]
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+# LEGALIZATION
+# Cells that kept their master since the snapshot, and are not named in free, are held while the
+# placer legalizes the rest.
+proc amc_legalize {block masters {free {}}} {
+  set held {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || $name in $free} {
+      continue
+    }
+    if {[dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  return [expr {[llength [$block getInsts]] - [llength $held]}]
+}
+
+# The wires of every net that changed since the snapshot are removed, for the router to redo.
+proc amc_unroute_changed {block before} {
+  set after [amc_snapshot $block]
+  set changed 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr changed
+  }
+  return $changed
+}
+
+# RULE 2 AFTER REPAIR
+# Cell pairs in a row that stand closer than one site where one of them is padded. The cell of a
+# pair that may move is the one without padding (a diode or a buffer of the repair).
+proc amc_signal_pins {master} {
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  return $signals
+}
+
+proc amc_crowding {block} {
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows [dict create]
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || ![$inst isPlaced]} {
+      continue
+    }
+    set signals [amc_signal_pins $master]
+    if {$signals == 0} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [expr {$signals >= 5}] [$inst getName]]
+  }
+  set movers {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+      lassign [lindex $cells [expr {$index - 1}]] x0 left_x1 left_padded left
+      lassign [lindex $cells $index] right_x0 x1 right_padded right
+      if {($left_padded || $right_padded) && $right_x0 - $left_x1 < $site} {
+        lappend movers [expr {$left_padded ? $right : $left}]
+      }
+    }
+  }
+  return [lsort -unique $movers]
+}
+
+# ROUTING
+set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+proc amc_route_violations {file} {
+  if {![file exists $file]} {
+    utl::error FLW 931 "ECO: the router wrote no violation report ($file)"
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# CLOCK TRUNK RULE
+# A router session that reads the routed database back takes the trunks' tapered pin stubs as full
+# rule width and holds them to the rule's double spacing: on route-3's database, unchanged, its
+# first pass found 99 spacing violations on trunk nets alone, and the rerouting that followed left
+# 55 clock nets open. The trunks keep their wires, so their rule is taken off while the ECO routes
+# and put back before the database is written. Rerouted signal nets then keep the layers' own
+# spacing to a trunk, which is what sign-off's routing check holds every net to.
+set ruled {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend ruled [list $net $rule]
+    $net setNonDefaultRule NULL
+  }
+}
+utl::report "ECO: rule taken off [llength $ruled] trunk nets while routing"
+
+# START
 remove_fillers
 set before [amc_snapshot $block]
+set masters [amc_masters $block]
+source $::env(AMC_FLOW)/route.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock [join $::amc_clock_layers -]
 
 # REPAIR
 # scan_mode is held by case analysis in both modes, so repair would leave its net unbuffered. It is
-# released while the design is repaired, and held again before the constraints are written.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock [join $::amc_clock_layers -]
+# released while the design is repaired, and held again before the timing repair.
 global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+report_worst_slack -max
+report_worst_slack -min
+set moved [amc_legalize $block $masters]
+set changed [amc_unroute_changed $block $before]
+utl::report "ECO: $moved cells new or resized, $changed nets to route again"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+detailed_route {*}$route_args
 
-# The clock tree stays where it is, so that its trunks keep their routes and their rule.
-set clock_cells {}
-foreach inst [$block getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK" && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus FIRM
-      lappend clock_cells $inst
-    }
+# ANTENNAS AND PADDING
+# Each round repairs the antenna violations of the routed nets and moves any cell that now crowds
+# a padded one, then routes again.
+set rounds 3
+for {set round 1} {1} {incr round} {
+  set antennas [check_antennas]
+  set crowding [amc_crowding $block]
+  utl::report "ECO round $round: $antennas antenna nets, [llength $crowding] cells beside padded cells"
+  if {$antennas == 0 && ![llength $crowding]} {
+    break
   }
-}
-detailed_placement
-foreach inst $clock_cells {
-  $inst setPlacementStatus PLACED
+  if {$round > $rounds} {
+    utl::error FLW 932 "ECO: antenna or padding misses remain after $rounds rounds"
+  }
+  if {$antennas > 0} {
+    repair_antennas
+    set crowding [amc_crowding $block]
+  }
+  if {[llength $crowding]} {
+    set before [amc_snapshot $block]
+    set masters [amc_masters $block]
+    global_route -start_incremental
+    amc_legalize $block $masters $crowding
+    set changed [amc_unroute_changed $block $before]
+    utl::report "ECO round $round: [llength $crowding] cells moved, $changed nets to route again"
+    global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  }
+  detailed_route {*}$route_args
 }
 
-set after [amc_snapshot $block]
-set changed 0
+# CHECKS
+# The router's last violation count, and every signal net with two pins or more must have wires.
+set violations [amc_route_violations $reports/eco_route_drc.rpt]
+set unrouted {}
 foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] eq [dict get $after $name])} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
   }
-  incr changed
 }
-utl::report "ECO: $changed nets changed"
-
-# After the repairs the incremental router can end with a few overflowing cells. Detailed routing
-# resolves local congestion and its violation count decides, so overflow is reported, not fatal.
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(AMC_ECO_REPORTS)/eco_congestion.rpt
-
-# ROUTE
-# Antennas are only reported here. A second detailed route after diode insertion stops on the
-# congested guides of the incremental global route (DRT-0352).
-detailed_route -verbose 1 -output_drc $::env(AMC_ECO_REPORTS)/eco_route_drc.rpt
-check_antennas
+utl::report "ECO: $violations routing violations, [llength $unrouted] nets without wires"
+if {$violations > 0 || [llength $unrouted]} {
+  utl::error FLW 933 "ECO: routing incomplete ([lrange $unrouted 0 9])"
+}
 
 # FINISH
+foreach pair $ruled {
+  lassign $pair net rule
+  $net setNonDefaultRule $rule
+}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(AMC_ECO_OUT)/6_1_fill.odb

@@ -1,9 +1,10 @@
 include = "signoff/amc.limits.toml"
 design = "design.json"
 
-# The final database is the base flow's; the ECO database is read as variant eco (run eco-1).
+# The final database is the ECO stage's (variant eco); the ECO stage reads the base flow's routed
+# database as variant base for its parasitics.
 [vars]
-variant = "base"
+variant = "eco"
 work = "build/flow"
 
 [files]
