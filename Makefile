@@ -141,7 +141,7 @@ ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/amc/eco
 
 ECO_SPEF    := build/signoff/base/parasitics
 
-$(ECO)/6_1_fill.odb: $(RESULTS)/6_final.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/rules.tcl $(INPUTS)/flow/route.tcl \
+$(ECO)/6_1_fill.odb: $(RESULTS)/6_final.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/eco_opens.tcl $(INPUTS)/flow/rules.tcl $(INPUTS)/flow/route.tcl \
   $(INPUTS)/flow/extraction.tcl
 	mkdir -p $(ECO) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/amc/eco
 	signoff run signoff/amc.toml --only parasitics -D variant=base -j $(NUM_CORES) --out build/signoff/base || true

@@ -4,7 +4,8 @@
 # from which the flow writes the final views and the GDS. Only new and resized cells move, and only
 # nets whose pins changed or moved lose their wires, so that the clock trunks and every other net
 # keep their routes (eco-1 moved clock cells, and 46 nets came out without a complete route).
-source [file join [file dirname [info script]] .. scripts flow_env.tcl]
+set ::amc_eco_dir [file dirname [file normalize [info script]]]
+source [file join $::amc_eco_dir .. scripts flow_env.tcl]
 read_db $::env(AMC_ECO_IN)/6_final.odb
 read_sdc $::env(AMC_ECO_IN)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -188,19 +189,48 @@ utl::report "ECO: $moved cells new or resized, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 detailed_route {*}$route_args
 
-# ANTENNAS AND PADDING
-# Each round repairs the antenna violations of the routed nets and moves any cell that now crowds
-# a padded one, then routes again.
-set rounds 3
+# OPENS
+# The router counts no open. On route-3's database it cut eq_clk from its port, a net that the
+# ECO had not changed, and reported no violation (sign-off's routing check found the open). Each
+# round writes the database and lets eco_opens.tcl extract it in a session of its own.
+proc amc_open_nets {} {
+  set db $::env(AMC_ECO_OUT)/eco_check.odb
+  set list $::env(AMC_ECO_REPORTS)/eco_opens.txt
+  file delete -force $list
+  write_db $db
+  set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+  exec env AMC_OPENS_DB=$db AMC_OPENS_OUT=$list openroad -exit -no_init -no_splash -threads $threads \
+    [file join $::amc_eco_dir eco_opens.tcl] < /dev/null >@ stdout 2>@ stderr
+  set stream [open $list]
+  set lines [split [string trim [read $stream]] "\n"]
+  close $stream
+  if {![string match "checked *" [lindex $lines 0]]} {
+    utl::error FLW 934 "ECO: the open check did not run"
+  }
+  file delete -force $db
+  return [lrange $lines 1 end]
+}
+
+# ANTENNAS, PADDING AND OPENS
+# Each round repairs the antenna violations of the routed nets, moves any cell that now crowds a
+# padded one, and removes the wires of open nets, then routes again. An open net is routed anew
+# under its own rule.
+set rule_of [dict create]
+foreach pair $ruled {
+  dict set rule_of [[lindex $pair 0] getName] [lindex $pair 1]
+}
+set rounds 4
 for {set round 1} {1} {incr round} {
   set antennas [check_antennas]
   set crowding [amc_crowding $block]
-  utl::report "ECO round $round: $antennas antenna nets, [llength $crowding] cells beside padded cells"
-  if {$antennas == 0 && ![llength $crowding]} {
+  set opens [amc_open_nets]
+  utl::report "ECO round $round: $antennas antenna nets, [llength $crowding] cells beside padded cells,\
+    [llength $opens] open nets ([lrange $opens 0 9])"
+  if {$antennas == 0 && ![llength $crowding] && ![llength $opens]} {
     break
   }
   if {$round > $rounds} {
-    utl::error FLW 932 "ECO: antenna or padding misses remain after $rounds rounds"
+    utl::error FLW 932 "ECO: antenna, padding or open misses remain after $rounds rounds"
   }
   if {$antennas > 0} {
     repair_antennas
@@ -214,6 +244,15 @@ for {set round 1} {1} {incr round} {
     set changed [amc_unroute_changed $block $before]
     utl::report "ECO round $round: [llength $crowding] cells moved, $changed nets to route again"
     global_route -end_incremental -congestion_report_file $reports/eco_congestion_$round.rpt
+  }
+  foreach name $opens {
+    set net [$block findNet $name]
+    if {[dict exists $rule_of $name]} {
+      $net setNonDefaultRule [dict get $rule_of $name]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
   detailed_route {*}$route_args
 }
