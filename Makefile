@@ -133,23 +133,37 @@ final: route $(STAMPS)/finish
 
 # ECO
 # The last repairs run on the routed database as a stage of their own, in the flow variant eco,
-# which then writes the final views and the GDS.
+# which then writes the final views and the GDS. It runs twice: nets that a pass changes are timed
+# without wires until they are extracted again, so the second pass repairs with the extraction of
+# the first pass's routed database (the first pass on route-4 left a clock-gate enable at -0.17 ns
+# behind a 0.18 pF net that its own buffers had already split).
 ECO         := $(WORK)/results/ihp-sg13g2/amc/eco
-ECO_REPORTS := $(WORK)/reports/ihp-sg13g2/amc/eco
+ECO1        := $(WORK)/results/ihp-sg13g2/amc/eco1
+ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/amc/eco
 
 .PHONY: eco
 
-ECO_SPEF    := build/signoff/base/parasitics
+ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_opens.tcl rules.tcl route.tcl extraction.tcl)
 
-$(ECO)/6_1_fill.odb: $(RESULTS)/6_final.odb $(INPUTS)/flow/eco.tcl $(INPUTS)/flow/eco_opens.tcl $(INPUTS)/flow/rules.tcl $(INPUTS)/flow/route.tcl \
-  $(INPUTS)/flow/extraction.tcl
-	mkdir -p $(ECO) $(ECO_REPORTS) $(WORK)/logs/ihp-sg13g2/amc/eco
-	signoff run signoff/amc.toml --only parasitics -D variant=base -j $(NUM_CORES) --out build/signoff/base || true
-	test -f $(ECO_SPEF)/slow_1p08V_125C.spef -a -f $(ECO_SPEF)/fast_1p32V_m40C.spef
-	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(RESULTS) AMC_ECO_OUT=$(ECO) AMC_ECO_REPORTS=$(ECO_REPORTS) \
-	  AMC_ECO_SPEF=$(ROOT)/$(ECO_SPEF) \
+# One pass: $(1) input folder (6_final.odb and .sdc), $(2) its sign-off variant, $(3) output folder.
+define ECO_PASS
+	mkdir -p $(3) $(3)/reports $(ECO_LOGS)
+	signoff run signoff/amc.toml --only parasitics -D variant=$(2) $(WORK_VAR) -j $(NUM_CORES) \
+	  --out build/signoff/$(2) || true
+	test -f build/signoff/$(2)/parasitics/slow_1p08V_125C.spef -a -f build/signoff/$(2)/parasitics/fast_1p32V_m40C.spef
+	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(1) AMC_ECO_OUT=$(3) AMC_ECO_REPORTS=$(3)/reports \
+	  AMC_ECO_SPEF=$(ROOT)/build/signoff/$(2)/parasitics \
 	  AMC_FLOW=$(INPUTS)/flow openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl \
-	  </dev/null > $(WORK)/logs/ihp-sg13g2/amc/eco/6_0_eco.log 2>&1
+	  </dev/null > $(ECO_LOGS)/6_0_eco_$(2).log 2>&1
+endef
+
+$(ECO1)/6_final.odb: $(RESULTS)/6_final.odb $(ECO_INPUTS)
+	$(call ECO_PASS,$(RESULTS),base,$(ECO1))
+	cp $(ECO1)/6_1_fill.sdc $(ECO1)/6_final.sdc
+	mv $(ECO1)/6_1_fill.odb $@
+
+$(ECO)/6_1_fill.odb: $(ECO1)/6_final.odb $(ECO_INPUTS)
+	$(call ECO_PASS,$(ECO1),eco1,$(ECO))
 
 eco: final $(ECO)/6_1_fill.odb
 	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
