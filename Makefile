@@ -135,7 +135,7 @@ final: route $(STAMPS)/finish
 # The last repairs run on the routed database as a stage of their own, in the flow variant eco,
 # which then writes the final views and the GDS. It runs twice: nets that a pass changes are timed
 # without wires until they are extracted again, so the second pass repairs with the extraction of
-# the first pass's routed database (the first pass on route-4 left a clock-gate enable at -0.17 ns
+# the first pass's routed database (on route-4 the first pass left a clock-gate enable at -0.35 ns
 # behind a 0.18 pF net that its own buffers had already split).
 ECO         := $(WORK)/results/ihp-sg13g2/amc/eco
 ECO1        := $(WORK)/results/ihp-sg13g2/amc/eco1

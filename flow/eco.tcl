@@ -219,20 +219,26 @@ set rule_of [dict create]
 foreach pair $ruled {
   dict set rule_of [[lindex $pair 0] getName] [lindex $pair 1]
 }
+# Antenna repair stops once a round leaves as many antenna nets as the one before: on route-4 one
+# net kept its violation through three rounds of four diodes each. What is left is reported and
+# left to sign-off's antenna check; padding and opens must be clean.
 set rounds 4
+set last_antennas -1
 for {set round 1} {1} {incr round} {
   set antennas [check_antennas]
   set crowding [amc_crowding $block]
   set opens [amc_open_nets]
   utl::report "ECO round $round: $antennas antenna nets, [llength $crowding] cells beside padded cells,\
     [llength $opens] open nets ([lrange $opens 0 9])"
-  if {$antennas == 0 && ![llength $crowding] && ![llength $opens]} {
+  set repair_antennas [expr {$antennas > 0 && ($last_antennas < 0 || $antennas < $last_antennas)}]
+  set last_antennas $antennas
+  if {!$repair_antennas && ![llength $crowding] && ![llength $opens]} {
     break
   }
   if {$round > $rounds} {
-    utl::error FLW 932 "ECO: antenna, padding or open misses remain after $rounds rounds"
+    utl::error FLW 932 "ECO: padding or open misses remain after $rounds rounds"
   }
-  if {$antennas > 0} {
+  if {$repair_antennas} {
     repair_antennas
     set crowding [amc_crowding $block]
   }
@@ -255,6 +261,11 @@ for {set round 1} {1} {incr round} {
     }
   }
   detailed_route {*}$route_args
+}
+
+check_antennas -report_file $reports/eco_antennas.txt
+if {$antennas > 0} {
+  utl::warn FLW 935 "ECO: $antennas antenna nets left after $round rounds (eco_antennas.txt)"
 }
 
 # CHECKS
