@@ -417,3 +417,34 @@ and Metal5. Each was run through ``check_rules.tcl``, and every one failed on th
      - fails on 125,479 unparsed lines and on 55,283 nets whose patch counts differ
 
 Given a database that does not exist, the check ends with an error and ``openroad`` exits with status 1.
+
+Closure on the routed database
+==============================
+
+The flow repairs timing on its own parasitics, which read up to 0.3 ns more optimistic than the sign-off extraction at one
+endpoint in ten (run gap-1). The last repairs are therefore made on the routed database with the sign-off extraction loaded, by
+the ECO stage (``flow/eco.tcl``, ``make eco``), and the sign-off reads the ECO stage's database (flow variant ``eco``).
+
+One pass reads a routed database with its constraints and the sign-off extraction at the slow and fast corners, and then:
+
+1. removes the fillers and repairs slew, capacitance and fanout (``scan_mode`` released from case analysis, as the flow does),
+   then setup with 0.1 ns of margin and hold with 0.03 ns;
+2. legalizes with every cell held that kept its master, so only new and resized cells move, and removes the wires of exactly
+   the nets whose pins changed or moved; the incremental global route and the detailed router then route those nets;
+3. runs rounds until nothing is left: antenna repair (stopped once a round fixes nothing), rule 2 (a cell closer than one site to
+   a padded cell moves, the padded cell is held), and an open check. The router counts no open, so each round writes the
+   database and extracts it in a session of its own (``flow/eco_opens.tcl``); a net whose wires extraction cannot order from a
+   pin is routed anew under its own rule. Extraction reorders the wires in the database, which the router then misreads
+   (DRT-1010), hence the separate session;
+4. fails on any router violation, any signal net without wires, and any padding miss or open left after four rounds, and writes
+   its database, from which the flow writes the final views and the GDS.
+
+The stage runs two passes. Nets that a pass changes keep their old extracted load until they are extracted again, and their new
+wires are not seen at all, so the second pass repairs with the extraction of the first pass's routed database.
+
+A router session that reads a routed database back takes the trunks' tapered pin stubs at the rule's full width and holds them to
+the rule's double spacing: on route-3's unchanged database its first pass found 99 spacing violations on trunk nets alone, and
+the rerouting that followed left 55 clock nets open. The ECO stage therefore takes ``amc_clock`` off the trunks while it routes
+and puts it back before it writes the database. The trunks keep their wires, but a signal net that the ECO routes next to a trunk
+keeps only the layer's own spacing to it, not the rule's double spacing. The routed rule 1 check measures layers and pin reach,
+not spacing, so it does not see this; it is listed as a weakness of rule 1 in the ECO stage.
