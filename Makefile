@@ -225,8 +225,8 @@ clean:
 # LAYOUT PICTURE
 .PHONY: image
 
-image: final
-	AMC_DEF=$(RESULTS)/6_final.def AMC_PNG=doc/amc_routed.png klayout -zz -r scripts/layout_image.py
+image: eco
+	AMC_DEF=$(ECO)/6_final.def AMC_PNG=doc/amc_routed.png klayout -zz -r scripts/layout_image.py
 
 # CELL COUNT
 # The lane count is set from the synthesized size, so both candidate counts are synthesized.
