@@ -180,6 +180,39 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# WEAK DRIVERS
+# The timing repair cannot size a cell that has no larger size, and it times a net that it has split
+# against the net's whole extracted load (route-4: a nand4_1 drove a 0.19 pF clock-gate enable with
+# 3.3 ns of slew and was left at -0.46 ns). On every path that still misses setup, an output with
+# more than 1 ns of slew gets a buffer beside its driver, which then drives the net.
+set weak {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 0] {
+  foreach pin [[$end path] pins] {
+    if {![$pin is_top_level_port] && [sta::pin_direction $pin] eq "output"
+        && [get_property $pin slew_max] > 1.0 && $pin ni $weak} {
+      lappend weak $pin
+    }
+  }
+}
+set count 0
+set index 0
+foreach pin $weak {
+  set inst [[sta::sta_to_db_pin $pin] getInst]
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  while {[$block findInst amc_eco_drive_$index] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name amc_eco_drive_$index
+  incr count
+}
+utl::report "ECO: $count weak drivers buffered"
+if {$count} {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+}
 repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
 report_worst_slack -min
