@@ -172,6 +172,52 @@ set masters [amc_masters $block]
 source $::env(AMC_FLOW)/route.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock [join $::amc_clock_layers -]
 
+# A buffer beside each driver named takes over its net. Drivers on macros are left out.
+proc amc_buffer_drivers {block pins} {
+  set count 0
+  set index 0
+  foreach pin $pins {
+    set inst [[sta::sta_to_db_pin $pin] getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    while {[$block findInst amc_eco_drive_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name amc_eco_drive_$index
+    incr count
+  }
+  utl::report "ECO: $count drivers buffered"
+  return $count
+}
+
+# ELECTRICAL MISSES
+# Before any change, the extraction shows every slew and capacitance miss as routed. The driver of
+# each such net gets a buffer beside it: the design repair that follows splits nets it changes from
+# their extracted load, and route-4's first pass left the misses of its input database in place
+# (lane-0 scale1 inputs at 2.85 ns behind o21ai_1 cells, table SRAM data pins at 1.01 ns).
+utl::redirectStringBegin
+report_check_types -max_slew -max_capacitance -violators
+set electrical [utl::redirectStringEnd]
+set drivers {}
+foreach line [split $electrical "\n"] {
+  if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    if {$driver ni $drivers} {
+      lappend drivers $driver
+    }
+  }
+}
+amc_buffer_drivers $block $drivers
+
 # REPAIR
 # scan_mode is held by case analysis in both modes, so repair would leave its net unbuffered. It is
 # released while the design is repaired, and held again before the timing repair.
@@ -194,23 +240,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 
     }
   }
 }
-set count 0
-set index 0
-foreach pin $weak {
-  set inst [[sta::sta_to_db_pin $pin] getInst]
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  lassign [$inst getLocation] x y
-  while {[$block findInst amc_eco_drive_$index] ne "NULL"} {
-    incr index
-  }
-  insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name amc_eco_drive_$index
-  incr count
-}
-utl::report "ECO: $count weak drivers buffered"
-if {$count} {
+if {[amc_buffer_drivers $block $weak]} {
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 repair_timing -hold -hold_margin $hold_margin
