@@ -20,3 +20,4 @@ synth-8,68a0827,synthesis,2,126188,64969,,,,,,,route-2.rst
 route-2,68a0827,detailed route and sign-off,2,,,-0.695,-0.722,,0,27,2944728,route-2.rst
 route-3,f6b7655,make signoff from a clean checkout,2,126179,64969,-0.269,-1.324,0.017,0,0,2944728,route-3.rst
 signoff-ms,97910ff,bench and mutants only,2,,,,,,,,,signoff-ms.rst
+route-4,840a53f,base flow and two ECO passes; sign-off run signoff-4,2,126179,64969,-1.008,-1.008,0.034,0,2,2944728,route-4.rst

@@ -6,51 +6,55 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed amc, run route-3](doc/amc_routed.png)
+![Routed amc, run route-4 after the ECO stage](doc/amc_routed.png)
 
-**Status: not signed off.** The third full build (run route-3, commit f6b7655) ran as `make signoff` from a clean checkout,
-in one piece: synthesis to GDS, the sign-off run signoff-3 with `--record`, the own checks, the hand-off views and the power
-reports. Detailed routing converged to zero violations, and DRC, LVS, routing, parasitics and the outline goal pass on the
-database itself. signoff-3 ended SIGNOFF FAIL with 21 checks passed: drc, lvs, routing, parasitics and goals failed only
-because `signoff/pending` still held their route-2 rows, which are now removed, and three checks are open: slack (func slow
-setup -0.269 ns, 14 endpoints), electrical (20 slew pins at the slow corner) and antenna (one net). The misses are listed
-below and in `signoff/pending`, with their causes in `runs/route-3.rst`. The RTL is frozen (see below).
+**Status: not signed off.** The fourth full build (run route-4) ran the base flow from a clean checkout (commit 4ac62a1) and
+then, for the first time, the ECO stage on the routed database (two passes, commit 840a53f), which `make signoff` now signs
+off. The sign-off run signoff-4 on the ECO database ended SIGNOFF FAIL with 22 checks passed. One clock net
+(`clknet_0_u_buf.pong[2].u_sram.dout_clk`) was left open by the ECO stage's rerouting, which fails routing, drc (Metal4
+minimum area at its two stubs), lvs and parasitics; antenna failed only because `signoff/pending` still held route-3's row
+(no antenna violation is left). Slack (func slow setup -1.008 ns, one clock-gate enable) and electrical (30 slew pins at the
+slow corner) are open. The ECO stage closed the four-state check on the routed netlist and rule 2, and route-4's base
+database routed with no antenna violation. Commits after 840a53f change the ECO stage (buffering of weak drivers and of every
+extracted slew or capacitance miss) and have not yet been run through `make signoff`. The misses are listed below and in
+`signoff/pending`, with their causes in `runs/route-4.rst`. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). Run route-3 is the routed database of commit f6b7655, built by
-`make signoff` in a clean checkout; signoff-3 is the sign-off command's run on it, and its figures are in `runs/signoff.csv`.
+Figures come from the runs named (records in `runs/`). Run route-4 is the base flow of commit 4ac62a1 and the ECO stage of
+commit 840a53f, in a clean checkout; signoff-4 is the sign-off command's run on its ECO database, and its figures are in
+`runs/signoff.csv`. Route-3 (commit f6b7655) and signoff-3 are the previous full build, on the base flow alone.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-3, f6b7655 |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-3 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-4, 840a53f |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-4 |
 | Testbench runs on RTL | all pass | 10 of 10 (14 of 14 items) | signoff-ms, 97910ff |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-3 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-ms, 97910ff (signoff-3 ran without the `moment_steps` case: 27 of 30) |
-| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-3 |
-| RTL against the final netlist | every register | passed (`rtl`, 4 of 25,911 points on random runs) | signoff-3 |
-| Busy power, workload window | | 83.04 mW | signoff-3 |
-| Static IR drop | at most 3% per rail | passed (`ir`) | signoff-3 |
-| Current density on the supply grid | within the LEF limits | passed, worst 25.4% of the limit (Metal1) | `check_current.py`, route-3 |
-| Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-3 |
-| Size bar | at most 1.5 x 62,000 | passed (64,969 cells, buffers and ties aside) | signoff-3 |
-| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 63.3% routed without fillers | `check_floorplan.tcl`, route-3 |
-| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-3 |
-| Setup, `func`, slow corner | no violation | -0.269 ns, 14 endpoints, -1.32 ns in all | signoff-3 |
-| Setup, `shift`, slow corner | no violation | met (+2.286 ns) | signoff-3 |
-| Hold, both modes, every corner | no violation | met (+0.017 ns, fast corner) | signoff-3 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-4 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-4 |
+| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-4 |
+| RTL against the final netlist | every register | passed (`rtl`, 8,065 of 8,069 next states proved, the rest on 64 random runs) | signoff-4 |
+| Busy power, workload window | | 83.31 mW | signoff-4 |
+| Static IR drop | at most 3% per rail | passed (`ir`) | signoff-4 |
+| Current density on the supply grid | within the LEF limits | passed, worst 23.8% of the limit (Metal1) | `check_current.py`, route-4 |
+| Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-4 |
+| Size bar | at most 1.5 x 62,000 | passed (`size`; 65,499 logic cells and inverters against the own bar of 93,000) | signoff-4, `check_size.tcl` route-4 |
+| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 63.3% routed without fillers | `check_floorplan.tcl`, route-3 (on route-4 the routed check stopped at the rule check before it) |
+| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-4 |
+| Setup, `func`, slow corner | no violation | -1.008 ns at one endpoint (ECO database); base database -1.141 ns at 5 endpoints; route-3 -0.269 ns at 14 | signoff-4; partial run on route-4's base; signoff-3 |
+| Setup, `shift`, slow corner | no violation | met | signoff-4 |
+| Hold, both modes, every corner | no violation | met (+0.034 ns, fast corner) | signoff-4 |
 | Flow against sign-off, 200 worst endpoints | | placement estimate up to 0.53 ns optimistic at p90, post-route extraction 0.30 ns | gap-1, on route-1 |
-| Flow against sign-off, worst setup endpoint | | flow +0.025 ns, sign-off -0.269 ns | route-3, signoff-3 |
-| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 1.64 to 2.51 ns (tree stage, placement parasitics) | route-3 |
-| Clock skew, `core_clk` registers | under 0.3 ns | 0.87 ns (not met) | route-3 |
-| Clock slew at registers, port registers' skew | at most 150 ps at typical | passed (`clocks`, worst 134 ps) | signoff-3 |
-| SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.36 to 0.53 ns | route-2 (not measured on route-3) |
-| Clock fanout | at most 8 | 8 | route-3 |
-| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-3 |
-| Three rules on the routed database | no violation | rule 3 passes (391 Metal5 patches measured); rule 2: 9 router diodes abut padded flops; rule 1: 334 of 491 trunks leave Metal4/5 beyond pin access | `check_rules.tcl`, route-3 |
-| No control output unknown after reset (Icarus) | none | RTL: none; routed netlist: `scan_out[0]` unknown at eq_clk edges 4 to 8 | `x_check.py`, route-3 |
-| Idle against busy standard-cell power | at most 15% | 11.1% (9.07 mW against 81.71 mW) | `check_idle_power.py`, route-3 |
+| Flow against sign-off, worst setup endpoint | | flow -0.609 ns, sign-off -1.141 ns (base database) | route-4 |
+| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 1.75 to 2.51 ns (tree stage, placement parasitics) | route-4 |
+| Clock skew, `core_clk` registers | under 0.3 ns | 0.756 ns (not met) | route-4 |
+| Clock slew at registers, port registers' skew | at most 150 ps at typical | passed (`clocks`, worst 134 ps) | signoff-4 |
+| SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.36 to 0.53 ns | route-2 (not measured on route-3 or route-4) |
+| Clock fanout | at most 8 | 8 | route-3 (not read on route-4) |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-4 |
+| Three rules on the routed database | no violation | rule 2 passes (9,436 padded cells, 0 pairs); rule 1: 343 of 495 trunks leave Metal4/5 beyond pin access; rule 3: 21 shapes of one trunk that the ECO stage rerouted | `check_rules.tcl`, route-4 |
+| No control output unknown after reset (Icarus) | none | none, on the RTL, the base netlist and the ECO netlist | `x_check.py`, route-4 |
+| Idle against busy standard-cell power | at most 15% | 11.2% (9.21 mW against 81.99 mW) | `check_idle_power.py`, route-4 |
 
 ## RTL freeze
 
@@ -72,33 +76,38 @@ Closed:
   nets, leaf buffers at their sinks, SRAM tap buffers fed from nearby ungated nets, and a per-clock and per-branch report.
 - Constraints for `func` and `shift`; in `shift` the reset inputs are timed as shift data. The flow reports both modes
   after every stage.
-- Routing: route-3 routed to zero violations of the router's check and of the kit's DRC deck (without density), is LVS
-  clean, and its parasitics are complete (signoff-3). The macro halos keep every rail 10 um from the pin edges.
+- Routing: route-4's base database routed to zero violations with no antenna violation left, and its routing and
+  parasitics checks pass (partial sign-off run). route-3 was DRC (kit deck, without density) and LVS clean (signoff-3). The
+  macro halos keep every rail 10 um from the pin edges.
 - Constraints for `func` and `shift` pass `sdc`, `constrained` and `exceptions`; setup in `shift` and hold in both modes
   are met at every corner. The clocks check passes.
-- Scan: every chain ends on a flop with a dominant synchronous reset on an ungated clock, every scan port has a buffer, and
-  all twelve chains shift (route-3).
+- Scan: every chain ends on a flop with an active-low synchronous reset on an ungated clock, every scan port has a buffer,
+  all twelve chains shift, and `scan_out` is known within the reset window on the routed netlists (route-4).
+- ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff`): two passes of repair with the sign-off extraction, only new
+  and resized cells moved, only changed nets rerouted, antenna, rule 2 and open rounds (see the plan's section on closure on
+  the routed database). On route-4 it closed rule 2 and kept the four-state check clean.
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, stand-alone SDCs) and their
-  read-back check `make handoff-check`, which failed on seven damaged views and passed on the views of route-3 (built by a
-  make of their own after signoff-3, because the one-piece run read their SPEF wildcard too early; fixed). The Liberty
+  read-back check `make handoff-check`, which failed on seven damaged views and passed on the views of route-3. The Liberty
   abstracts carry no OCV derate (see `doc/integration.rst`). Power reports by `make power-reports`.
-- Idle power is 11.1% of busy standard-cell power on route-3, within the 15% target.
+- Idle power is 11.2% of busy standard-cell power on route-4's ECO database, within the 15% target.
 
 Open (each listed in `signoff/pending`):
 
-- Setup in `func` at the slow corner misses by 0.269 ns at 14 endpoints. The worst is a clock-gate enable behind the core
-  reset synchronizer, whose output reaches the gates through a tree of buf_1 and buf_2 cells with up to 0.84 ns of slew; the
-  others are pruning clock-gate enables, a lane's squarer and a moment-unit stage. The flow's repair at global route stopped
-  at -0.141 ns against its 0.3 ns margin, and the flow's final report read +0.025 ns where sign-off reads -0.269 ns.
-- Electrical: 20 pins over the slew limit at the slow corner (ten scale1 register inputs of lane 0 driven 435 um by
-  o21ai_1 cells, and the table SRAM's write-data pins) and two table SRAM pins at the typical corner.
-- Antenna: one net over the ratio (249 against 200) after the router's two antenna rounds.
-- Clock skew 0.87 ns against the plan's 0.3 ns.
-- Rule 1 at pin stubs (334 of 491 trunks), rule 2 at nine router diodes beside padded flops (the padding hook runs after
-  global routing only).
-- The four-state check on the routed netlist: `scan_out[0]` is unknown at eq_clk edges 4 to 8 while the reset is held,
-  because chain 0 ends on a FIFO write-pointer flop that the FIFO's clear sequence resets only at the ninth edge.
-- The ECO stage (`flow/eco.tcl`) is not adopted; these misses are its work.
+- An open clock net after the ECO stage (`clknet_0_u_buf.pong[2].u_sram.dout_clk`): routing, drc (two Metal4 stubs under
+  minimum area), lvs and parasitics fail on it. The ECO stage's own open check (extraction that cannot order a net from a pin)
+  found and rerouted `eq_clk` but did not see this one.
+- Setup in `func` at the slow corner: -1.008 ns at one endpoint, the configuration registers' clock-gate enable, where a
+  nand4_1 drives 0.19 pF of wire with 3.3 ns of slew and the gate's clock leads the launching flop's by 0.9 ns. The ECO
+  stage times a net that it splits against its whole extracted load, so it did not mend it; commits after 840a53f buffer such
+  drivers, not yet run through `make signoff`.
+- Electrical: 30 slew pins and 3 capacitance pins at the slow corner (the same net, lane-0 scale1 inputs, buffer SRAM data
+  flops, table SRAM data pins, one ECO fanout buffer), 2 slew and 1 capacitance pins at the typical corner.
+- Rule 1 at pin stubs (343 of 495 trunks), and rule 3 at 21 shapes of one trunk that the ECO stage rerouted while the trunk
+  rule was off.
+- Clock skew 0.756 ns against the plan's 0.3 ns.
+- Hand-off views: on route-4's ECO database their build stopped, as it should, on the open net's partial parasitics
+  (`handoff_sdc.tcl`: 1 driver partially annotated), so the last views built and checked are route-3's. The power reports
+  and the layout picture are route-4's.
 - Release 1.0 has not been made.
 - The specification and the model disagree on two corner cases of `eq_rst_n` (a header still in the FIFO, a complete packet
   held in the parser); the specification follows the RTL.
