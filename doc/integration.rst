@@ -171,10 +171,10 @@ Note the following for test integration:
 
 - Only the shift is constrained. Capture with ``scan_mode`` high and ``scan_en`` low has no constraints and no ATPG patterns
   exist.
-- ``scan_out`` carries the last flop of each chain in functional mode. In route-3 every chain ends on a flop with a
-  synchronous reset on an ungated clock, and ``scan_out[1..11]`` are known from the fourth ``core_clk`` edge of a reset.
-  ``scan_out[0]`` becomes known only at the ninth ``eq_clk`` edge of the reset, so the chip should ignore ``scan_out`` in
-  functional mode.
+- ``scan_out`` carries the last flop of each chain in functional mode. In route-4 every chain ends on a flop with an
+  active-low synchronous reset on an ungated clock, and every ``scan_out`` is known from the fourth edge of its clock after a
+  reset starts (four-state check on the routed netlists). Its value carries no function, so the chip should still ignore
+  ``scan_out`` in functional mode.
 
 Port budgets
 ============
@@ -374,17 +374,16 @@ Open items
 ==========
 
 The block is not signed off. Figures elsewhere in these notes come from route-1 where they say so. The items below are open on
-route-3 (commit f6b7655, sign-off run signoff-3) and listed in ``signoff/pending``:
+route-4 (base flow at commit 4ac62a1, ECO stage at 840a53f, sign-off run signoff-4) and listed in ``signoff/pending``:
 
-- Setup in ``func`` misses by 0.269 ns at the slow corner on 14 endpoints, mostly clock-gate enables behind the core reset
-  synchronizer's buffer tree and the pruning unit's enables.
-- 20 pins over the slew limit at the slow corner (single long nets and the table SRAM's write-data pins), and two table SRAM
-  pins at the typical corner.
-- One net over the antenna ratio (249 against 200).
-- Rule 1 (clock trunks on Metal4 and Metal5) fails on 334 of 491 trunk nets at their pin stubs, and rule 2 on nine antenna
-  diodes beside padded flops. Rule 3 (reserved tracks) passes with every Metal5 patch measured.
-- ``scan_out[0]`` is unknown during the first eight ``eq_clk`` edges of a reset.
-- Clock skew between ``core_clk`` registers is 0.87 ns against the plan's 0.3 ns.
+- One clock net (``clknet_0_u_buf.pong[2].u_sram.dout_clk``) left open by the ECO stage's rerouting: routing, DRC (two
+  Metal4 stubs under minimum area), LVS and parasitics fail on it, and the hand-off views were not rebuilt from route-4.
+- Setup in ``func`` misses by 1.008 ns at the slow corner on one endpoint, the configuration registers' clock-gate enable.
+- 30 slew and 3 capacitance pins over their limits at the slow corner, two slew pins and one capacitance pin at the typical
+  corner.
+- Rule 1 (clock trunks on Metal4 and Metal5) fails on 343 of 495 trunk nets at their pin stubs, and rule 3 on 21 shapes of
+  one trunk that the ECO stage rerouted. Rule 2 passes.
+- Clock skew between ``core_clk`` registers is 0.756 ns against the plan's 0.3 ns.
 
 Not yet run or measured:
 
