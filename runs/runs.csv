@@ -21,3 +21,4 @@ route-2,68a0827,detailed route and sign-off,2,,,-0.695,-0.722,,0,27,2944728,rout
 route-3,f6b7655,make signoff from a clean checkout,2,126179,64969,-0.269,-1.324,0.017,0,0,2944728,route-3.rst
 signoff-ms,97910ff,bench and mutants only,2,,,,,,,,,signoff-ms.rst
 route-4,840a53f,base flow and two ECO passes; sign-off run signoff-4,2,126179,64969,-1.008,-1.008,0.034,0,2,2944728,route-4.rst
+eco-2,9f3239b,ECO pass 1 on route-4's base; partial sign-off,2,,,0.136,0,0.031,,,2944728,eco-2.rst

@@ -16,7 +16,10 @@ minimum area at its two stubs), lvs and parasitics; antenna failed only because 
 (no antenna violation is left). Slack (func slow setup -1.008 ns, one clock-gate enable) and electrical (30 slew pins at the
 slow corner) are open. The ECO stage closed the four-state check on the routed netlist and rule 2, and route-4's base
 database routed with no antenna violation. Commits after 840a53f change the ECO stage (buffering of weak drivers and of every
-extracted slew or capacitance miss) and have not yet been run through `make signoff`. The misses are listed below and in
+extracted slew or capacitance miss); run eco-2 took them through the first ECO pass on route-4's base database, where a
+partial sign-off run found setup and hold met in both modes at every corner (+0.136 ns, +0.031 ns), no antenna violation and
+11 slew pins over, but again one trunk net left open, and the second pass stopped on it (DRT-0206). They have not been run
+through `make signoff`. The misses are listed below and in
 `signoff/pending`, with their causes in `runs/route-4.rst`. The RTL is frozen (see below).
 
 ## Targets and results
