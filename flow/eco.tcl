@@ -316,8 +316,14 @@ for {set round 1} {1} {incr round} {
   }
   foreach name $opens {
     set net [$block findNet $name]
-    if {[dict exists $rule_of $name]} {
-      $net setNonDefaultRule [dict get $rule_of $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 937 "ECO: open net $name is not in the database"
+    }
+    if {[dict exists $rule_of [$net getName]]} {
+      $net setNonDefaultRule [dict get $rule_of [$net getName]]
     }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
