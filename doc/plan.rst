@@ -427,14 +427,19 @@ the ECO stage (``flow/eco.tcl``, ``make eco``), and the sign-off reads the ECO s
 
 One pass reads a routed database with its constraints and the sign-off extraction at the slow and fast corners, and then:
 
-1. removes the fillers and repairs slew, capacitance and fanout (``scan_mode`` released from case analysis, as the flow does),
-   then setup with 0.1 ns of margin and hold with 0.03 ns;
+1. removes the fillers, puts a buf_8 beside the driver of every extracted slew or capacitance miss, repairs slew,
+   capacitance and fanout (``scan_mode`` released from case analysis, as the flow does), then setup with 0.1 ns of margin,
+   puts a buf_8 beside every output over 1 ns of slew on a path that still misses setup, and repairs hold with 0.03 ns. The
+   buffers beside drivers are there because the repair times a net that it splits against the net's whole extracted load and
+   cannot size a cell that has no larger size (route-4: a nand4_1 driving 0.19 pF stayed at -1.0 ns);
 2. legalizes with every cell held that kept its master, so only new and resized cells move, and removes the wires of exactly
    the nets whose pins changed or moved; the incremental global route and the detailed router then route those nets;
 3. runs rounds until nothing is left: antenna repair (stopped once a round fixes nothing), rule 2 (a cell closer than one site to
    a padded cell moves, the padded cell is held), and an open check. The router counts no open, so each round writes the
    database and extracts it in a session of its own (``flow/eco_opens.tcl``); a net whose wires extraction cannot order from a
-   pin is routed anew under its own rule. Extraction reorders the wires in the database, which the router then misreads
+   pin, or whose pins the resistors of the written SPEF do not join (``flow/spef_opens.py``), is routed anew under its own
+   rule. The SPEF reading was added after route-4, whose open trunk passed the ordering test; on route-4's ECO database it
+   finds that net, and on the base database none. Extraction reorders the wires in the database, which the router then misreads
    (DRT-1010), hence the separate session;
 4. fails on any router violation, any signal net without wires, and any padding miss or open left after four rounds, and writes
    its database, from which the flow writes the final views and the GDS.
@@ -447,4 +452,6 @@ the rule's double spacing: on route-3's unchanged database its first pass found 
 the rerouting that followed left 55 clock nets open. The ECO stage therefore takes ``amc_clock`` off the trunks while it routes
 and puts it back before it writes the database. The trunks keep their wires, but a signal net that the ECO routes next to a trunk
 keeps only the layer's own spacing to it, not the rule's double spacing. The routed rule 1 check measures layers and pin reach,
-not spacing, so it does not see this; it is listed as a weakness of rule 1 in the ECO stage.
+not spacing, so it does not see this; it is listed as a weakness of rule 1 in the ECO stage. Rule 3 does see it: on route-4
+21 shapes of one rerouted trunk came within the rule's spacing of a reserved track. Without its rule the router also treats a
+trunk as an ordinary wire that it may cut back, and in route-4 and eco-2 one trunk a run was left open.
