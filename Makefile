@@ -18,7 +18,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
 # INPUT MIRROR
 # Each input is copied only when its content differs, so ORFS and the stamps below see a new
 # time stamp only on a real change.
-MIRRORED := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl)
+MIRRORED := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl) $(wildcard flow/*.py)
 
 ifneq ($(filter synth floorplan place cts global-route route final eco flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
   $(shell mkdir -p $(INPUTS)/rtl $(INPUTS)/constraints $(INPUTS)/flow $(STAMPS))
@@ -143,7 +143,7 @@ ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/amc/eco
 
 .PHONY: eco
 
-ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_opens.tcl rules.tcl route.tcl extraction.tcl)
+ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_opens.tcl spef_opens.py rules.tcl route.tcl extraction.tcl)
 
 # One pass: $(1) input folder (6_final.odb and .sdc), $(2) its sign-off variant, $(3) output folder.
 define ECO_PASS
