@@ -19,7 +19,10 @@ database routed with no antenna violation. Commits after 840a53f change the ECO 
 extracted slew or capacitance miss); run eco-2 took them through the first ECO pass on route-4's base database, where a
 partial sign-off run found setup and hold met in both modes at every corner (+0.136 ns, +0.031 ns), no antenna violation and
 11 slew pins over, but again one trunk net left open, and the second pass stopped on it (DRT-0206). They have not been run
-through `make signoff`. The misses are listed below and in
+through `make signoff`. Run eco-3 (commit 850a2c4, which adds a SPEF-based open check to the ECO stage) repeated that
+first pass with no open net left: a partial sign-off run found complete parasitics, setup and hold met, no antenna violation,
+11 slew and 2 capacitance pins over and 24 spacing violations around one rerouted trunk; its second pass stopped on its own
+check (one new net without wires). The misses are listed below and in
 `signoff/pending`, with their causes in `runs/route-4.rst`. The RTL is frozen (see below).
 
 ## Targets and results
@@ -122,7 +125,7 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it took 11 minutes 17 seconds (commit c2344ce, four flow threads).
+database. On a clean checkout with an empty HOME it passed in 12 minutes 29 seconds (commit fc4e462, three cores; c2344ce took 11 minutes 17 seconds).
 
 | Command | Result |
 |---|---|
