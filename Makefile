@@ -8,12 +8,15 @@ INPUTS    := $(WORK)/inputs
 RESULTS   := $(WORK)/results/ihp-sg13g2/amc/base
 STAMPS    := $(WORK)/stamps
 NUM_CORES ?= 4
+# The base flow's thread count is pinned, since the router's result depends on it: route-4's base
+# was routed with six threads, and the same inputs at the same count give the same database.
+FLOW_CORES ?= 6
 
 # The platform bars the clock gating cell that the RTL instantiates, so the list is given here.
 DONT_USE  := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/config.mk \
-       WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" AMC_SCAN_FREE=1
+       WORK_HOME=$(WORK) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(DONT_USE)" AMC_SCAN_FREE=1
 
 # INPUT MIRROR
 # Each input is copied only when its content differs, so ORFS and the stamps below see a new
@@ -143,7 +146,7 @@ ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/amc/eco
 
 .PHONY: eco
 
-ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_opens.tcl spef_opens.py rules.tcl route.tcl extraction.tcl)
+ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_wiring.tcl eco_route.tcl eco_opens.tcl spef_opens.py rules.tcl route.tcl extraction.tcl)
 
 # One pass: $(1) input folder (6_final.odb and .sdc), $(2) its sign-off variant, $(3) output folder.
 define ECO_PASS
@@ -208,6 +211,12 @@ scan-shift:
 
 x-check: x-check-rtl
 	python3 scripts/x_check.py $(FINAL_NET)
+
+# The ECO stage's wiring copy, seen to pass on its own first routing and to fail on it tampered.
+.PHONY: eco-wiring-test
+eco-wiring-test:
+	AMC_DB=$(FINAL_DB) AMC_WIRING=$(ECO)/route_repair_1/wiring.txt \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/test_eco_wiring.tcl </dev/null
 
 current:
 	python3 scripts/check_current.py $(SIGNOFF) $(FINAL_DB)

@@ -433,25 +433,41 @@ One pass reads a routed database with its constraints and the sign-off extractio
    buffers beside drivers are there because the repair times a net that it splits against the net's whole extracted load and
    cannot size a cell that has no larger size (route-4: a nand4_1 driving 0.19 pF stayed at -1.0 ns);
 2. legalizes with every cell held that kept its master, so only new and resized cells move, and removes the wires of exactly
-   the nets whose pins changed or moved; the incremental global route and the detailed router then route those nets;
+   the nets whose pins changed or moved; the incremental global route gives them guides, and the detailed router routes them
+   in a session of its own (below);
 3. runs rounds until nothing is left: antenna repair (stopped once a round fixes nothing), rule 2 (a cell closer than one site to
    a padded cell moves, the padded cell is held), and an open check. The router counts no open, so each round writes the
    database and extracts it in a session of its own (``flow/eco_opens.tcl``); a net whose wires extraction cannot order from a
-   pin, or whose pins the resistors of the written SPEF do not join (``flow/spef_opens.py``), is routed anew under its own
-   rule. The SPEF reading was added after route-4, whose open trunk passed the ordering test; on route-4's ECO database it
+   pin, or whose pins the resistors of the written SPEF do not join (``flow/spef_opens.py``), loses its wires and is routed
+   anew. The SPEF reading was added after route-4, whose open trunk passed the ordering test; on route-4's ECO database it
    finds that net, and on the base database none. Extraction reorders the wires in the database, which the router then misreads
    (DRT-1010), hence the separate session;
-4. fails on any router violation, any signal net without wires, and any padding miss or open left after four rounds, and writes
-   its database, from which the flow writes the final views and the GDS.
+4. fails on any signal net without wires and any padding miss or open left after four rounds, warns of any violation that the
+   router left (sign-off's routing and drc checks judge it), and writes its database, from which the flow writes the final
+   views and the GDS.
 
 The stage runs two passes. Nets that a pass changes keep their old extracted load until they are extracted again, and their new
 wires are not seen at all, so the second pass repairs with the extraction of the first pass's routed database.
 
-A router session that reads a routed database back takes the trunks' tapered pin stubs at the rule's full width and holds them to
-the rule's double spacing: on route-3's unchanged database its first pass found 99 spacing violations on trunk nets alone, and
-the rerouting that followed left 55 clock nets open. The ECO stage therefore takes ``amc_clock`` off the trunks while it routes
-and puts it back before it writes the database. The trunks keep their wires, but a signal net that the ECO routes next to a trunk
-keeps only the layer's own spacing to it, not the rule's double spacing. The routed rule 1 check measures layers and pin reach,
-not spacing, so it does not see this; it is listed as a weakness of rule 1 in the ECO stage. Rule 3 does see it: on route-4
-21 shapes of one rerouted trunk came within the rule's spacing of a reserved track. Without its rule the router also treats a
-trunk as an ordinary wire that it may cut back, and in route-4 and eco-2 one trunk a run was left open.
+The detailed router moves whatever it touches: given a routed database, it also reroutes neighbours and clock trunks, whatever
+their wire type, and it reads the trunks' tapered pin stubs back at the rule's full width (on route-3's unchanged database its
+first pass found 99 spacing violations on trunk nets alone, and the rerouting left 55 clock nets open). Until route-4 the ECO
+stage took ``amc_clock`` off the trunks while it routed; route-4 and eco-2 then each had one trunk left open, route-4 had 21
+rule 3 shapes on one rerouted trunk, and eco-3 had 24 spacing violations around one. The ECO stage now routes in a session of
+its own (``flow/eco_route.tcl``, called from ``flow/eco_wiring.tcl``):
+
+- the ECO session writes its database as DEF with the global routes, and names the nets without wires, the cells that are new or
+  have moved since the last routing, and the boxes of the violations that the last routing left;
+- the routing session reads the DEF and turns every other net into a special net whose segments, vias and patches become fixed
+  shapes, so that the router sees the exact wiring, keeps its spacing to it and cannot change it. A held net is routed again
+  instead where its Metal1 or Metal2 wiring crosses a new or moved cell (it may cover the cell's pins) or passes within 2 um of a
+  violation left by the last routing;
+- the session routes the rest on their guides and writes their wiring as the wire decoder reads it; the ECO session writes it
+  into its own nets with the wire encoder and checks each copied wire's opcode count and data sum against the routed one;
+- where violations are left, the nets that they name lose their wires and the routing runs again, five times at the most; the
+  first four stop after six router iterations (past the sixth the router cleared few violations on eco1n's net set, at up to
+  four minutes an iteration), and the last runs the flow's twenty and also frees every held net that passes within 1 um of a
+  violation left on Metal1 to Metal3. Freeing those on every attempt made things worse on eco1n (437 nets grew to 575 and
+  left 43 violations, against 7 when only the named nets were freed).
+
+The trunks thus keep their wires and their rule through the ECO stage, and a net that is routed anew is routed under its own rule.

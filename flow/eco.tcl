@@ -3,9 +3,11 @@
 # again. The input is the base flow's 6_final.odb; the output is 6_1_fill.odb of the eco variant,
 # from which the flow writes the final views and the GDS. Only new and resized cells move, and only
 # nets whose pins changed or moved lose their wires, so that the clock trunks and every other net
-# keep their routes (eco-1 moved clock cells, and 46 nets came out without a complete route).
+# keep their routes (eco-1 moved clock cells, and 46 nets came out without a complete route). The
+# router works in a session of its own, with every other net held fixed (eco_wiring.tcl).
 set ::amc_eco_dir [file dirname [file normalize [info script]]]
 source [file join $::amc_eco_dir .. scripts flow_env.tcl]
+source [file join $::amc_eco_dir eco_wiring.tcl]
 read_db $::env(AMC_ECO_IN)/6_final.odb
 read_sdc $::env(AMC_ECO_IN)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -134,39 +136,9 @@ proc amc_crowding {block} {
   return [lsort -unique $movers]
 }
 
-# ROUTING
-set route_args [list -output_drc $reports/eco_route_drc.rpt -verbose 1]
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-proc amc_route_violations {file} {
-  if {![file exists $file]} {
-    utl::error FLW 931 "ECO: the router wrote no violation report ($file)"
-  }
-  set stream [open $file]
-  set count [regexp -all -line {^\s*violation type:} [read $stream]]
-  close $stream
-  return $count
-}
-
-# CLOCK TRUNK RULE
-# A router session that reads the routed database back takes the trunks' tapered pin stubs as full
-# rule width and holds them to the rule's double spacing: on route-3's database, unchanged, its
-# first pass found 99 spacing violations on trunk nets alone, and the rerouting that followed left
-# 55 clock nets open. The trunks keep their wires, so their rule is taken off while the ECO routes
-# and put back before the database is written. Rerouted signal nets then keep the layers' own
-# spacing to a trunk, which is what sign-off's routing check holds every net to.
-set ruled {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend ruled [list $net $rule]
-    $net setNonDefaultRule NULL
-  }
-}
-utl::report "ECO: rule taken off [llength $ruled] trunk nets while routing"
-
 # START
 remove_fillers
+set ::amc_routed_places [amc_cell_places $block]
 set before [amc_snapshot $block]
 set masters [amc_masters $block]
 source $::env(AMC_FLOW)/route.tcl
@@ -250,7 +222,7 @@ set moved [amc_legalize $block $masters]
 set changed [amc_unroute_changed $block $before]
 utl::report "ECO: $moved cells new or resized, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
-detailed_route {*}$route_args
+set violations [amc_route_unwired $block repair]
 
 # OPENS
 # The router counts no open. On route-3's database it cut eq_clk from its port, a net that the
@@ -276,12 +248,7 @@ proc amc_open_nets {} {
 
 # ANTENNAS, PADDING AND OPENS
 # Each round repairs the antenna violations of the routed nets, moves any cell that now crowds a
-# padded one, and removes the wires of open nets, then routes again. An open net is routed anew
-# under its own rule.
-set rule_of [dict create]
-foreach pair $ruled {
-  dict set rule_of [[lindex $pair 0] getName] [lindex $pair 1]
-}
+# padded one, and removes the wires of open nets, then routes again.
 # Antenna repair stops once a round leaves as many antenna nets as the one before: on route-4 one
 # net kept its violation through three rounds of four diodes each. What is left is reported and
 # left to sign-off's antenna check; padding and opens must be clean.
@@ -302,7 +269,10 @@ for {set round 1} {1} {incr round} {
     utl::error FLW 932 "ECO: padding or open misses remain after $rounds rounds"
   }
   if {$repair_antennas} {
+    set before [amc_snapshot $block]
     repair_antennas
+    set changed [amc_unroute_changed $block $before]
+    utl::report "ECO round $round: antenna repair changed $changed nets"
     set crowding [amc_crowding $block]
   }
   if {[llength $crowding]} {
@@ -322,14 +292,11 @@ for {set round 1} {1} {incr round} {
     if {$net eq "NULL"} {
       utl::error FLW 937 "ECO: open net $name is not in the database"
     }
-    if {[dict exists $rule_of [$net getName]]} {
-      $net setNonDefaultRule [dict get $rule_of [$net getName]]
-    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  detailed_route {*}$route_args
+  set violations [amc_route_unwired $block round_$round]
 }
 
 check_antennas -report_file $reports/eco_antennas.txt
@@ -339,26 +306,18 @@ if {$antennas > 0} {
 
 # CHECKS
 # The router's last violation count, and every signal net with two pins or more must have wires.
-set violations [amc_route_violations $reports/eco_route_drc.rpt]
-set unrouted {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
-    lappend unrouted [$net getName]
-  }
-}
+set unrouted [amc_unwired_nets $block]
+# Violations that the router leaves are warned of and left to sign-off's routing and drc checks, which
+# judge them; a net without wires stops the stage.
 utl::report "ECO: $violations routing violations, [llength $unrouted] nets without wires"
-if {$violations > 0 || [llength $unrouted]} {
+if {[llength $unrouted]} {
   utl::error FLW 933 "ECO: routing incomplete ([lrange $unrouted 0 9])"
+}
+if {$violations > 0} {
+  utl::warn FLW 938 "ECO: the router left $violations violations (eco_route_drc.rpt)"
 }
 
 # FINISH
-foreach pair $ruled {
-  lassign $pair net rule
-  $net setNonDefaultRule $rule
-}
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(AMC_ECO_OUT)/6_1_fill.odb

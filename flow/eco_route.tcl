@@ -1,0 +1,325 @@
+# ECO ROUTING IN A SESSION OF ITS OWN
+# The router reroutes neighbours and clock trunks of the nets that it is given, whatever their wire
+# type, and it reads the trunks' tapered rule stubs back wrongly (route-4 and eco-2: an open trunk;
+# eco-3: 24 spacing violations around one). This session reads the ECO database as DEF, turns every
+# net that keeps its route into a special net whose wires become fixed shapes, routes only the nets
+# that lost their wires, and writes their new wiring out for eco.tcl to copy back into the database.
+#   AMC_ROUTE_DEF     the ECO database, written as DEF
+#   AMC_ROUTE_NETS    the nets to route, one name a line
+#   AMC_ROUTE_CELLS   the cells that are new or have moved since the last routing, one a line
+#   AMC_ROUTE_SPOTS   the boxes of the violations that the last routing of these nets left
+#   AMC_ROUTE_GUIDES  the global routes of the ECO session (write_guides)
+#   AMC_ROUTE_DRC     the router's violation report
+#   AMC_ROUTE_ITERATIONS  the router's last iteration
+#   AMC_ROUTE_OUT     the wiring of the routed nets, one Tcl list a line
+source [file join [file dirname [info script]] .. scripts flow_env.tcl]
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef $::env(ADDITIONAL_LEFS) {
+  read_lef $lef
+}
+read_def $::env(AMC_ROUTE_DEF)
+source [file join [file dirname [info script]] eco_wiring.tcl]
+set block [ord::get_db_block]
+
+set stream [open $::env(AMC_ROUTE_NETS)]
+set route [dict create]
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  if {[$block findNet $name] eq "NULL"} {
+    utl::error FLW 940 "ECO route: net $name is not in the DEF"
+  }
+  dict set route $name 1
+}
+close $stream
+if {[dict size $route] == 0} {
+  utl::error FLW 941 "ECO route: no net to route"
+}
+
+# PATCHES
+# The patches of a wire, each as its layer and its rectangle. A via moves the path to its other
+# layer. The path iterator that reads the segments and vias passes patches over.
+proc amc_via_layers {via} {
+  return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+
+proc amc_wire_patches {decoder wire} {
+  set patches {}
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      0 - 1 { set layer [$decoder getLayer] }
+      4 { set last [$decoder getPoint] }
+      5 { set last [lrange [$decoder getPoint_ext] 0 1] }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign [amc_via_layers $via] bottom top
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+      8 {
+        lassign [amc_wire_data $wire [$decoder getJunctionId] 4] x0 y0 x1 y1
+        lassign $last x y
+        lappend patches [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+      12 { break }
+    }
+  }
+  return $patches
+}
+
+# CHANGED CELLS
+# A held wire that crosses a new or moved cell on Metal1 or Metal2 may cover its pins, which the
+# router then cannot reach (eco1n's first pass: 62 shorts on Metal2 left after 20 iterations). Such
+# nets are routed again too. The cells lie in buckets of 20 um for the search.
+set bucket 20000
+set margin 500
+set cells [dict create]
+set stream [open $::env(AMC_ROUTE_CELLS)]
+foreach name [split [string trim [read $stream]] "\n"] {
+  if {$name eq ""} {
+    continue
+  }
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 950 "ECO route: cell $name is not in the DEF"
+  }
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      dict lappend cells "$bx $by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+close $stream
+
+# SPOTS
+# Where the last routing of these nets left a violation that the nets it names did not clear, every
+# held net with a shape within 1 um of it on Metal1 to Metal3 is routed again as well.
+set spots [dict create]
+set stream [open $::env(AMC_ROUTE_SPOTS)]
+foreach line [split [string trim [read $stream]] "\n"] {
+  if {$line eq ""} {
+    continue
+  }
+  lassign $line x0 y0 x1 y1
+  set x0 [expr {$x0 - 2 * $margin}]
+  set y0 [expr {$y0 - 2 * $margin}]
+  set x1 [expr {$x1 + 2 * $margin}]
+  set y1 [expr {$y1 + 2 * $margin}]
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      dict lappend spots "$bx $by" [list $x0 $y0 $x1 $y1]
+    }
+  }
+}
+close $stream
+
+# Whether a box meets one in the buckets named.
+proc amc_covers {buckets x0 y0 x1 y1} {
+  upvar #0 $buckets boxes bucket bucket
+  for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+    for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+      if {![dict exists $boxes "$bx $by"]} {
+        continue
+      }
+      foreach box [dict get $boxes "$bx $by"] {
+        lassign $box cx0 cy0 cx1 cy1
+        if {$x0 < $cx1 && $cx0 < $x1 && $y0 < $cy1 && $cy0 < $y1} {
+          return 1
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# HELD NETS
+# Each segment and patch of a held net becomes a rectangle of a special wire, and each via a special
+# via at its point, so that the router sees the exact shapes and keeps its spacing to them.
+set held 0
+set released 0
+set shapes 0
+set low {Metal1 Metal2}
+set spot_layers {Metal1 Metal2 Metal3}
+set decoder [odb::new_dbWireDecoder]
+set path [odb::new_dbWirePath]
+set path_shape [odb::new_dbWirePathShape]
+set iterator [odb::new_dbWirePathItr]
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $route [$net getName]]} {
+    continue
+  }
+  set wire [$net getWire]
+  set items {}
+  set covers 0
+  if {$wire ne "NULL"} {
+    $iterator begin $wire
+    while {[$iterator getNextPath $path]} {
+      while {[$iterator getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        if {[$shape isVia]} {
+          set point [odb::dbWirePathShape_point_get $path_shape]
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          lappend items [list via $via [$point getX] [$point getY] $box]
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$shape getTechLayer] getName]
+          lappend items [list rect [$shape getTechLayer] {*}$box]
+        }
+        if {!$covers && $layer in $low && [dict size $cells]} {
+          set covers [amc_covers cells {*}$box]
+        }
+        if {!$covers && $layer in $spot_layers && [dict size $spots]} {
+          set covers [amc_covers spots {*}$box]
+        }
+      }
+    }
+    foreach patch [amc_wire_patches $decoder $wire] {
+      lappend items [list rect {*}$patch]
+    }
+  }
+  if {$covers} {
+    odb::dbWire_destroy $wire
+    dict set route [$net getName] 1
+    incr released
+    continue
+  }
+  if {[llength $items]} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $items {
+      if {[lindex $item 0] eq "via"} {
+        lassign $item - via x y box
+        set sbox [odb::dbSBox_create $swire $via $x $y NONE]
+        if {[list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] ne $box} {
+          utl::error FLW 942 "ECO route: via [$via getName] of [$net getName] moved in conversion"
+        }
+      } else {
+        odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
+      }
+      incr shapes
+    }
+    odb::dbWire_destroy $wire
+  }
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  incr held
+}
+utl::report "ECO route: $released nets over changed cells or beside violations routed again"
+utl::report "ECO route: $held nets held as $shapes fixed shapes, [dict size $route] nets to route"
+
+# GUIDES
+# Only the routed nets' guides are read; every routed net must have one.
+set stream [open $::env(AMC_ROUTE_GUIDES)]
+set lines [split [read $stream] "\n"]
+close $stream
+set guides $::env(AMC_ROUTE_OUT).guides
+set out [open $guides w]
+set keep 0
+set guided 0
+foreach line $lines {
+  if {!$keep && [regexp {^(\S+)$} $line -> name] && $name ne "(" && $name ne ")"} {
+    if {[dict exists $route $name]} {
+      set keep 1
+      incr guided
+      puts $out $line
+    }
+    continue
+  }
+  if {$keep} {
+    puts $out $line
+    if {$line eq ")"} {
+      set keep 0
+    }
+  }
+}
+close $out
+if {$guided != [dict size $route]} {
+  utl::error FLW 943 "ECO route: [expr {[dict size $route] - $guided}] of the nets to route have no global route"
+}
+read_guides $guides
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
+set route_args [list -output_drc $::env(AMC_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(AMC_ROUTE_ITERATIONS)]
+detailed_route {*}$route_args
+
+# WIRING OUT
+# The wires are written as the decoder reads them: paths and junctions with their layer, type and
+# rule, points with the junction number that later paths refer to, vias, and patch rectangles.
+# Vias that the router made go out with their shapes.
+set out [open $::env(AMC_ROUTE_OUT) w]
+set made [dict create]
+dict for {name -} $route {
+  set net [$block findNet $name]
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  puts $out [list net $name [amc_wire_sum $wire]]
+  $decoder begin $wire
+  set pending {}
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      0 {
+        if {$pending ne ""} { puts $out $pending }
+        set pending [list path [[$decoder getLayer] getName] [$decoder getWireType] {}]
+        continue
+      }
+      1 {
+        if {$pending ne ""} { puts $out $pending }
+        set pending [list junction [$decoder getJunctionValue] [$decoder getWireType] {}]
+        continue
+      }
+      11 {
+        set rule [$decoder getRule]
+        set ndr [$rule getNonDefaultRule]
+        lset pending 3 [list [$ndr getName] [[$rule getLayer] getName]]
+        continue
+      }
+    }
+    if {$pending ne ""} {
+      puts $out $pending
+      set pending {}
+    }
+    switch $op {
+      4 { puts $out [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+      5 { puts $out [list ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
+      6 {
+        set via [$decoder getVia]
+        set via_name [$via getName]
+        if {![dict exists $made $via_name]} {
+          set boxes {}
+          foreach box [$via getBoxes] {
+            lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+          dict set made $via_name 1
+          puts $out [list blockvia $via_name $boxes]
+        }
+        puts $out [list via $via_name [$decoder getJunctionId]]
+      }
+      7 { puts $out [list techvia [[$decoder getTechVia] getName] [$decoder getJunctionId]] }
+      8 {
+        set id [$decoder getJunctionId]
+        puts $out [list rect {*}[amc_wire_data $wire $id 4]]
+      }
+      9 - 10 {}
+      12 { break }
+      default { utl::error FLW 944 "ECO route: wire of $name has opcode $op, which is not copied" }
+    }
+  }
+}
+close $out
+utl::report "ECO route: wiring written"

@@ -1,0 +1,251 @@
+# ECO ROUTING: THE ECO SESSION'S SIDE
+# amc_route_unwired hands every signal net that has lost its wires to eco_route.tcl, which routes
+# them in a session of its own with all other wiring held fixed, and copies their new wiring back
+# into this database. The rest of the database keeps its wires exactly.
+
+# Signal nets with two connections or more and no wires.
+proc amc_unwired_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+      lappend nets [$net getName]
+    }
+  }
+  return $nets
+}
+
+# The decoder's reader of a patch rectangle takes output arguments, which Tcl cannot pass, so the
+# rectangle is read from the wire's data after the opcode: four offsets from the path's last point.
+proc amc_wire_data {wire id count} {
+  set data {}
+  for {set index $id} {$index < $id + $count} {incr index} {
+    lappend data [$wire getData $index]
+  }
+  return $data
+}
+
+# A wire's opcode count and the sum of its data, which a copy must keep.
+proc amc_wire_sum {wire} {
+  set length [$wire length]
+  return [list $length [tcl::mathop::+ 0 {*}[amc_wire_data $wire 0 $length]]]
+}
+
+# The number of violations in a report of the router.
+proc amc_route_violations {file} {
+  if {![file exists $file]} {
+    utl::error FLW 931 "ECO: the router wrote no violation report ($file)"
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
+# The layer rule of a non-default rule, which the block or the technology may hold.
+proc amc_layer_rule {block rule_name layer} {
+  set rule [$block findNonDefaultRule $rule_name]
+  if {$rule eq "NULL"} {
+    set rule [[ord::get_db_tech] findNonDefaultRule $rule_name]
+  }
+  if {$rule eq "NULL"} {
+    utl::error FLW 945 "ECO wiring: rule $rule_name is not in the database"
+  }
+  return [$rule getLayerRule [[ord::get_db_tech] findLayer $layer]]
+}
+
+# Ends a copied wire, whose opcodes and data must add up as the routed one's.
+proc amc_end_wire {encoder net sum} {
+  $encoder end
+  if {[amc_wire_sum [$net getWire]] ne $sum} {
+    utl::error FLW 949 "ECO wiring: [$net getName] copied as [amc_wire_sum [$net getWire]], routed as $sum"
+  }
+}
+
+# Writes the wiring that eco_route.tcl wrote out into the nets of this database.
+proc amc_copy_wiring {block file} {
+  set tech [ord::get_db_tech]
+  set encoder [odb::new_dbWireEncoder]
+  set stream [open $file]
+  set lines [split [read $stream] "\n"]
+  close $stream
+  set open 0
+  set copied 0
+  foreach line $lines {
+    if {$line eq ""} {
+      continue
+    }
+    set args [lrange $line 1 end]
+    switch [lindex $line 0] {
+      net {
+        if {$open} {
+          amc_end_wire $encoder $net $length
+        }
+        set length [lindex $args 1]
+        set net [$block findNet [lindex $args 0]]
+        if {$net eq "NULL"} {
+          utl::error FLW 946 "ECO wiring: net [lindex $args 0] is not in the database"
+        }
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        $encoder begin [odb::dbWire_create $net]
+        set open 1
+        set ids [dict create]
+        incr copied
+      }
+      blockvia {
+        lassign $args name boxes
+        if {[$block findVia $name] eq "NULL"} {
+          set via [odb::dbVia_create $block $name]
+          foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            odb::dbBox_create $via [$tech findLayer $layer] $x0 $y0 $x1 $y1
+          }
+        }
+      }
+      path - junction {
+        lassign $args from type rule
+        if {[lindex $line 0] eq "path"} {
+          set from [$tech findLayer $from]
+        } else {
+          set from [dict get $ids $from]
+        }
+        if {$rule eq ""} {
+          $encoder newPath $from $type
+        } else {
+          $encoder newPath $from $type [amc_layer_rule $block {*}$rule]
+        }
+      }
+      point {
+        lassign $args x y id
+        dict set ids $id [$encoder addPoint $x $y]
+      }
+      ext {
+        lassign $args x y ext id
+        # With three arguments the encoder takes the third as the extension.
+        dict set ids $id [$encoder addPoint $x $y $ext]
+      }
+      via {
+        lassign $args name id
+        dict set ids $id [$encoder addVia [$block findVia $name]]
+      }
+      techvia {
+        lassign $args name id
+        dict set ids $id [$encoder addTechVia [$tech findVia $name]]
+      }
+      rect {
+        $encoder addRect {*}$args
+      }
+      default {
+        utl::error FLW 947 "ECO wiring: cannot read the line '$line'"
+      }
+    }
+  }
+  if {$open} {
+    amc_end_wire $encoder $net $length
+  }
+  return $copied
+}
+
+# Each placed cell's master, location and orientation, against which a routing session finds the
+# cells that are new or have moved since the last one.
+proc amc_cell_places {block} {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  }
+  return $places
+}
+
+proc amc_changed_cells {block} {
+  set changed {}
+  dict for {name place} [amc_cell_places $block] {
+    if {![dict exists $::amc_routed_places $name] || [dict get $::amc_routed_places $name] ne $place} {
+      lappend changed $name
+    }
+  }
+  return $changed
+}
+
+# Routes every unwired signal net in a session of its own and copies the wiring back. A held net
+# cannot give way, so where the router leaves a violation, the signal nets that it names lose their
+# wires and all of them are routed again, five times at the most; for the last time the routing
+# session also frees the held nets beside each violation left (eco1n: freeing them on every attempt
+# took 437 nets to 575 and left 43 violations, against 7 when only the named nets were freed).
+# Returns the violation count.
+set ::amc_route_attempts 5
+proc amc_route_unwired {block tag} {
+  set report $::env(AMC_ECO_REPORTS)/eco_route_drc.rpt
+  set spots {}
+  for {set attempt 1} {1} {incr attempt} {
+    set nets [amc_unwired_nets $block]
+    if {![llength $nets]} {
+      utl::report "ECO route $tag: no net to route"
+      set stream [open $report w]
+      close $stream
+      return 0
+    }
+    set dir $::env(AMC_ECO_OUT)/route_${tag}_$attempt
+    file delete -force $dir $report
+    file mkdir $dir
+    set stream [open $dir/nets.txt w]
+    puts $stream [join $nets "\n"]
+    close $stream
+    set stream [open $dir/cells.txt w]
+    puts $stream [join [amc_changed_cells $block] "\n"]
+    close $stream
+    set stream [open $dir/spots.txt w]
+    if {$attempt == $::amc_route_attempts} {
+      puts $stream [join $spots "\n"]
+    }
+    close $stream
+    write_def $dir/eco.def
+    write_guides $dir/guides.txt
+    set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
+    # Past its sixth iteration the router clears few violations on a small net set (eco1n: 57 after
+    # six, 49 after twenty, at up to four minutes an iteration), so all but the last attempt stop there.
+    set iterations [expr {$attempt == $::amc_route_attempts ? $::env(DETAILED_ROUTE_END_ITERATION) : 6}]
+    exec env AMC_ROUTE_ITERATIONS=$iterations AMC_ROUTE_DEF=$dir/eco.def AMC_ROUTE_NETS=$dir/nets.txt \
+      AMC_ROUTE_CELLS=$dir/cells.txt AMC_ROUTE_SPOTS=$dir/spots.txt AMC_ROUTE_GUIDES=$dir/guides.txt \
+      AMC_ROUTE_DRC=$report AMC_ROUTE_OUT=$dir/wiring.txt \
+      openroad -exit -no_init -no_splash -threads $threads [file join $::amc_eco_dir eco_route.tcl] \
+      < /dev/null >@ stdout 2>@ stderr
+    if {![file exists $dir/wiring.txt]} {
+      utl::error FLW 948 "ECO route $tag: the routing session wrote no wiring"
+    }
+    set copied [amc_copy_wiring $block $dir/wiring.txt]
+    set ::amc_routed_places [amc_cell_places $block]
+    file delete -force $dir/eco.def $dir/guides.txt
+    set violations [amc_route_violations $report]
+    file copy -force $report $dir/drc.rpt
+    utl::report "ECO route $tag, attempt $attempt: [llength $nets] nets to route, $copied routed and\
+      copied back, $violations violations"
+    if {$violations == 0 || $attempt == $::amc_route_attempts} {
+      return $violations
+    }
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set named [regexp -all -inline {net:(\S+)} $text]
+    set spots {}
+    foreach {match x0 y0 x1 y1} [regexp -all -inline \
+        {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+      lappend spots [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
+    }
+    set released 0
+    foreach {match name} $named {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr released
+      }
+    }
+    if {$released == 0} {
+      return $violations
+    }
+  }
+}
