@@ -464,10 +464,14 @@ its own (``flow/eco_route.tcl``, called from ``flow/eco_wiring.tcl``):
   violation left by the last routing;
 - the session routes the rest on their guides and writes their wiring as the wire decoder reads it; the ECO session writes it
   into its own nets with the wire encoder and checks each copied wire's opcode count and data sum against the routed one;
-- where violations are left, the nets that they name lose their wires and the routing runs again, five times at the most; the
-  first four stop after six router iterations (past the sixth the router cleared few violations on eco1n's net set, at up to
-  four minutes an iteration), and the last runs the flow's twenty and also frees every held net that passes within 1 um of a
-  violation left on Metal1 to Metal3. Freeing those on every attempt made things worse on eco1n (437 nets grew to 575 and
-  left 43 violations, against 7 when only the named nets were freed).
+- where violations are left, the nets that they name lose their wires and the routing runs again, five times at the most, and
+  the next attempt is the last once one leaves no fewer violations than the best before it. Attempts before the last stop
+  after six router iterations (past the sixth the router cleared few violations on the net set of run eco-4, at up to four
+  minutes an iteration); the last runs the flow's twenty and also frees every held net that passes within 1 um of a violation
+  left on Metal1 to Metal3. Freeing such nets on every attempt did not help on eco-4: within 2 um on every layer, 437 nets
+  grew to 575 and left 43 violations, against 7 when only the named nets were freed.
+
+The router leaves a few Metal2 spacing violations that no attempt clears (eco-4: 9 after five attempts, at the same spots
+from one attempt to the next); the stage warns of them and sign-off's routing and drc checks judge them.
 
 The trunks thus keep their wires and their rule through the ECO stage, and a net that is routed anew is routed under its own rule.

@@ -172,7 +172,8 @@ proc amc_changed_cells {block} {
 
 # Routes every unwired signal net in a session of its own and copies the wiring back. A held net
 # cannot give way, so where the router leaves a violation, the signal nets that it names lose their
-# wires and all of them are routed again, five times at the most; for the last time the routing
+# wires and all of them are routed again, five times at the most, and sooner the last time when an
+# attempt leaves no fewer violations than the best before it; for the last time the routing
 # session also frees the held nets beside each violation left (eco1n: freeing them on every attempt
 # took 437 nets to 575 and left 43 violations, against 7 when only the named nets were freed).
 # Returns the violation count.
@@ -180,6 +181,8 @@ set ::amc_route_attempts 5
 proc amc_route_unwired {block tag} {
   set report $::env(AMC_ECO_REPORTS)/eco_route_drc.rpt
   set spots {}
+  set best -1
+  set final 0
   for {set attempt 1} {1} {incr attempt} {
     set nets [amc_unwired_nets $block]
     if {![llength $nets]} {
@@ -197,8 +200,11 @@ proc amc_route_unwired {block tag} {
     set stream [open $dir/cells.txt w]
     puts $stream [join [amc_changed_cells $block] "\n"]
     close $stream
+    if {$attempt >= $::amc_route_attempts} {
+      set final 1
+    }
     set stream [open $dir/spots.txt w]
-    if {$attempt == $::amc_route_attempts} {
+    if {$final} {
       puts $stream [join $spots "\n"]
     }
     close $stream
@@ -207,7 +213,7 @@ proc amc_route_unwired {block tag} {
     set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
     # Past its sixth iteration the router clears few violations on a small net set (eco1n: 57 after
     # six, 49 after twenty, at up to four minutes an iteration), so all but the last attempt stop there.
-    set iterations [expr {$attempt == $::amc_route_attempts ? $::env(DETAILED_ROUTE_END_ITERATION) : 6}]
+    set iterations [expr {$final ? $::env(DETAILED_ROUTE_END_ITERATION) : 6}]
     exec env AMC_ROUTE_ITERATIONS=$iterations AMC_ROUTE_DEF=$dir/eco.def AMC_ROUTE_NETS=$dir/nets.txt \
       AMC_ROUTE_CELLS=$dir/cells.txt AMC_ROUTE_SPOTS=$dir/spots.txt AMC_ROUTE_GUIDES=$dir/guides.txt \
       AMC_ROUTE_DRC=$report AMC_ROUTE_OUT=$dir/wiring.txt \
@@ -223,8 +229,15 @@ proc amc_route_unwired {block tag} {
     file copy -force $report $dir/drc.rpt
     utl::report "ECO route $tag, attempt $attempt: [llength $nets] nets to route, $copied routed and\
       copied back, $violations violations"
-    if {$violations == 0 || $attempt == $::amc_route_attempts} {
+    if {$violations == 0 || $final} {
       return $violations
+    }
+    # An attempt that leaves no fewer violations than the best before it makes the next one the last.
+    if {$best >= 0 && $violations >= $best} {
+      set final 1
+    }
+    if {$best < 0 || $violations < $best} {
+      set best $violations
     }
     set stream [open $report]
     set text [read $stream]
