@@ -23,3 +23,4 @@ signoff-ms,97910ff,bench and mutants only,2,,,,,,,,,signoff-ms.rst
 route-4,840a53f,base flow and two ECO passes; sign-off run signoff-4,2,126179,64969,-1.008,-1.008,0.034,0,2,2944728,route-4.rst
 eco-2,9f3239b,ECO pass 1 on route-4's base; partial sign-off,2,,,0.136,0,0.031,,,2944728,eco-2.rst
 eco-3,850a2c4,ECO pass 1 on route-4's base; partial sign-off,2,,,0.136,0,0.031,,24,2944728,eco-3.rst
+eco-4,fd30a78,ECO pass 1 routing variants on route-4's base; no sign-off,2,,,,,,,9,2944728,eco-4.rst
