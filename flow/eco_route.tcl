@@ -70,6 +70,9 @@ proc amc_wire_patches {decoder wire} {
   return $patches
 }
 
+# The nets that the ECO session's global route covers; a held net without a guide stays held.
+set guided_nets [amc_guided_nets $::env(AMC_ROUTE_GUIDES)]
+
 # CHANGED CELLS
 # A held wire that crosses a new or moved cell on Metal1 or Metal2 may cover its pins, which the
 # router then cannot reach (eco1n's first pass: 62 shorts on Metal2 left after 20 iterations). Such
@@ -189,7 +192,7 @@ foreach net [$block getNets] {
       lappend items [list rect {*}$patch]
     }
   }
-  if {$covers} {
+  if {$covers && [dict exists $guided_nets [$net getName]]} {
     odb::dbWire_destroy $wire
     dict set route [$net getName] 1
     incr released
@@ -247,7 +250,13 @@ foreach line $lines {
 }
 close $out
 if {$guided != [dict size $route]} {
-  utl::error FLW 943 "ECO route: [expr {[dict size $route] - $guided}] of the nets to route have no global route"
+  set unguided {}
+  dict for {name -} $route {
+    if {![dict exists $guided_nets $name]} {
+      lappend unguided $name
+    }
+  }
+  utl::error FLW 943 "ECO route: nets to route without a global route: [lrange $unguided 0 9]"
 }
 read_guides $guides
 

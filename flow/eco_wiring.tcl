@@ -177,6 +177,51 @@ proc amc_changed_cells {block} {
 # session also frees the held nets beside each violation left (eco1n: freeing them on every attempt
 # took 437 nets to 575 and left 43 violations, against 7 when only the named nets were freed).
 # Returns the violation count.
+# The nets in a guide file of write_guides.
+proc amc_guided_nets {file} {
+  set stream [open $file]
+  set guided [dict create]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^(\S+)$} $line -> name] && $name ne "(" && $name ne ")"} {
+      dict set guided $name 1
+    }
+  }
+  close $stream
+  return $guided
+}
+
+# A net that was made before the incremental global route began has no global route (eco-5's
+# second pass: the nets of two driver buffers). Such nets are made dirty inside an incremental
+# global route, by taking one pin off and putting it back, and the guides are written again.
+proc amc_guide_missing {block nets file} {
+  set guided [amc_guided_nets $file]
+  set missing {}
+  foreach name $nets {
+    if {![dict exists $guided $name]} {
+      lappend missing $name
+    }
+  }
+  if {![llength $missing]} {
+    return
+  }
+  utl::report "ECO route: [llength $missing] nets without a global route ($missing), routed globally again"
+  global_route -start_incremental
+  foreach name $missing {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  global_route -end_incremental
+  write_guides $file
+  set guided [amc_guided_nets $file]
+  foreach name $missing {
+    if {![dict exists $guided $name]} {
+      utl::error FLW 951 "ECO route: $name has no global route"
+    }
+  }
+}
+
 set ::amc_route_attempts 5
 proc amc_route_unwired {block tag} {
   set report $::env(AMC_ECO_REPORTS)/eco_route_drc.rpt
@@ -210,6 +255,7 @@ proc amc_route_unwired {block tag} {
     close $stream
     write_def $dir/eco.def
     write_guides $dir/guides.txt
+    amc_guide_missing $block $nets $dir/guides.txt
     set threads [expr {[info exists ::env(NUM_CORES)] ? $::env(NUM_CORES) : 4}]
     # Past its sixth iteration the router clears few violations on a small net set (eco1n: 57 after
     # six, 49 after twenty, at up to four minutes an iteration), so all but the last attempt stop there.
@@ -251,7 +297,10 @@ proc amc_route_unwired {block tag} {
     }
     set released 0
     foreach {match name} $named {
-      set net [$block findNet [string map {\\ {}} $name]]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr released
