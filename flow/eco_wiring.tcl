@@ -190,9 +190,10 @@ proc amc_guided_nets {file} {
   return $guided
 }
 
-# A net that was made before the incremental global route began has no global route (eco-5's
-# second pass: the nets of two driver buffers). Such nets are made dirty inside an incremental
-# global route, by taking one pin off and putting it back, and the guides are written again.
+# A net that was made before the incremental global route began can lack a global route (eco-5's
+# second pass: the nets of two driver buffers, each inside one or two global routing cells, which
+# taking a pin off and putting it back inside an incremental global route did not mend). Such a net
+# is given a guide of its own: the global routing cells around its pins, on Metal1 to Metal3.
 proc amc_guide_missing {block nets file} {
   set guided [amc_guided_nets $file]
   set missing {}
@@ -204,22 +205,42 @@ proc amc_guide_missing {block nets file} {
   if {![llength $missing]} {
     return
   }
-  utl::report "ECO route: [llength $missing] nets without a global route ($missing), routed globally again"
-  global_route -start_incremental
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set pitch_x [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set pitch_y [expr {[lindex $ys 1] - [lindex $ys 0]}]
+  set stream [open $file a]
   foreach name $missing {
     set net [$block findNet $name]
-    set iterm [lindex [$net getITerms] 0]
-    $iterm disconnect
-    $iterm connect $net
-  }
-  global_route -end_incremental
-  write_guides $file
-  set guided [amc_guided_nets $file]
-  foreach name $missing {
-    if {![dict exists $guided $name]} {
+    set box {}
+    foreach iterm [$net getITerms] {
+      set pin [$iterm getBBox]
+      if {$box eq ""} {
+        set box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+      } else {
+        lassign $box x0 y0 x1 y1
+        set box [list [expr {min($x0, [$pin xMin])}] [expr {min($y0, [$pin yMin])}] \
+          [expr {max($x1, [$pin xMax])}] [expr {max($y1, [$pin yMax])}]]
+      }
+    }
+    if {$box eq "" || [llength [$net getBTerms]]} {
       utl::error FLW 951 "ECO route: $name has no global route"
     }
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {max([lindex $xs 0], ($x0 - [lindex $xs 0]) / $pitch_x * $pitch_x + [lindex $xs 0] - $pitch_x)}]
+    set y0 [expr {max([lindex $ys 0], ($y0 - [lindex $ys 0]) / $pitch_y * $pitch_y + [lindex $ys 0] - $pitch_y)}]
+    set die [$block getDieArea]
+    set x1 [expr {min([$die xMax], (($x1 - [lindex $xs 0]) / $pitch_x + 2) * $pitch_x + [lindex $xs 0])}]
+    set y1 [expr {min([$die yMax], (($y1 - [lindex $ys 0]) / $pitch_y + 2) * $pitch_y + [lindex $ys 0])}]
+    puts $stream "$name\n("
+    foreach layer {Metal1 Metal2 Metal3} {
+      puts $stream "$x0 $y0 $x1 $y1 $layer"
+    }
+    puts $stream ")"
   }
+  close $stream
+  utl::report "ECO route: [llength $missing] nets without a global route given guides around their pins ($missing)"
 }
 
 set ::amc_route_attempts 5
