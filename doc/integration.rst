@@ -365,25 +365,27 @@ Hand-off views
 
 The kit has SRAM views at 1.32 V only for −55 °C, so the fast corner pairs those with the −40 °C cell library. The block's
 constraints in the repository take the mean clock arrival from a helper of the sign-off tool, so the hand-off copies must carry
-that arrival as plain numbers to be read outside this flow. The views of route-3
+that arrival as plain numbers to be read outside this flow. The views of route-5
 were built and read back (``make handoff-check``): the LEF keeps every reserved Metal5 band open and its 136 pins match the
-database, and the slow Liberty's 352 arc values agree with the block's own timing within 7 ps. The database is not signed off,
-so the views carry its open items.
+database, and the 352 arc values of each Liberty abstract (slow, typical, fast) agree with the block's own timing within 5 ps.
+The database is not signed off, so the views carry its open items.
 
 Open items
 ==========
 
 The block is not signed off. Figures elsewhere in these notes come from route-1 where they say so. The items below are open on
-route-4 (base flow at commit 4ac62a1, ECO stage at 840a53f, sign-off run signoff-4) and listed in ``signoff/pending``:
+route-5 (base flow at commit 25789b3, the same as route-4's; ECO stage at 03204d6 and 234ea9d; sign-off run signoff-5) and
+listed in ``signoff/pending``:
 
-- One clock net (``clknet_0_u_buf.pong[2].u_sram.dout_clk``) left open by the ECO stage's rerouting: routing, DRC (two
-  Metal4 stubs under minimum area), LVS and parasitics fail on it, and the hand-off views were not rebuilt from route-4.
-- Setup in ``func`` misses by 1.008 ns at the slow corner on one endpoint, the configuration registers' clock-gate enable.
-- 30 slew and 3 capacitance pins over their limits at the slow corner, two slew pins and one capacitance pin at the typical
-  corner.
-- Rule 1 (clock trunks on Metal4 and Metal5) fails on 343 of 495 trunk nets at their pin stubs, and rule 3 on 21 shapes of
-  one trunk that the ECO stage rerouted. Rule 2 passes.
+- One Metal2 spacing violation between two signal nets at (2,265.575, 698.275) um, which the routing and DRC checks both
+  find.
+- One capacitance pin over its limit: an ECO fanout buffer drives 366 fF at the slow corner and 331 fF at the typical corner
+  against 300 fF.
+- Rule 1 (clock trunks on Metal4 and Metal5) fails on 343 of 495 trunk nets at their pin stubs. Rules 2 and 3 pass.
 - Clock skew between ``core_clk`` registers is 0.756 ns against the plan's 0.3 ns.
+
+Setup and hold are met in both modes at every corner (+0.146 ns and +0.034 ns), LVS passes, parasitics are complete and no
+antenna violation is left at sign-off.
 
 Not yet run or measured:
 

@@ -6,61 +6,56 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed amc, run route-4 after the ECO stage](doc/amc_routed.png)
+![Routed amc, run route-5 after the ECO stage](doc/amc_routed.png)
 
-**Status: not signed off.** The fourth full build (run route-4) ran the base flow from a clean checkout (commit 4ac62a1) and
-then, for the first time, the ECO stage on the routed database (two passes, commit 840a53f), which `make signoff` now signs
-off. The sign-off run signoff-4 on the ECO database ended SIGNOFF FAIL with 22 checks passed. One clock net
-(`clknet_0_u_buf.pong[2].u_sram.dout_clk`) was left open by the ECO stage's rerouting, which fails routing, drc (Metal4
-minimum area at its two stubs), lvs and parasitics; antenna failed only because `signoff/pending` still held route-3's row
-(no antenna violation is left). Slack (func slow setup -1.008 ns, one clock-gate enable) and electrical (30 slew pins at the
-slow corner) are open. The ECO stage closed the four-state check on the routed netlist and rule 2, and route-4's base
-database routed with no antenna violation. Commits after 840a53f change the ECO stage (buffering of weak drivers and of every
-extracted slew or capacitance miss); run eco-2 took them through the first ECO pass on route-4's base database, where a
-partial sign-off run found setup and hold met in both modes at every corner (+0.136 ns, +0.031 ns), no antenna violation and
-11 slew pins over, but again one trunk net left open, and the second pass stopped on it (DRT-0206). They have not been run
-through `make signoff`. Run eco-3 (commit 850a2c4, which adds a SPEF-based open check to the ECO stage) repeated that
-first pass with no open net left: a partial sign-off run found complete parasitics, setup and hold met, no antenna violation,
-11 slew and 2 capacitance pins over and 24 spacing violations around one rerouted trunk; its second pass stopped on its own
-check (one new net without wires). The misses are listed below and in
-`signoff/pending`, with their causes in `runs/route-4.rst`. The RTL is frozen (see below).
+**Status: not signed off; two misses left at sign-off.** The fifth full build (run route-5) took route-4's base database
+(rebuilt from a clean checkout, bit for bit the same at six threads) through the ECO stage, which now routes in a session of
+its own with every other net held as fixed shapes (commits 03204d6 and 234ea9d; the second pass was started by hand with
+the Makefile's command line after 03204d6 stopped on it, see the record). The sign-off run signoff-5 on its database
+ended SIGNOFF FAIL with 23 checks passed; what fails is one Metal2 spacing violation between two signal nets (routing and drc,
+the same spot) and one capacitance pin (an ECO fanout buffer at 366 fF against 300 fF). Setup and hold are met in both modes at
+every corner (+0.146 ns, +0.034 ns), parasitics are complete, LVS passes and no antenna violation is left; slack, parasitics and
+lvs were marked failed only because `signoff/pending` still held route-4's rows, which are now removed. Rules 2 and 3 pass on
+the routed database; rule 1 (343 trunk nets at their pin stubs) and the clock skew stay open. The records are in
+`runs/route-5.rst`, the open items in `signoff/pending`. The RTL is frozen (see below).
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). Run route-4 is the base flow of commit 4ac62a1 and the ECO stage of
-commit 840a53f, in a clean checkout; signoff-4 is the sign-off command's run on its ECO database, and its figures are in
-`runs/signoff.csv`. Route-3 (commit f6b7655) and signoff-3 are the previous full build, on the base flow alone.
+Figures come from the runs named (records in `runs/`). Run route-5 is route-4's base flow (commit 25789b3, the same base
+inputs as route-4's 4ac62a1) and the ECO stage of commits 03204d6 (first pass) and 234ea9d (second pass), in a clean checkout;
+signoff-5 is the sign-off command's run on its ECO database at 234ea9d, and its figures are in `runs/signoff.csv`. Route-4 and
+signoff-4 are the previous build.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-4, 840a53f |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-4 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-5, 234ea9d |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-5 |
 | Testbench runs on RTL | all pass | 10 of 10 (14 of 14 items) | signoff-ms, 97910ff |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-4 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-4 |
-| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-4 |
-| RTL against the final netlist | every register | passed (`rtl`, 8,065 of 8,069 next states proved, the rest on 64 random runs) | signoff-4 |
-| Busy power, workload window | | 83.31 mW | signoff-4 |
-| Static IR drop | at most 3% per rail | passed (`ir`) | signoff-4 |
-| Current density on the supply grid | within the LEF limits | passed, worst 23.8% of the limit (Metal1) | `check_current.py`, route-4 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-5 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-5 |
+| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-5 |
+| RTL against the final netlist | every register | passed (`rtl`, 25,906 of 25,911 compare points proved, the rest on 20,000 random cycles) | signoff-5 |
+| Busy power, workload window | | 83.24 mW | signoff-5 |
+| Static IR drop | at most 3% per rail | passed (`ir`) | signoff-5 |
+| Current density on the supply grid | within the LEF limits | passed, worst 23.8% of the limit (Metal1) | `check_current.py`, route-5 |
 | Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-4 |
-| Size bar | at most 1.5 x 62,000 | passed (`size`; 65,499 logic cells and inverters against the own bar of 93,000) | signoff-4, `check_size.tcl` route-4 |
+| Size bar | at most 1.5 x 62,000 | passed (`size`; 65,499 logic cells and inverters against the own bar of 93,000) | signoff-5, `check_size.tcl` route-5 |
 | Utilization, 2:1 outline | 52% at synthesis | 52.1%, 63.3% routed without fillers | `check_floorplan.tcl`, route-3 (on route-4 the routed check stopped at the rule check before it) |
-| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-4 |
-| Setup, `func`, slow corner | no violation | -1.008 ns at one endpoint (ECO database); base database -1.141 ns at 5 endpoints; route-3 -0.269 ns at 14 | signoff-4; partial run on route-4's base; signoff-3 |
-| Setup, `shift`, slow corner | no violation | met | signoff-4 |
-| Hold, both modes, every corner | no violation | met (+0.034 ns, fast corner) | signoff-4 |
+| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-5 |
+| Setup, `func`, slow corner | no violation | met, +0.146 ns (ECO database); base database -1.141 ns at 5 endpoints | signoff-5; partial run on route-4's base |
+| Setup, `shift`, slow corner | no violation | met | signoff-5 |
+| Hold, both modes, every corner | no violation | met (+0.034 ns, fast corner) | signoff-5 |
 | Flow against sign-off, 200 worst endpoints | | placement estimate up to 0.53 ns optimistic at p90, post-route extraction 0.30 ns | gap-1, on route-1 |
 | Flow against sign-off, worst setup endpoint | | flow -0.609 ns, sign-off -1.141 ns (base database) | route-4 |
 | Clock insertion delay, `core_clk`, slow | under 2.5 ns | 1.75 to 2.51 ns (tree stage, placement parasitics) | route-4 |
 | Clock skew, `core_clk` registers | under 0.3 ns | 0.756 ns (not met) | route-4 |
-| Clock slew at registers, port registers' skew | at most 150 ps at typical | passed (`clocks`, worst 134 ps) | signoff-4 |
+| Clock slew at registers, port registers' skew | at most 150 ps at typical | passed (`clocks`) | signoff-5 |
 | SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.36 to 0.53 ns | route-2 (not measured on route-3 or route-4) |
 | Clock fanout | at most 8 | 8 | route-3 (not read on route-4) |
-| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-4 |
-| Three rules on the routed database | no violation | rule 2 passes (9,436 padded cells, 0 pairs); rule 1: 343 of 495 trunks leave Metal4/5 beyond pin access; rule 3: 21 shapes of one trunk that the ECO stage rerouted | `check_rules.tcl`, route-4 |
-| No control output unknown after reset (Icarus) | none | none, on the RTL, the base netlist and the ECO netlist | `x_check.py`, route-4 |
-| Idle against busy standard-cell power | at most 15% | 11.2% (9.21 mW against 81.99 mW) | `check_idle_power.py`, route-4 |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-5 |
+| Three rules on the routed database | no violation | rule 2 passes (9,436 padded cells, 0 pairs); rule 3 passes (0 shapes near the 736 reserved tracks, patches read); rule 1: 343 of 495 trunks leave Metal4/5 beyond pin access | `check_rules.tcl`, route-5 |
+| No control output unknown after reset (Icarus) | none | none, on the RTL and the ECO netlist | `x_check.py`, route-5 |
+| Idle against busy standard-cell power | at most 15% | 11.2% (9.18 mW against 81.92 mW) | `check_idle_power.py`, route-5 |
 
 ## RTL freeze
 
@@ -82,39 +77,35 @@ Closed:
   nets, leaf buffers at their sinks, SRAM tap buffers fed from nearby ungated nets, and a per-clock and per-branch report.
 - Constraints for `func` and `shift`; in `shift` the reset inputs are timed as shift data. The flow reports both modes
   after every stage.
-- Routing: route-4's base database routed to zero violations with no antenna violation left, and its routing and
-  parasitics checks pass (partial sign-off run). route-3 was DRC (kit deck, without density) and LVS clean (signoff-3). The
+- Routing: route-5's ECO database passes antenna, parasitics (complete at every corner) and LVS at sign-off (signoff-5);
+  routing and DRC (kit deck, without density) each find one Metal2 spacing violation at the same spot (open, below). The
   macro halos keep every rail 10 um from the pin edges.
-- Constraints for `func` and `shift` pass `sdc`, `constrained` and `exceptions`; setup in `shift` and hold in both modes
-  are met at every corner. The clocks check passes.
+- Constraints for `func` and `shift` pass `sdc`, `constrained` and `exceptions`; setup and hold are met in both modes at
+  every corner (signoff-5). The clocks check passes.
 - Scan: every chain ends on a flop with an active-low synchronous reset on an ungated clock, every scan port has a buffer,
-  all twelve chains shift, and `scan_out` is known within the reset window on the routed netlists (route-4).
+  all twelve chains shift, and `scan_out` is known within the reset window on the routed netlist (route-5).
 - ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff`): two passes of repair with the sign-off extraction, only new
-  and resized cells moved, only changed nets rerouted, antenna, rule 2 and open rounds (see the plan's section on closure on
-  the routed database). On route-4 it closed rule 2 and kept the four-state check clean.
+  and resized cells moved, only changed nets rerouted, in a routing session of their own in which every other net is held as
+  fixed shapes (`flow/eco_route.tcl`, `flow/eco_wiring.tcl`), then antenna, rule 2 and open rounds (see the plan's section on
+  closure on the routed database). On route-5 it closed setup (from -1.141 ns on the base database), slew and antenna, left no
+  open net and kept rules 2 and 3 and the four-state check clean. Its wiring copy is seen to fail on a tampered wiring file
+  (`make eco-wiring-test`).
 - Hand-off views by `make handoff` (GDS, LEF abstract, Liberty at three corners, netlists, SPEF, stand-alone SDCs) and their
-  read-back check `make handoff-check`, which failed on seven damaged views and passed on the views of route-3. The Liberty
-  abstracts carry no OCV derate (see `doc/integration.rst`). Power reports by `make power-reports`.
-- Idle power is 11.2% of busy standard-cell power on route-4's ECO database, within the 15% target.
+  read-back check `make handoff-check`, which failed on seven damaged views and passed on the views of route-5 (136 pins,
+  all 736 reserved Metal5 bands open, 352 arc values per corner within 5.0 ps of the block's timing). The Liberty
+  abstracts carry no OCV derate (see `doc/integration.rst`). Power reports by `make power-reports` (`runs/power-route-5.rst`).
+- Idle power is 11.2% of busy standard-cell power on route-5's ECO database, within the 15% target.
 
 Open (each listed in `signoff/pending`):
 
-- An open clock net after the ECO stage (`clknet_0_u_buf.pong[2].u_sram.dout_clk`): routing, drc (two Metal4 stubs under
-  minimum area), lvs and parasitics fail on it. The ECO stage's own open check (extraction that cannot order a net from a pin)
-  found and rerouted `eq_clk` but did not see this one.
-- Setup in `func` at the slow corner: -1.008 ns at one endpoint, the configuration registers' clock-gate enable, where a
-  nand4_1 drives 0.19 pF of wire with 3.3 ns of slew and the gate's clock leads the launching flop's by 0.9 ns. The ECO
-  stage times a net that it splits against its whole extracted load, so it did not mend it; commits after 840a53f buffer such
-  drivers, not yet run through `make signoff`.
-- Electrical: 30 slew pins and 3 capacitance pins at the slow corner (the same net, lane-0 scale1 inputs, buffer SRAM data
-  flops, table SRAM data pins, one ECO fanout buffer), 2 slew and 1 capacitance pins at the typical corner.
-- Rule 1 at pin stubs (343 of 495 trunks), and rule 3 at 21 shapes of one trunk that the ECO stage rerouted while the trunk
-  rule was off.
+- One Metal2 spacing violation between `net18846` and `net21753` at (2,265.575, 698.275) um: routing and drc (M2.b) fail on
+  it. It is one of six that the ECO stage's first routing call left; the stage's later calls route other nets and do not come
+  back to it, and its own last count (0) covers only the last call.
+- Electrical: one capacitance pin, the second ECO pass's fanout buffer `fanout25298` at 366 fF (slow) and 331 fF (typical)
+  against 300 fF; the design repair places fanout buffers on placement estimates, and no later pass reads their extraction.
+- Rule 1 at pin stubs (343 of 495 trunks).
 - Clock skew 0.756 ns against the plan's 0.3 ns.
-- Hand-off views: on route-4's ECO database their build stopped, as it should, on the open net's partial parasitics
-  (`handoff_sdc.tcl`: 1 driver partially annotated), so the last views built and checked are route-3's. The power reports
-  and the layout picture are route-4's.
-- Release 1.0 has not been made.
+- Release 1.0 has not been made: the two sign-off misses above have had one attempt each at their cause, not three.
 - The specification and the model disagree on two corner cases of `eq_rst_n` (a header still in the FIFO, a complete packet
   held in the parser); the specification follows the RTL.
 
