@@ -116,7 +116,7 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it passed in 12 minutes 45 seconds (commit 03204d6; fc4e462 took 12 minutes 29 seconds).
+database. On a clean checkout with an empty HOME it passed in 10 minutes 2 seconds (commit ef1fe8d; 03204d6 took 12 minutes 45 seconds).
 
 | Command | Result |
 |---|---|
