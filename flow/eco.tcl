@@ -11,11 +11,21 @@ source [file join $::amc_eco_dir eco_wiring.tcl]
 read_db $::env(AMC_ECO_IN)/6_final.odb
 read_sdc $::env(AMC_ECO_IN)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
+# The placement estimate of wire capacitance is raised by a quarter: route-5's net of fanout25298
+# (below), routed and extracted at sign-off with 0.345 pF of wire, was estimated at 0.276 pF.
+set scene [sta::find_scene slow]
+set_wire_rc -signal -resistance [expr {[est::wire_signal_resistance $scene] * 1e-9}] \
+  -capacitance [expr {[est::wire_signal_capacitance $scene] * 1e6 * 1.25}]
 
 # The sign-off extraction of the routed database gives each corner its parasitics, with the kit's
 # via resistances and its corner scaling, which the flow's own extraction does not apply (runs/gap-1).
 read_spef -corner slow $::env(AMC_ECO_SPEF)/slow_1p08V_125C.spef
 read_spef -corner fast $::env(AMC_ECO_SPEF)/fast_1p32V_m40C.spef
+# Nets that a repair makes or changes are estimated from their placement; the others keep the
+# extraction. route-5: without a source of estimates the repairs timed each net they made with wire
+# load models, which the kit's libraries lack, and so with no wire at all; the second pass's fanout
+# buffer fanout25298, a buf_1, then drove 0.37 pF over 850 by 670 um at sign-off.
+est::set_parasitics_src placement
 source $::env(AMC_FLOW)/rules.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -139,6 +149,7 @@ proc amc_crowding {block} {
 # START
 remove_fillers
 set ::amc_routed_places [amc_cell_places $block]
+amc_read_leftover $::env(AMC_ECO_IN)/route_leftover.txt
 set before [amc_snapshot $block]
 set masters [amc_masters $block]
 source $::env(AMC_FLOW)/route.tcl
@@ -251,7 +262,8 @@ proc amc_open_nets {} {
 # padded one, and removes the wires of open nets, then routes again.
 # Antenna repair stops once a round leaves as many antenna nets as the one before: on route-4 one
 # net kept its violation through three rounds of four diodes each. What is left is reported and
-# left to sign-off's antenna check; padding and opens must be clean.
+# left to sign-off's antenna check; padding and opens must be clean. A round also follows while the
+# router leaves violations, whose nets it then routes again.
 set rounds 4
 set last_antennas -1
 for {set round 1} {1} {incr round} {
@@ -259,14 +271,17 @@ for {set round 1} {1} {incr round} {
   set crowding [amc_crowding $block]
   set opens [amc_open_nets]
   utl::report "ECO round $round: $antennas antenna nets, [llength $crowding] cells beside padded cells,\
-    [llength $opens] open nets ([lrange $opens 0 9])"
+    [llength $opens] open nets ([lrange $opens 0 9]), $violations routing violations left"
   set repair_antennas [expr {$antennas > 0 && ($last_antennas < 0 || $antennas < $last_antennas)}]
   set last_antennas $antennas
-  if {!$repair_antennas && ![llength $crowding] && ![llength $opens]} {
+  if {!$repair_antennas && ![llength $crowding] && ![llength $opens] && $violations == 0} {
     break
   }
   if {$round > $rounds} {
-    utl::error FLW 932 "ECO: padding or open misses remain after $rounds rounds"
+    if {[llength $crowding] || [llength $opens]} {
+      utl::error FLW 932 "ECO: padding or open misses remain after $rounds rounds"
+    }
+    break
   }
   if {$repair_antennas} {
     set before [amc_snapshot $block]
@@ -318,6 +333,7 @@ if {$violations > 0} {
 }
 
 # FINISH
+amc_write_leftover $::env(AMC_ECO_OUT)/route_leftover.txt
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(AMC_ECO_OUT)/6_1_fill.odb

@@ -243,12 +243,62 @@ proc amc_guide_missing {block nets file} {
   utl::report "ECO route: [llength $missing] nets without a global route given guides around their pins ($missing)"
 }
 
+# The signal nets that a router report names lose their wires. Returns how many did.
+proc amc_release_nets {block names} {
+  set released 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr released
+    }
+  }
+  return $released
+}
+
+proc amc_report_nets {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  return [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+}
+
+# LEFTOVER VIOLATIONS
+# The nets named in the violations that a call leaves are routed again at the start of the next call,
+# and the ECO pass that follows takes them from route_leftover.txt. route-5: a Metal2 spacing that the
+# first pass's repair routing left stood between two nets that no later call routed, and so reached
+# sign-off, while the router, which checks only around the nets it routes, counted none.
+set ::amc_route_leftover {}
+proc amc_read_leftover {file} {
+  if {[file exists $file]} {
+    set stream [open $file]
+    set ::amc_route_leftover [split [string trim [read $stream]]]
+    close $stream
+    utl::report "ECO route: [llength $::amc_route_leftover] nets named in the violations that the last pass left"
+  }
+}
+
+proc amc_write_leftover {file} {
+  set stream [open $file w]
+  puts $stream [join $::amc_route_leftover "\n"]
+  close $stream
+}
+
 set ::amc_route_attempts 5
 proc amc_route_unwired {block tag} {
   set report $::env(AMC_ECO_REPORTS)/eco_route_drc.rpt
   set spots {}
   set best -1
   set final 0
+  if {[llength $::amc_route_leftover]} {
+    set released [amc_release_nets $block $::amc_route_leftover]
+    utl::report "ECO route $tag: $released of [llength $::amc_route_leftover] nets named in violations left\
+      before are routed again"
+    set ::amc_route_leftover {}
+  }
   for {set attempt 1} {1} {incr attempt} {
     set nets [amc_unwired_nets $block]
     if {![llength $nets]} {
@@ -297,6 +347,7 @@ proc amc_route_unwired {block tag} {
     utl::report "ECO route $tag, attempt $attempt: [llength $nets] nets to route, $copied routed and\
       copied back, $violations violations"
     if {$violations == 0 || $final} {
+      set ::amc_route_leftover [amc_report_nets $report]
       return $violations
     }
     # An attempt that leaves no fewer violations than the best before it makes the next one the last.
@@ -309,25 +360,14 @@ proc amc_route_unwired {block tag} {
     set stream [open $report]
     set text [read $stream]
     close $stream
-    set named [regexp -all -inline {net:(\S+)} $text]
     set spots {}
     foreach {match x0 y0 x1 y1} [regexp -all -inline \
         {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
       lappend spots [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
         [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
     }
-    set released 0
-    foreach {match name} $named {
-      set net [$block findNet $name]
-      if {$net eq "NULL"} {
-        set net [$block findNet [string map {\\ {}} $name]]
-      }
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr released
-      }
-    }
-    if {$released == 0} {
+    if {[amc_release_nets $block [amc_report_nets $report]] == 0} {
+      set ::amc_route_leftover [amc_report_nets $report]
       return $violations
     }
   }
