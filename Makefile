@@ -61,7 +61,7 @@ $(STAMPS)/repair: $(INPUTS)/flow/place_repair.tcl
 	rm -f $(RESULTS)/3_5_place_dp.odb
 	touch $@
 
-$(STAMPS)/cts: $(addprefix $(INPUTS)/flow/,clock_tree.tcl post_cts.tcl clock_report.tcl)
+$(STAMPS)/cts: $(addprefix $(INPUTS)/flow/,clock_tree.tcl post_cts.tcl clock_skew.tcl clock_report.tcl)
 	rm -f $(RESULTS)/4_1_cts.odb
 	touch $@
 

@@ -58,13 +58,115 @@ global_connect
 utl::report "Clock tree: $split buffers split clock nets over fanout 8"
 estimate_parasitics -placement
 
+set block [ord::get_db_block]
+set fanout_limit 8
+
+# MIXED NETS
+# The tree builder leaves a few registers on nets that also drive buffers, up to 600 um from their
+# driver. Each such register moves to the nearest leaf net of the same branch (the same clock root
+# or gate) that has a free load, so that every trunk net drives buffers alone.
+set registers {}
+foreach pin [all_registers -clock_pins] {
+  dict set registers [sta::sta_to_db_pin $pin] 1
+}
+set leaves [dict create]
+set trunks [dict create]
+foreach net [amc_clock_trunks] {
+  dict set trunks $net 1
+}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [dict exists $trunks $net]
+      || [[[$driver getInst] getMaster] findMTerm X] eq "NULL"} {
+    continue
+  }
+  dict lappend leaves [lindex [amc_clock_source $driver] 0] $net
+}
+set rehung 0
+foreach net [dict keys $trunks] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set branch [lindex [amc_clock_source $driver] 0]
+  foreach iterm [$net getITerms] {
+    if {![dict exists $registers $iterm] || ![dict exists $leaves $branch]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 1e12
+    foreach leaf [dict get $leaves $branch] {
+      if {[llength [$leaf getITerms]] > $fanout_limit} {
+        continue
+      }
+      lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best $leaf
+      }
+    }
+    if {$best ne ""} {
+      $iterm disconnect
+      $iterm connect $best
+      incr rehung
+    }
+  }
+}
+utl::report "Clock tree: $rehung registers moved from trunk nets to leaf nets"
+
+# LEAF BUFFERS
+# Legalization moves sinks after the tree is built, and leaf buffers ended up to 320 um from their
+# flops with 490 ps of clock slew. Each leaf buffer moves to the median of its sinks, and the
+# placement is legalized after repair.
+set trunks [dict create]
+foreach net [amc_clock_trunks] {
+  dict set trunks $net 1
+}
+set moved 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [dict exists $trunks $net]} {
+    continue
+  }
+  set inst [$driver getInst]
+  if {[[$inst getMaster] findMTerm X] eq "NULL" || [$inst isFixed]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  incr moved
+}
+utl::report "Clock tree: $moved leaf buffers moved to their sinks"
+estimate_parasitics -placement
+
+# SKEW
+# Leaf and trunk buffers above early registers are made smaller, and leaves still early get delay
+# cells, until the core_clk registers lie within 0.3 ns of the latest (clock_skew.tcl). It runs
+# before the SRAMs are tapped, so that each tap is timed to its capture flops as balanced.
+source $::env(AMC_FLOW)/clock_skew.tcl
+amc_balance_clock 0.3 0.2 sg13g2_dlygate4sd1_1
+estimate_parasitics -placement
+
 # SRAM CLOCKS
 # Each SRAM is tapped from a core_clk tree net near its clock pin, the one whose arrival is nearest
 # to 0.5 ns before the mean arrival at the flops that capture its read data. The search starts
 # within 300 um of the pin and widens only while no net there comes within 0.15 ns of that time.
 set block [ord::get_db_block]
 set lead_time 0.5
-set fanout_limit 8
 set candidates {}
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
@@ -160,98 +262,6 @@ foreach entry $::amc_sram_clocks {
     $best_distance [expr {$target + $lead_time + $tap_delay}]]
 }
 global_connect
-estimate_parasitics -placement
-
-# MIXED NETS
-# The tree builder leaves a few registers on nets that also drive buffers, up to 600 um from their
-# driver. Each such register moves to the nearest leaf net of the same branch (the same clock root
-# or gate) that has a free load, so that every trunk net drives buffers alone.
-set registers {}
-foreach pin [all_registers -clock_pins] {
-  dict set registers [sta::sta_to_db_pin $pin] 1
-}
-set leaves [dict create]
-set trunks [dict create]
-foreach net [amc_clock_trunks] {
-  dict set trunks $net 1
-}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [dict exists $trunks $net]
-      || [[[$driver getInst] getMaster] findMTerm X] eq "NULL"} {
-    continue
-  }
-  dict lappend leaves [lindex [amc_clock_source $driver] 0] $net
-}
-set rehung 0
-foreach net [dict keys $trunks] {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    continue
-  }
-  set branch [lindex [amc_clock_source $driver] 0]
-  foreach iterm [$net getITerms] {
-    if {![dict exists $registers $iterm] || ![dict exists $leaves $branch]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    set best_distance 1e12
-    foreach leaf [dict get $leaves $branch] {
-      if {[llength [$leaf getITerms]] > $fanout_limit} {
-        continue
-      }
-      lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
-      set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $leaf
-      }
-    }
-    if {$best ne ""} {
-      $iterm disconnect
-      $iterm connect $best
-      incr rehung
-    }
-  }
-}
-utl::report "Clock tree: $rehung registers moved from trunk nets to leaf nets"
-
-# LEAF BUFFERS
-# Legalization moves sinks after the tree is built, and leaf buffers ended up to 320 um from their
-# flops with 490 ps of clock slew. Each leaf buffer moves to the median of its sinks, and the
-# placement is legalized after repair.
-set trunks [dict create]
-foreach net [amc_clock_trunks] {
-  dict set trunks $net 1
-}
-set moved 0
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [dict exists $trunks $net]} {
-    continue
-  }
-  set inst [$driver getInst]
-  if {[[$inst getMaster] findMTerm X] eq "NULL" || [$inst isFixed]} {
-    continue
-  }
-  set xs {}
-  set ys {}
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $driver} {
-      lassign [$iterm getAvgXY] found x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {![llength $xs]} {
-    continue
-  }
-  set middle [expr {[llength $xs] / 2}]
-  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
-  incr moved
-}
-utl::report "Clock tree: $moved leaf buffers moved to their sinks"
 estimate_parasitics -placement
 
 # RULE 1
