@@ -216,8 +216,16 @@ The flow writes each clock's register arrivals, skew and worst clock slew, the l
 port or a gate, down to the sinks that it reaches through buffers) with its sinks, levels, insertion delay and skew to
 ``clock_branches.txt``.
 
-The edits after the tree run in this order: net splits, SRAM taps, register moves (only onto a leaf net with a free load), leaf
-moves, then the trunk rule and timing repair. The report is written last.
+- The builder balances gated against free branches only coarsely (route-2 to route-5: 0.70 to 0.87 ns between the earliest
+  and the latest register). From the port down, every buffer whose registers all come more than 0.3 ns before the latest
+  register takes the smallest size (``sg13g2_buf_16`` down to ``buf_2``) that keeps them no later than the latest and the slew
+  at its loads within 0.2 ns at the slow corner; a leaf buffer that is still early then gets up to three delay cells in front
+  of it (``flow/clock_skew.tcl``). Resizing adds no net, so it adds no trunk to rule 1, and each smaller buffer loads the net
+  above it less.
+
+The edits after the tree run in this order: net splits, register moves (only onto a leaf net with a free load), leaf moves,
+skew balancing, SRAM taps (timed to the capture flops as balanced), then the trunk rule and timing repair. The report is
+written last.
 
 The targets follow from the floorplan. The farthest register lies about 2.4 mm along the core and 0.6 mm across it from the
 ``core_clk`` pin, which is six trunk stages of 500 um. A ``sg13g2_buf_16`` stage with that wire takes about 0.12 ns at the slow
@@ -425,7 +433,12 @@ The flow repairs timing on its own parasitics, which read up to 0.3 ns more opti
 endpoint in ten (run gap-1). The last repairs are therefore made on the routed database with the sign-off extraction loaded, by
 the ECO stage (``flow/eco.tcl``, ``make eco``), and the sign-off reads the ECO stage's database (flow variant ``eco``).
 
-One pass reads a routed database with its constraints and the sign-off extraction at the slow and fast corners, and then:
+One pass reads a routed database with its constraints and the sign-off extraction at the slow and fast corners. Nets that the
+repairs make or change are estimated from their placement, and every other net keeps its extraction. Until route-5 the pass
+set no source of estimates, so the repairs timed each net they made with wire load models, which the kit's libraries do not
+have, that is with no wire (EST-0027): route-5's second pass left a buf_1 fanout buffer on 0.37 pF. The estimate's wire
+capacitance is raised by a quarter, since on that net, as routed, the placement estimate gave 0.276 pF of wire and the
+sign-off extraction 0.345 pF. The pass then:
 
 1. removes the fillers, puts a buf_8 beside the driver of every extracted slew or capacitance miss, repairs slew,
    capacitance and fanout (``scan_mode`` released from case analysis, as the flow does), then setup with 0.1 ns of margin,
@@ -443,7 +456,7 @@ One pass reads a routed database with its constraints and the sign-off extractio
    finds that net, and on the base database none. Extraction reorders the wires in the database, which the router then misreads
    (DRT-1010), hence the separate session;
 4. fails on any signal net without wires and any padding miss or open left after four rounds, warns of any violation that the
-   router left (sign-off's routing and drc checks judge it), and writes its database, from which the flow writes the final
+   router left after them (sign-off's routing and drc checks judge it), and writes its database, from which the flow writes the final
    views and the GDS.
 
 The stage runs two passes. Nets that a pass changes keep their old extracted load until they are extracted again, and their new
@@ -472,6 +485,11 @@ its own (``flow/eco_route.tcl``, called from ``flow/eco_wiring.tcl``):
   grew to 575 and left 43 violations, against 7 when only the named nets were freed.
 
 The router leaves a few Metal2 spacing violations that no attempt clears (eco-4: 9 after five attempts, at the same spots
-from one attempt to the next); the stage warns of them and sign-off's routing and drc checks judge them.
+from one attempt to the next). The router checks only around the nets that it routes, so a violation that a call leaves
+between two nets that no later call routes is never seen again: route-5's one Metal2 spacing at sign-off was one of six that
+the first pass's repair routing left. The nets that the violations left by a call name are therefore routed again at the
+start of the next call, the rounds of step 3 go on while violations are left, and the last call's nets are written to
+``route_leftover.txt``, from which the next pass starts. What is left after that, the stage warns of, and sign-off's routing
+and drc checks judge it.
 
 The trunks thus keep their wires and their rule through the ECO stage, and a net that is routed anew is routed under its own rule.
