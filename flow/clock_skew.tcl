@@ -9,18 +9,23 @@
 # placement (run cts-1, placement parasitics, slow corner) a window of 0.3 ns took 13 size steps and
 # no delay cell, and the tree stage ended with the registers 2.217 to 2.497 ns behind the port.
 
+# The clock pins of the core_clk registers, SRAMs left out, each with its database pin.
+proc amc_skew_registers {} {
+  set registers {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] && [get_name [lindex $clocks 0]] eq "core_clk"
+        && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+      lappend registers $pin [sta::sta_to_db_pin $pin]
+    }
+  }
+  return $registers
+}
+
 # Registers of core_clk (no SRAM) by the leaf buffer that drives their clock pins.
 proc amc_skew_leaves {} {
   set leaves [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set clocks [get_property $pin clocks]
-    if {![llength $clocks] || [get_name [lindex $clocks 0]] ne "core_clk"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
+  foreach {pin iterm} [amc_skew_registers] {
     set driver [[$iterm getNet] getFirstOutput]
     if {$driver eq "NULL"} {
       continue
@@ -42,15 +47,7 @@ proc amc_skew_span {pins} {
 proc amc_skew_tree {} {
   set below [dict create]
   set depth [dict create]
-  foreach pin [all_registers -clock_pins] {
-    set clocks [get_property $pin clocks]
-    if {![llength $clocks] || [get_name [lindex $clocks 0]] ne "core_clk"} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
+  foreach {pin iterm} [amc_skew_registers] {
     set chain {}
     set net [$iterm getNet]
     while {$net ne "NULL"} {
