@@ -148,25 +148,26 @@ ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/amc/eco
 
 ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_wiring.tcl eco_route.tcl eco_opens.tcl spef_opens.py rules.tcl route.tcl extraction.tcl)
 
-# One pass: $(1) input folder (6_final.odb and .sdc), $(2) its sign-off variant, $(3) output folder.
+# One pass: $(1) input folder (6_final.odb and .sdc), $(2) its sign-off variant, $(3) output folder,
+# $(4) 1 where the pass routes the trunks that break rule 1 again, else 0.
 define ECO_PASS
 	mkdir -p $(3) $(3)/reports $(ECO_LOGS)
 	signoff run signoff/amc.toml --only parasitics -D variant=$(2) $(WORK_VAR) -j $(NUM_CORES) \
 	  --out build/signoff/$(2) || true
 	test -f build/signoff/$(2)/parasitics/slow_1p08V_125C.spef -a -f build/signoff/$(2)/parasitics/fast_1p32V_m40C.spef
-	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(1) AMC_ECO_OUT=$(3) AMC_ECO_REPORTS=$(3)/reports \
+	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(1) AMC_ECO_OUT=$(3) AMC_ECO_REPORTS=$(3)/reports AMC_ECO_TRUNKS=$(4) \
 	  AMC_ECO_SPEF=$(ROOT)/build/signoff/$(2)/parasitics \
 	  AMC_FLOW=$(INPUTS)/flow openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl \
 	  </dev/null > $(ECO_LOGS)/6_0_eco_$(2).log 2>&1
 endef
 
 $(ECO1)/6_final.odb: $(RESULTS)/6_final.odb $(ECO_INPUTS)
-	$(call ECO_PASS,$(RESULTS),base,$(ECO1))
+	$(call ECO_PASS,$(RESULTS),base,$(ECO1),1)
 	cp $(ECO1)/6_1_fill.sdc $(ECO1)/6_final.sdc
 	mv $(ECO1)/6_1_fill.odb $@
 
 $(ECO)/6_1_fill.odb: $(ECO1)/6_final.odb $(ECO_INPUTS)
-	$(call ECO_PASS,$(ECO1),eco1,$(ECO))
+	$(call ECO_PASS,$(ECO1),eco1,$(ECO),0)
 
 eco: final $(ECO)/6_1_fill.odb
 	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc

@@ -235,6 +235,18 @@ utl::report "ECO: $moved cells new or resized, $changed nets to route again"
 global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 set violations [amc_route_unwired $block repair]
 
+# RULE 1
+# The trunks that leave Metal4 and Metal5 beyond their pins are routed again through windows, then
+# held while the signal nets around them are (eco_wiring.tcl). Only the first pass does so: the
+# rerouted trunks change the clock arrivals after this pass's repairs (eco-6: hold -0.005 ns at two
+# fast-corner endpoints), and the second pass repairs with their extraction.
+if {$::env(AMC_ECO_TRUNKS)} {
+  set trunk_violations [amc_route_trunks $block trunks]
+  if {$trunk_violations >= 0} {
+    set violations $trunk_violations
+  }
+}
+
 # OPENS
 # The router counts no open. On route-3's database it cut eq_clk from its port, a net that the
 # ECO had not changed, and reported no violation (sign-off's routing check found the open). Each
@@ -274,7 +286,8 @@ for {set round 1} {1} {incr round} {
     [llength $opens] open nets ([lrange $opens 0 9]), $violations routing violations left"
   set repair_antennas [expr {$antennas > 0 && ($last_antennas < 0 || $antennas < $last_antennas)}]
   set last_antennas $antennas
-  if {!$repair_antennas && ![llength $crowding] && ![llength $opens] && $violations == 0} {
+  if {!$repair_antennas && ![llength $crowding] && ![llength $opens] && $violations == 0
+      && ![llength $::amc_route_leftover]} {
     break
   }
   if {$round > $rounds} {

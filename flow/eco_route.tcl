@@ -12,6 +12,8 @@
 #   AMC_ROUTE_DRC     the router's violation report
 #   AMC_ROUTE_ITERATIONS  the router's last iteration
 #   AMC_ROUTE_OUT     the wiring of the routed nets, one Tcl list a line
+#   AMC_ROUTE_WINDOWS trunk nets to route through windows at their pins, one a line
+#   AMC_ROUTE_KEEP    nets that stay held even over changed cells or beside violations, one a line
 source [file join [file dirname [info script]] .. scripts flow_env.tcl]
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
@@ -72,6 +74,20 @@ proc amc_wire_patches {decoder wire} {
 
 # The nets that the ECO session's global route covers; a held net without a guide stays held.
 set guided_nets [amc_guided_nets $::env(AMC_ROUTE_GUIDES)]
+
+proc amc_read_names {file} {
+  set names [dict create]
+  set stream [open $file]
+  foreach name [split [string trim [read $stream]] "\n"] {
+    if {$name ne ""} {
+      dict set names $name 1
+    }
+  }
+  close $stream
+  return $names
+}
+set windows [amc_read_names $::env(AMC_ROUTE_WINDOWS)]
+set keep [amc_read_names $::env(AMC_ROUTE_KEEP)]
 
 # CHANGED CELLS
 # A held wire that crosses a new or moved cell on Metal1 or Metal2 may cover its pins, which the
@@ -192,7 +208,7 @@ foreach net [$block getNets] {
       lappend items [list rect {*}$patch]
     }
   }
-  if {$covers && [dict exists $guided_nets [$net getName]]} {
+  if {$covers && [dict exists $guided_nets [$net getName]] && ![dict exists $keep [$net getName]]} {
     odb::dbWire_destroy $wire
     dict set route [$net getName] 1
     incr released
@@ -259,6 +275,119 @@ if {$guided != [dict size $route]} {
   utl::error FLW 943 "ECO route: nets to route without a global route: [lrange $unguided 0 9]"
 }
 read_guides $guides
+
+# WINDOWS
+# Around the pins of each trunk named in AMC_ROUTE_WINDOWS, in their global routing cells and one
+# cell around, Metal1 to Metal3 are blocked except within 0.95 um of each such pin, so that the
+# router can leave Metal4 and Metal5 only to reach a pin (rule 1). Each cell's blocked area is cut
+# into bands between the windows' edges.
+proc amc_cell_index {value first pitch} {
+  return [expr {($value - $first) / $pitch}]
+}
+
+if {[dict size $windows]} {
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set grid_xs [$grid getGridX]
+  set grid_ys [$grid getGridY]
+  set pitch_x [expr {[lindex $grid_xs 1] - [lindex $grid_xs 0]}]
+  set pitch_y [expr {[lindex $grid_ys 1] - [lindex $grid_ys 0]}]
+  set first_x [lindex $grid_xs 0]
+  set first_y [lindex $grid_ys 0]
+  set die [$block getDieArea]
+  set grow 950
+  set openings [dict create]
+  set blocked [dict create]
+  dict for {name -} $windows {
+    if {![dict exists $route $name]} {
+      continue
+    }
+    foreach iterm [[$block findNet $name] getITerms] {
+      set box [$iterm getBBox]
+      set window [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+        [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
+      lassign $window wx0 wy0 wx1 wy1
+      set cx0 [amc_cell_index $wx0 $first_x $pitch_x]
+      set cy0 [amc_cell_index $wy0 $first_y $pitch_y]
+      set cx1 [amc_cell_index $wx1 $first_x $pitch_x]
+      set cy1 [amc_cell_index $wy1 $first_y $pitch_y]
+      for {set cx [expr {$cx0 - 1}]} {$cx <= $cx1 + 1} {incr cx} {
+        for {set cy [expr {$cy0 - 1}]} {$cy <= $cy1 + 1} {incr cy} {
+          dict set blocked "$cx $cy" 1
+          if {$cx >= $cx0 && $cx <= $cx1 && $cy >= $cy0 && $cy <= $cy1} {
+            dict lappend openings "$cx $cy" $window
+          }
+        }
+      }
+    }
+  }
+  set layers [lmap name {Metal1 Metal2 Metal3} {$tech findLayer $name}]
+  set obstructions 0
+  dict for {cell -} $blocked {
+    lassign $cell cx cy
+    set x0 [expr {max([$die xMin], $first_x + $cx * $pitch_x)}]
+    set y0 [expr {max([$die yMin], $first_y + $cy * $pitch_y)}]
+    set x1 [expr {min([$die xMax], $first_x + ($cx + 1) * $pitch_x)}]
+    set y1 [expr {min([$die yMax], $first_y + ($cy + 1) * $pitch_y)}]
+    if {$x0 >= $x1 || $y0 >= $y1} {
+      continue
+    }
+    set cuts {}
+    if {[dict exists $openings $cell]} {
+      foreach window [dict get $openings $cell] {
+        lassign $window wx0 wy0 wx1 wy1
+        lappend cuts [list [expr {max($x0, $wx0)}] [expr {max($y0, $wy0)}] [expr {min($x1, $wx1)}] [expr {min($y1, $wy1)}]]
+      }
+    }
+    set edges [list $y0 $y1]
+    foreach cut $cuts {
+      lappend edges [lindex $cut 1] [lindex $cut 3]
+    }
+    set edges [lsort -integer -unique $edges]
+    for {set index 0} {$index < [llength $edges] - 1} {incr index} {
+      set band_y0 [lindex $edges $index]
+      set band_y1 [lindex $edges [expr {$index + 1}]]
+      set spans {}
+      foreach cut $cuts {
+        lassign $cut cut_x0 cut_y0 cut_x1 cut_y1
+        if {$cut_y0 <= $band_y0 && $cut_y1 >= $band_y1} {
+          lappend spans [list $cut_x0 $cut_x1]
+        }
+      }
+      set from $x0
+      foreach span [concat [lsort -integer -index 0 $spans] [list [list $x1 $x1]]] {
+        lassign $span span_x0 span_x1
+        if {$span_x0 > $from} {
+          foreach layer $layers {
+            odb::dbObstruction_create $block $layer $from $band_y0 $span_x0 $band_y1
+            incr obstructions
+          }
+        }
+        set from [expr {max($from, $span_x1)}]
+      }
+    }
+  }
+  utl::report "ECO route: [dict size $blocked] routing cells around trunk pins blocked on Metal1 to Metal3\
+    by $obstructions obstructions"
+  # The router keeps only the layer's own spacing between a trunk's Metal5 shapes and the reserved
+  # tracks' obstructions, not the rule's (eco-6's first try: six shapes of two trunks' vias within
+  # 0.42 um of a reserved track). While trunks route through windows, each Metal5 obstruction is
+  # widened by the difference.
+  set metal5 [$tech findLayer Metal5]
+  set extra [expr {[[[$block findNonDefaultRule amc_clock] getLayerRule $metal5] getSpacing] - [$metal5 getSpacing]}]
+  set boxes {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $metal5} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    odb::dbObstruction_create $block $metal5 $x0 [expr {$y0 - $extra}] $x1 [expr {$y1 + $extra}]
+  }
+  utl::report "ECO route: [llength $boxes] Metal5 obstructions widened by [ord::dbu_to_microns $extra] um for the trunks"
+}
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5
 set route_args [list -output_drc $::env(AMC_ROUTE_DRC) -verbose 1 -droute_end_iter $::env(AMC_ROUTE_ITERATIONS)]

@@ -251,7 +251,7 @@ proc amc_release_nets {block names} {
     if {$net eq "NULL"} {
       set net [$block findNet [string map {\\ {}} $name]]
     }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $::amc_route_keep} {
       odb::dbWire_destroy [$net getWire]
       incr released
     }
@@ -324,6 +324,12 @@ proc amc_route_unwired {block tag} {
       puts $stream [join $spots "\n"]
     }
     close $stream
+    set stream [open $dir/windows.txt w]
+    puts $stream [join [expr {$attempt == 1 ? $::amc_route_windows : {}}] "\n"]
+    close $stream
+    set stream [open $dir/keep.txt w]
+    puts $stream [join $::amc_route_keep "\n"]
+    close $stream
     write_def $dir/eco.def
     write_guides $dir/guides.txt
     amc_guide_missing $block $nets $dir/guides.txt
@@ -331,9 +337,15 @@ proc amc_route_unwired {block tag} {
     # Past its sixth iteration the router clears few violations on a small net set (eco1n: 57 after
     # six, 49 after twenty, at up to four minutes an iteration), so all but the last attempt stop there.
     set iterations [expr {$final ? $::env(DETAILED_ROUTE_END_ITERATION) : 6}]
+    # Trunks through windows start from scratch among fixed wiring (trunk-1: 2,490 violations after
+    # the first iteration, 292 after the ninth), so that attempt runs ten.
+    if {$attempt == 1 && [llength $::amc_route_windows] && !$final} {
+      set iterations 10
+    }
     exec env AMC_ROUTE_ITERATIONS=$iterations AMC_ROUTE_DEF=$dir/eco.def AMC_ROUTE_NETS=$dir/nets.txt \
       AMC_ROUTE_CELLS=$dir/cells.txt AMC_ROUTE_SPOTS=$dir/spots.txt AMC_ROUTE_GUIDES=$dir/guides.txt \
-      AMC_ROUTE_DRC=$report AMC_ROUTE_OUT=$dir/wiring.txt \
+      AMC_ROUTE_DRC=$report AMC_ROUTE_OUT=$dir/wiring.txt AMC_ROUTE_WINDOWS=$dir/windows.txt \
+      AMC_ROUTE_KEEP=$dir/keep.txt \
       openroad -exit -no_init -no_splash -threads $threads [file join $::amc_eco_dir eco_route.tcl] \
       < /dev/null >@ stdout 2>@ stderr
     if {![file exists $dir/wiring.txt]} {
@@ -371,4 +383,102 @@ proc amc_route_unwired {block tag} {
       return $violations
     }
   }
+}
+
+# RULE 1 IN THE ECO STAGE
+# A trunk may leave Metal4 and Metal5 only within 1 um of its pins (scripts/check_rules.tcl). The
+# detailed router joins trunk pins that share a global routing cell, or lie in neighbouring ones,
+# on Metal2 or Metal3 inside those cells, since every pin's guide there holds Metal1 to Metal3
+# (route-5: 343 of 495 trunks). The trunks that break the rule are routed again alone, with
+# Metal1 to Metal3 blocked around their pins except in a window at each pin (eco_route.tcl), and
+# are then held while the signal nets that their violations name are routed around them (run
+# trunk-1: 343 trunks to 71, 275 violations to 24 after the signal nets' routing).
+proc amc_trunk_nets {block} {
+  set trunks {}
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "amc_clock"} {
+      lappend trunks $net
+    }
+  }
+  return $trunks
+}
+
+# How far a net's wires reach past its nearest pin off Metal4 and Metal5, in database units.
+proc amc_trunk_reach {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set worst 0
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        set layer [[$shape getTechLayer] getName]
+      }
+      if {$layer in $::amc_clock_layers} {
+        continue
+      }
+      set best ""
+      foreach pin $pins {
+        lassign $pin x0 y0 x1 y1
+        set beyond [expr {max(0, $x0 - [$shape xMin], [$shape xMax] - $x1, $y0 - [$shape yMin], [$shape yMax] - $y1)}]
+        if {$best eq "" || $beyond < $best} {
+          set best $beyond
+        }
+      }
+      set worst [expr {max($worst, $best)}]
+    }
+  }
+  return $worst
+}
+
+set ::amc_route_windows {}
+set ::amc_route_keep {}
+proc amc_route_trunks {block tag} {
+  set failing {}
+  foreach net [amc_trunk_nets $block] {
+    if {[amc_trunk_reach $net] > [ord::microns_to_dbu 1.0]} {
+      lappend failing [$net getName]
+    }
+  }
+  utl::report "ECO route $tag: [llength $failing] trunk nets leave Metal4 and Metal5 beyond pin access"
+  if {![llength $failing]} {
+    return -1
+  }
+  foreach name $failing {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  # The trunks route alone: nets left from the last call wait for the signal attempts.
+  set leftover $::amc_route_leftover
+  set ::amc_route_leftover {}
+  set ::amc_route_windows $failing
+  set ::amc_route_keep [lsort -unique [concat $::amc_route_keep $failing]]
+  set violations [amc_route_unwired $block $tag]
+  set ::amc_route_windows {}
+  set ::amc_route_leftover [lsort -unique [concat $leftover $::amc_route_leftover]]
+  set left 0
+  foreach name $failing {
+    if {[amc_trunk_reach [$block findNet $name]] > [ord::microns_to_dbu 1.0]} {
+      incr left
+    }
+  }
+  utl::report "ECO route $tag: $left of [llength $failing] trunk nets routed again still leave Metal4 and Metal5 beyond pin access"
+  return $violations
 }

@@ -27,3 +27,4 @@ eco-4,fd30a78,ECO pass 1 routing variants on route-4's base; no sign-off,2,,,,,,
 route-5,234ea9d,base at 25789b3 and two ECO passes (03204d6, 234ea9d); sign-off run signoff-5,2,126179,64969,0.146,0,0.034,0,1,2944728,route-5.rst
 cts-1,a011078,clock tree and global routing with skew balancing on route-5's placement,2,,,-0.119,-6.1,0.033,0,,2944728,cts-1.rst
 eco-5,3e0ec4e,ECO pass 2 on route-5's first pass; partial sign-off,2,,,0.146,0,0.034,,0,2944728,eco-5.rst
+trunk-1,a3bfe43,trunk routing through pin windows on route-5's ECO database (scratch scripts),2,,,,,,,24,2944728,trunk-1.rst
