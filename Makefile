@@ -148,10 +148,19 @@ ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/amc/eco
 
 ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_wiring.tcl eco_route.tcl eco_opens.tcl spef_opens.py rules.tcl route.tcl extraction.tcl)
 
+# The first pass's trunk routing through pin windows (rule 1) is off by default: on route-5's
+# database (run eco-6) it left 58 of 343 trunks off Metal4 and Metal5 but three Metal4 shorts of
+# trunks with the supply, which the routing session's own count missed, and Metal5 spacing to the
+# reserved tracks. ECO_TRUNKS=1 turns it on.
+ECO_TRUNKS ?= 0
+
 # One pass: $(1) input folder (6_final.odb and .sdc), $(2) its sign-off variant, $(3) output folder,
-# $(4) 1 where the pass routes the trunks that break rule 1 again, else 0.
+# $(4) 1 where the pass routes the trunks that break rule 1 again, else 0. The extraction's folder
+# is emptied first: the sign-off command refuses a folder that holds files it did not write, and
+# the test below then passed on an older database's SPEF files (run route-7's first try).
 define ECO_PASS
 	mkdir -p $(3) $(3)/reports $(ECO_LOGS)
+	rm -rf build/signoff/$(2)
 	signoff run signoff/amc.toml --only parasitics -D variant=$(2) $(WORK_VAR) -j $(NUM_CORES) \
 	  --out build/signoff/$(2) || true
 	test -f build/signoff/$(2)/parasitics/slow_1p08V_125C.spef -a -f build/signoff/$(2)/parasitics/fast_1p32V_m40C.spef
@@ -162,7 +171,7 @@ define ECO_PASS
 endef
 
 $(ECO1)/6_final.odb: $(RESULTS)/6_final.odb $(ECO_INPUTS)
-	$(call ECO_PASS,$(RESULTS),base,$(ECO1),1)
+	$(call ECO_PASS,$(RESULTS),base,$(ECO1),$(ECO_TRUNKS))
 	cp $(ECO1)/6_1_fill.sdc $(ECO1)/6_final.sdc
 	mv $(ECO1)/6_1_fill.odb $@
 
@@ -182,7 +191,7 @@ SIGNOFF   := build/signoff/amc
 FINAL_DB  := $(ECO)/6_final.odb
 FINAL_NET := $(WORK)/6_eco.v
 
-.PHONY: signoff signoff-run own-checks rules-routed size scan-shift x-check current idle-power
+.PHONY: signoff signoff-run own-checks rules-routed floorplan-routed size scan-shift x-check current idle-power
 
 # The hand-off views pick the sign-off run's SPEF files by name when make reads its rules, so they
 # are built by a make of their own once the sign-off run has written them (route-3 stopped there).
@@ -198,10 +207,14 @@ signoff-run:
 	signoff run signoff/amc.toml -j $(NUM_CORES) $(WORK_VAR) -D variant=eco --record --out $(SIGNOFF)
 
 # The checks that read the sign-off run's outputs follow it.
-own-checks: rules-routed size scan-shift x-check current idle-power
+# Each check is a target of its own, so that one that fails does not keep the next from running
+# under make -k (route-6: the floorplan check followed the failing rule check in one target).
+own-checks: rules-routed floorplan-routed size scan-shift x-check current idle-power
 
 rules-routed: $(VARS)
 	$(call CHECK,check_rules,$(FINAL_DB))
+
+floorplan-routed: $(VARS)
 	$(call CHECK,check_floorplan,$(FINAL_DB))
 
 size: $(VARS)

@@ -346,12 +346,14 @@ all but 19 of 479 trunks have guides only on Metal4 and Metal5 beyond their pins
 
 The detailed router still leaves Metal4 and Metal5 on most trunks (route-5 and route-6: 343 of 495). Every pin's guide holds
 Metal1 to Metal3 in the pin's routing cell, and where two pins of a trunk share a cell or lie in neighbouring ones the router
-joins them there on Metal2 or Metal3 (run trunk-1). The router has no layer bound of its own for clock nets. The ECO stage's
-first pass therefore routes the trunks that break the rule again in a routing call of their own, with Metal1 to Metal3
+joins them there on Metal2 or Metal3 (run trunk-1). The router has no layer bound of its own for clock nets. With ``make ... ECO_TRUNKS=1`` the ECO stage's
+first pass routes the trunks that break the rule again in a routing call of their own, with Metal1 to Metal3
 blocked in their pins' routing cells and one cell around, except within 0.95 um of each of their pins, and with the reserved
 Metal5 tracks blocked wider by the difference between the rule's spacing and the layer's, which the router does not apply to
 vias beside an obstruction. The trunks are then held, and the signal nets that their violations name are routed around them
-in the call's later attempts. On route-5's ECO database this took the trunks off Metal4 and Metal5 from 343 to 58 (run eco-6).
+in the call's later attempts. On route-5's ECO database this took the trunks off Metal4 and Metal5 from 343 to 58 (run eco-6),
+but sign-off's routing check found three Metal4 shorts of trunks with the supply and Metal5 spacing to the reserved tracks,
+which the routing session had not counted, so the call is off by default until they are understood.
 
 Rule 2: padding
 ---------------

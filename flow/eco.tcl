@@ -237,9 +237,11 @@ set violations [amc_route_unwired $block repair]
 
 # RULE 1
 # The trunks that leave Metal4 and Metal5 beyond their pins are routed again through windows, then
-# held while the signal nets around them are (eco_wiring.tcl). Only the first pass does so: the
-# rerouted trunks change the clock arrivals after this pass's repairs (eco-6: hold -0.005 ns at two
-# fast-corner endpoints), and the second pass repairs with their extraction.
+# held while the signal nets around them are (eco_wiring.tcl), where AMC_ECO_TRUNKS is 1 (the
+# Makefile's ECO_TRUNKS, off by default: eco-6 left three Metal4 shorts with the supply). Only the
+# first pass does so: the rerouted trunks change the clock arrivals after this pass's repairs
+# (eco-6: hold -0.005 ns at two fast-corner endpoints), and the second pass repairs with their
+# extraction.
 if {$::env(AMC_ECO_TRUNKS)} {
   set trunk_violations [amc_route_trunks $block trunks]
   if {$trunk_violations >= 0} {
