@@ -41,7 +41,8 @@ Diagnosis
 - Rule 1 falls from 343 to 58 trunks; the rest detour off their guides (up to 177 um).
 - Rule 3: the router keeps only the layer's spacing (0.21 um) between a trunk's Metal5 via and a reserved track's obstruction,
   not the rule's 0.42 um. The session now widens the Metal5 obstructions by the difference while trunks route (3a2c2fb); that
-  version was started as a second try on the same input, and had not finished when this record was written.
+  version was started as a second try on the same input and stopped during its trunk attempt, since run route-7 runs the
+  same code on a full build.
 - Hold: the rerouted trunks change clock arrivals after the pass's own repair. The flow runs the call in the first pass only,
   so that the second repairs with the new trunks' extraction.
 - The three Metal4 shorts with the supply and the Metal2 spacing were not counted by the routing session, which reported 0

@@ -30,3 +30,4 @@ eco-5,3e0ec4e,ECO pass 2 on route-5's first pass; partial sign-off,2,,,0.146,0,0
 trunk-1,a3bfe43,trunk routing through pin windows on route-5's ECO database (scratch scripts),2,,,,,,,24,2944728,trunk-1.rst
 route-6,cfcd10e,make signoff from a clean checkout in one piece; sign-off run signoff-6 (SIGNOFF PASS),2,126179,64969,0.135,0,0.034,0,0,2944728,route-6.rst
 eco-6,3a2c2fb,ECO trunk routing through pin windows on eco-5's database; partial sign-off,2,,,0.144,0,-0.005,,9,2944728,eco-6.rst
+route-7,3a2c2fb,development build: a011078's tree on route-5's placement and the ECO stage with trunk routing; stopped in ECO pass 1,2,,,-0.667,-0.724,-0.099,0,7,2944728,route-7.rst

@@ -110,11 +110,14 @@ Open (the first two listed in `signoff/pending`):
   routing call in the ECO stage's first pass routes such trunks again with Metal1 to Metal3 blocked around their pins except
   in a window at each pin (commit 3a2c2fb, `make ... ECO_TRUNKS=1`, off by default): on eco-5's database it left 58 trunks,
   but sign-off's routing check found three Metal4 shorts of trunks with the supply, one Metal2 spacing and five Metal5
-  spacings to the reserved tracks, and hold missed by 0.005 ns at two endpoints (run eco-6).
+  spacings to the reserved tracks, and hold missed by 0.005 ns at two endpoints (run eco-6). Blocking the reserved tracks
+  wider against the spacing left 300 of 337 trunks off Metal4 and Metal5 in route-7, and that run stopped on a Tcl error
+  after the call.
 - Clock skew: 0.756 ns on route-6 against the plan's 0.3 ns. Balancing after the tree (commit a011078, `flow/clock_skew.tcl`,
   in the flow) gives 0.280 ns at the tree stage on the same placement with no new net (run cts-1); global routing repaired as
-  well as route-6's, and the routed base (route-7) misses fast-corner hold by 0.099 ns by the flow's extraction before the
-  ECO stage repairs hold. It has not been through sign-off.
+  well as route-6's, and the routed base (development run route-7) misses fast-corner hold by 0.099 ns by the flow's
+  extraction before the ECO stage, whose first pass repaired it with 24 buffers. Route-7 ran with the trunk call on and
+  stopped in its first ECO pass on a Tcl error after that call (see the record), so the balanced tree has no sign-off yet.
 - Release 1.0 has not been made: rule 1 and the skew are open, and the later fixes for them have not reached a full build.
 - The specification and the model disagree on two corner cases of `eq_rst_n` (a header still in the FIFO, a complete packet
   held in the parser); the specification follows the RTL.
@@ -126,18 +129,19 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it passed in 10 minutes 2 seconds (commit ef1fe8d; 03204d6 took 12 minutes 45 seconds).
+database. On a clean checkout with an empty HOME it passed in 9 minutes 15 seconds (commit 07b0efc; a3bfe43 took 10 minutes
+33 seconds).
 
 | Command | Result |
 |---|---|
 | `make test` | the checks above |
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow`, with the rule, floorplan, flow and size checks |
 | `make final` | clock tree, global and detailed routing, fill and the base flow's GDS |
-| `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS |
+| `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS; `ECO_TRUNKS=1` adds the trunk routing call (off by default, see Open) |
 | `make signoff` | everything from a clean work area to the GDS, the sign-off run with `--record`, the own checks, the hand-off views and the power reports (hours, outside CI) |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their read-back check |
 | `make power-reports` | busy and idle power by group in `build/power` |
-| `make own-checks` | rules on routed wires, floorplan, size, scan shift, four-state check, current density, idle power |
+| `make own-checks` | rules on routed wires, floorplan, size, scan shift, four-state check, current density, idle power (each a target of its own) |
 | `make count` | synthesis with two and three lanes and both cell counts |
 | `python3 tests/gen_cases.py` | regenerates the testbench's cases from the model |
 | `python3 model/retention.py` | the retention study of the review |
