@@ -344,16 +344,28 @@ a register clock pin for a leaf and routes it on the signal layers, although it 
 moves every register off the trunk nets, and dummy loads no longer count (see Clock tree). On the global route of run route-2,
 all but 19 of 479 trunks have guides only on Metal4 and Metal5 beyond their pins.
 
-The detailed router still leaves Metal4 and Metal5 on most trunks (route-5 and route-6: 343 of 495). Every pin's guide holds
-Metal1 to Metal3 in the pin's routing cell, and where two pins of a trunk share a cell or lie in neighbouring ones the router
-joins them there on Metal2 or Metal3 (run trunk-1). The router has no layer bound of its own for clock nets. With ``make ... ECO_TRUNKS=1`` the ECO stage's
-first pass routes the trunks that break the rule again in a routing call of their own, with Metal1 to Metal3
-blocked in their pins' routing cells and one cell around, except within 0.95 um of each of their pins, and with the reserved
-Metal5 tracks blocked wider by the difference between the rule's spacing and the layer's, which the router does not apply to
-vias beside an obstruction. The trunks are then held, and the signal nets that their violations name are routed around them
-in the call's later attempts. On route-5's ECO database this took the trunks off Metal4 and Metal5 from 343 to 58 (run eco-6),
-but sign-off's routing check found three Metal4 shorts of trunks with the supply and Metal5 spacing to the reserved tracks,
-which the routing session had not counted, so the call is off by default until they are understood.
+The detailed router still leaves Metal4 and Metal5 on most trunks (route-6: 343 of 495, route-8: 337). Every pin's guide
+holds Metal1 to Metal3 in the pin's routing cell, and where two pins of a trunk share a cell or lie in neighbouring ones the
+router joins them there on Metal2 or Metal3 (run trunk-1). The router has no layer bound of its own for clock nets. With
+``make ... ECO_TRUNKS=1`` the ECO stage's first pass routes the trunks that break the rule again in a routing call of their
+own, with Metal1 to Metal3 blocked in their pins' routing cells and one cell around, except within 0.95 um of each of their
+pins. The call then works through the router's violations one at a time (run eco-7):
+
+- a violation that names a net that is not held routes that net again, without windows;
+- one that names only trunks of the call (against the supply, the reserved tracks' blockage or another trunk) routes those
+  trunks again through their windows, alone, since the windows' blockage would cut signal nets off from their pins;
+- the signal nets that wait meanwhile join the next attempt that routes signal nets, or the call's leftover list, which the
+  next call routes first;
+- a violation against the windows' blockage itself exists only in the routing session and is not counted;
+- a trunk that the call's last attempt leaves in a violation is no longer held, and later calls route it without windows.
+
+Before these rules the call held every trunk after its first attempt, so a trunk's short with a supply rail stack or its
+spacing to a reserved track was never routed again, and the router, which checks only around the nets it routes, did not
+report it again (eco-6: three Metal4 shorts with the supply, five Metal5 spacings); and a first fix let the violations between
+trunks and signal nets wait past the end of the call (eco-7: 157 violations at sign-off). With the reserved Metal5 tracks
+blocked at their normal width the router keeps the rule's spacing to them; a wider blockage, tried in route-7, took most
+Metal5 tracks beside the reserved ones from the trunks (300 of 337 failed) and is gone. The call stays off by default until
+a full build has taken it through sign-off (run trunk-2 is the first).
 
 Rule 2: padding
 ---------------

@@ -369,24 +369,6 @@ if {[dict size $windows]} {
   }
   utl::report "ECO route: [dict size $blocked] routing cells around trunk pins blocked on Metal1 to Metal3\
     by $obstructions obstructions"
-  # The router keeps only the layer's own spacing between a trunk's Metal5 shapes and the reserved
-  # tracks' obstructions, not the rule's (eco-6's first try: six shapes of two trunks' vias within
-  # 0.42 um of a reserved track). While trunks route through windows, each Metal5 obstruction is
-  # widened by the difference.
-  set metal5 [$tech findLayer Metal5]
-  set extra [expr {[[[$block findNonDefaultRule amc_clock] getLayerRule $metal5] getSpacing] - [$metal5 getSpacing]}]
-  set boxes {}
-  foreach obstruction [$block getObstructions] {
-    set box [$obstruction getBBox]
-    if {[$box getTechLayer] eq $metal5} {
-      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-  }
-  foreach box $boxes {
-    lassign $box x0 y0 x1 y1
-    odb::dbObstruction_create $block $metal5 $x0 [expr {$y0 - $extra}] $x1 [expr {$y1 + $extra}]
-  }
-  utl::report "ECO route: [llength $boxes] Metal5 obstructions widened by [ord::dbu_to_microns $extra] um for the trunks"
 }
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock Metal4-Metal5

@@ -243,15 +243,28 @@ proc amc_guide_missing {block nets file} {
   utl::report "ECO route: [llength $missing] nets without a global route given guides around their pins ($missing)"
 }
 
+# A net named in a router report, whose names may or may not carry the database's escapes.
+proc amc_find_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
 # The signal nets that a router report names lose their wires. Returns how many did.
 proc amc_release_nets {block names} {
   set released 0
   foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
+    set net [amc_find_net $block $name]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
     }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" && [$net getName] ni $::amc_route_keep} {
+    # A held trunk is routed again while the trunk call runs (amc_violation_nets names it only where
+    # its violation names no other net that could move). eco-6: three Metal4 shorts with the supply
+    # and five Metal5 spacings to the reserved tracks, which the trunks' first attempt reported and,
+    # held from then on, kept to sign-off.
+    if {[$net getName] ni $::amc_route_keep || [$net getName] in $::amc_route_windows} {
       odb::dbWire_destroy [$net getWire]
       incr released
     }
@@ -259,12 +272,78 @@ proc amc_release_nets {block names} {
   return $released
 }
 
-proc amc_report_nets {file} {
+# The windows' blockage stands on Metal1 to Metal3 in the routing session only: a trunk that meets
+# it there has no violation in the database.
+proc amc_window_violation {sources layer} {
+  return [expr {[llength $::amc_route_windows] && [string match *obstruction:* $sources]
+    && $layer in {Metal1 Metal2 Metal3}}]
+}
+
+# The sources of each violation in a router report, without those against the windows' blockage.
+proc amc_violations {file} {
   set stream [open $file]
   set text [read $stream]
   close $stream
-  return [lsort -unique [lmap {match name} [regexp -all -inline {net:(\S+)} $text] {set name}]]
+  set found {}
+  foreach {match sources layer} [regexp -all -inline {srcs:([^\n]*)\n[^\n]*on Layer (\S+)} $text] {
+    if {![amc_window_violation $sources $layer]} {
+      lappend found $sources
+    }
+  }
+  return $found
 }
+
+# The nets that a report's violations name, without those against the windows' blockage.
+proc amc_violation_names {file} {
+  set names {}
+  foreach sources [amc_violations $file] {
+    lappend names {*}[lmap {match name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+  }
+  return [lsort -unique $names]
+}
+
+# The nets to route again after an attempt. Of the nets that a violation names, those that are not
+# held; where it names held trunks and no other net that could move (a trunk against the supply, a
+# reserved track or another trunk), those trunks, but only while the trunk call runs. Such trunks
+# then route alone through their windows, with every signal net held, since the windows' blockage
+# would cut signal nets off from their pins (a try that routed both together: 1,374 violations,
+# most of them signal pins inside the blockage); the signal nets follow in the next attempt.
+proc amc_violation_nets {block file} {
+  set signals {}
+  set trunks {}
+  foreach sources [amc_violations $file] {
+    set free {}
+    set held {}
+    foreach {match name} [regexp -all -inline {net:(\S+)} $sources] {
+      set net [amc_find_net $block $name]
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+      }
+      if {[$net getName] in $::amc_route_keep} {
+        lappend held $name
+      } else {
+        lappend free $name
+      }
+    }
+    if {[llength $free]} {
+      lappend signals {*}$free
+    } else {
+      lappend trunks {*}$held
+    }
+  }
+  if {[llength $::amc_route_windows] && [llength $trunks]} {
+    set ::amc_route_deferred [lsort -unique [concat $::amc_route_deferred $signals]]
+    return [lsort -unique $trunks]
+  }
+  set names [lsort -unique [concat $signals $::amc_route_deferred]]
+  set ::amc_route_deferred {}
+  return $names
+}
+
+# The signal nets whose violations wait while trunks route alone. The router checks only around
+# the nets that it routes, so a violation that no later attempt routes is not reported again (a
+# try that dropped them: 157 violations at sign-off, none left by the stage's own count).
+set ::amc_route_deferred {}
 
 # LEFTOVER VIOLATIONS
 # The nets named in the violations that a call leaves are routed again at the start of the next call,
@@ -325,7 +404,7 @@ proc amc_route_unwired {block tag} {
     }
     close $stream
     set stream [open $dir/windows.txt w]
-    puts $stream [join [expr {$attempt == 1 ? $::amc_route_windows : {}}] "\n"]
+    puts $stream [join $::amc_route_windows "\n"]
     close $stream
     set stream [open $dir/keep.txt w]
     puts $stream [join $::amc_route_keep "\n"]
@@ -354,13 +433,18 @@ proc amc_route_unwired {block tag} {
     set copied [amc_copy_wiring $block $dir/wiring.txt]
     set ::amc_routed_places [amc_cell_places $block]
     file delete -force $dir/eco.def $dir/guides.txt
-    set violations [amc_route_violations $report]
+    set all [amc_route_violations $report]
+    set violations [llength [amc_violations $report]]
+    set windowed [expr {$all - $violations}]
     file copy -force $report $dir/drc.rpt
     utl::report "ECO route $tag, attempt $attempt: [llength $nets] nets to route, $copied routed and\
-      copied back, $violations violations"
-    if {$violations == 0 || $final} {
-      set ::amc_route_leftover [amc_report_nets $report]
-      return $violations
+      copied back, $violations violations[expr {$windowed ? " and $windowed against the windows' blockage" : ""}]"
+    # Signal nets that still wait count as one violation each.
+    if {($violations == 0 && ![llength $::amc_route_deferred]) || $final} {
+      set waiting [llength $::amc_route_deferred]
+      set ::amc_route_leftover [lsort -unique [concat [amc_violation_names $report] $::amc_route_deferred]]
+      set ::amc_route_deferred {}
+      return [expr {$violations + $waiting}]
     }
     # An attempt that leaves no fewer violations than the best before it makes the next one the last.
     if {$best >= 0 && $violations >= $best} {
@@ -378,9 +462,11 @@ proc amc_route_unwired {block tag} {
       lappend spots [list [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
         [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]]
     }
-    if {[amc_release_nets $block [amc_report_nets $report]] == 0} {
-      set ::amc_route_leftover [amc_report_nets $report]
-      return $violations
+    if {[amc_release_nets $block [amc_violation_nets $block $report]] == 0} {
+      set waiting [llength $::amc_route_deferred]
+      set ::amc_route_leftover [lsort -unique [concat [amc_violation_names $report] $::amc_route_deferred]]
+      set ::amc_route_deferred {}
+      return [expr {$violations + $waiting}]
     }
   }
 }
@@ -472,6 +558,22 @@ proc amc_route_trunks {block tag} {
   set ::amc_route_keep [lsort -unique [concat $::amc_route_keep $failing]]
   set violations [amc_route_unwired $block $tag]
   set ::amc_route_windows {}
+  # A trunk that the call's last attempt leaves in a violation is no longer held: the calls that
+  # follow route it again without windows, so that rule 1 may fail on it but no violation stays.
+  set named {}
+  foreach name $::amc_route_leftover {
+    set net [amc_find_net $block $name]
+    if {$net ne "NULL"} {
+      lappend named [$net getName]
+    }
+  }
+  set held {}
+  foreach name $::amc_route_keep {
+    if {$name ni $named} {
+      lappend held $name
+    }
+  }
+  set ::amc_route_keep $held
   set ::amc_route_leftover [lsort -unique [concat $leftover $::amc_route_leftover]]
   set left 0
   foreach name $failing {
