@@ -199,7 +199,7 @@ signoff:
 	$(MAKE) clean
 	$(MAKE) eco
 	$(MAKE) -k signoff-run own-checks; status=$$?; \
-	  $(MAKE) -k handoff handoff-check power-reports || status=1; exit $$status
+	  $(MAKE) -k handoff handoff-check power-reports clock-final || status=1; exit $$status
 
 WORK_VAR := -D work=$(patsubst $(ROOT)/%,%,$(WORK))
 

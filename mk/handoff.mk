@@ -70,3 +70,14 @@ handoff-check: handoff
 	python3 scripts/check_views.py --views $(HANDOFF) --db $(FINAL_DB) --gds $(FINAL_GDS) --netlist $(FINAL_NET) \
 	  --signoff $(SIGNOFF) --sdc-dir constraints --vars $(HANDOFF_VARS) --work $(HANDOFF)/check \
 	  --threads $(HANDOFF_THREADS)
+
+# The clock tree's per-clock and per-branch report on the final database with the sign-off
+# extraction at the slow corner (the tree stage's report uses placement parasitics).
+.PHONY: clock-final
+clock-final: $(HANDOFF)/clock_branches.txt
+
+$(HANDOFF)/clock_branches.txt: $(FINAL_DB) $(wildcard $(HANDOFF_SPEF)/slow_*.spef) $(HANDOFF)/amc_func.sdc \
+    scripts/clock_final.tcl flow/clock_report.tcl $(HANDOFF_ENV) | $(HANDOFF_WORK)
+	$(call HANDOFF_RUN,clock_final,AMC_CLOCK_SDC=$(abspath $(HANDOFF))/amc_func.sdc AMC_CLOCK_OUT=$(abspath $@).tmp,clock_final)
+	mv $@.tmp $@
+	head -4 $@
