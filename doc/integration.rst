@@ -6,7 +6,7 @@ Fretwork-AMC integration notes
 sends decisions from its east edge, runs on two asynchronous clocks, and takes a single 1.20 V supply on TopMetal1. The
 behaviour at the ports is given in the Fretwork-AMC interface specification and is not repeated here.
 
-Figures taken from the routed database are those of run route-6 and its sign-off run signoff-6, except where a table or
+Figures taken from the routed database are those of run route-8 (release 1.0) and its sign-off run signoff-8, except where a table or
 sentence names route-1 (the pin map, the straps and the pins' antenna state, which were not read again). Pin and strap
 positions must be
 taken from ``amc.lef`` of the hand-off, never from this note. Figures that rest on the typical-only power analysis, and so on
@@ -88,22 +88,23 @@ Clocks
    * - Clock
      - Period
      - Pin
-     - Insertion delay to the registers, slow corner (route-6)
+     - Insertion delay to the registers, slow corner (route-8)
      - Reaches
    * - ``eq_clk``
      - 8.928 ns (112 MHz)
      - west edge, Metal5
-     - 1.26 to 1.31 ns (mean 1.21 ns extracted)
+     - 1.26 to 1.33 ns (mean 1.23 ns extracted)
      - stream input, FIFO write side, scan chain 0
    * - ``core_clk``
      - 7.30 ns (137 MHz)
      - east edge, Metal5
-     - 1.75 to 2.51 ns (mean 2.09 ns extracted)
+     - 2.12 to 2.66 ns (mean 2.13 ns extracted)
      - everything else, including the result port and scan chains 1 to 11
 
-The ranges come from the tree stage's report (``clock_branches.txt``, placement parasitics); the means are the sign-off
-extraction's mean register arrival (signoff-6), which is also 1.34 and 0.77 ns at the typical corner and 0.91 and 0.51 ns
-at the fast corner. The clocks are asynchronous to each other,
+The ranges are the registers' clock arrivals on the final database with the sign-off extraction (``make clock-final``,
+``clock_branches.txt`` of the hand-off; at the tree stage, with placement parasitics, 2.22 to 2.50 and 1.26 to 1.31 ns);
+the means are the sign-off command's mean register arrival (signoff-8), which is also 1.36 and 0.78 ns at the typical corner
+and 0.91 and 0.52 ns at the fast corner. The clocks are asynchronous to each other,
 and the chip must not assume any phase relation between them. The only crossing inside the block is the ingress FIFO (Gray
 pointers through two-flop synchronizers, the FIFO words read as held data), bounded at 7.3 ns. No chip path may run between
 logic on one clock and a block port of the other.
@@ -150,7 +151,7 @@ run at 40 ns (25 MHz). ``scan_mode`` opens every clock gate through its test ena
 test the reset pins act directly on the next clock edge. The shift simulation holds both resets high, and the chip should do the
 same while it shifts.
 
-.. list-table:: Scan chains of route-6
+.. list-table:: Scan chains of route-8
    :header-rows: 1
 
    * - Chain
@@ -166,7 +167,7 @@ same while it shifts.
      - 667 to 669 each
      - ``scan_in[1..11]``, ``scan_out[1..11]``, east edge
 
-Every flop of the block is a scan flop (7,919 in route-6). The chains are stitched by location after placement, so their lengths
+Every flop of the block is a scan flop (7,919 in route-8). The chains are stitched by location after placement, so their lengths
 move a little with every build. No chain mixes clocks or ends on a synchronizer's first stage, and each holds at most 700 flops.
 ``scan_en`` and ``scan_mode`` reach both domains and are timed against both clocks in ``shift``.
 
@@ -271,15 +272,15 @@ The chip must connect every strap, normally through TopVia2 from a horizontal To
 every TopMetal1 strap as a source, so a strap left unconnected invalidates the block's figures below.
 
 IR drop. The block's limit is 3% of the supply on each rail, counted from its TopMetal1 pins to the cells. It uses 0.10%
-(1.20 mV) worst case (signoff-6, estimate, typical corner only). The chip's drop from its supply to the straps and along them adds
+(1.22 mV) worst case (signoff-8, estimate, typical corner only). The chip's drop from its supply to the straps and along them adds
 to this, and the chip's own limit must cover the sum.
 
-Current. The busy window of the workload draws 83.26 mW (signoff-6, estimate), about 69 mA per rail at 1.20 V, or about
+Current. The busy window of the workload draws 83.27 mW (signoff-8, estimate), about 69 mA per rail at 1.20 V, or about
 2.2 mA a strap if the 32 straps share it evenly. The technology LEF allows 15 mA per um of TopMetal1 width, which is 45 mA
-for a 3.0 um strap. Inside the block the worst current density is 23.9% of the LEF limit on Metal1 and 3.7% on Via1 to Via3
-(``check_current.py`` on signoff-6, estimate). TopMetal1 itself carried no current in that analysis, because its straps were
+for a 3.0 um strap. Inside the block the worst current density is 24.1% of the LEF limit on Metal1 and 3.6% on Via1 to Via3
+(``check_current.py`` on signoff-8, estimate). TopMetal1 itself carried no current in that analysis, because its straps were
 the feed points, so the chip's analysis must cover the straps and the vias onto them. Only static current was analysed. With
-the stream idle and both clocks running, the standard cells draw 9.18 mW (route-6, estimate), 11.2% of their busy power.
+the stream idle and both clocks running, the standard cells draw 9.14 mW (route-8, estimate), 11.2% of their busy power.
 
 Routing over the block
 ======================
@@ -291,14 +292,14 @@ Routing over the block
   Metal5 wire on each, across the full width. A wider wire would break the spacing to the block's own shapes.
 - TopMetal1 carries the supply straps. Metal1 to Metal4 and the other Metal5 tracks are the block's.
 
-The rule check on route-6 found no Metal5 shape on or beside a reserved track, with wires, vias and all 123,507 router
+The rule check on route-8 found no Metal5 shape on or beside a reserved track, with wires, vias and all 123,585 router
 patches read, and the hand-off LEF keeps all 736 bands open.
 
 Metal fill and density
 ======================
 
 The block is delivered without metal fill. Its rows hold filler cells only, without decap cells, because decap cells break the
-kit's Metal1 spacing rule beside some cells. The kit's DRC deck finds the GDS clean (signoff-6), but the density rules were not
+kit's Metal1 spacing rule beside some cells. The kit's DRC deck finds the GDS clean (signoff-8), but the density rules were not
 run at block level and the block's layer densities have not been measured.
 
 The chip must add fill over the block's area on Metal1 to Metal5, TopMetal1 and TopMetal2, to meet the density rules of the
@@ -309,7 +310,7 @@ block's timing was closed without fill, so the chip must extract and time the bl
 Antennas at the pins
 ====================
 
-Inside the block, the router's check and the sign-off antenna check pass (signoff-6). Those checks see only the block's own
+Inside the block, the router's check and the sign-off antenna check pass (signoff-8). Those checks see only the block's own
 wires. A chip wire that ends on an input pin adds its area to the gate behind that pin, which is small:
 
 .. list-table:: What the pins present in route-1
@@ -368,25 +369,28 @@ Hand-off views
 
 The kit has SRAM views at 1.32 V only for −55 °C, so the fast corner pairs those with the −40 °C cell library. The block's
 constraints in the repository take the mean clock arrival from a helper of the sign-off tool, so the hand-off copies must carry
-that arrival as plain numbers to be read outside this flow. The views of route-6
+that arrival as plain numbers to be read outside this flow. The views of route-8
 were built and read back (``make handoff-check``): the LEF keeps every reserved Metal5 band open and its 136 pins match the
-database, and the 352 arc values of each Liberty abstract (slow, typical, fast) agree with the block's own timing within 5 ps.
+database, and the 352 arc values of each Liberty abstract (slow, typical, fast) agree with the block's own timing within 6 ps
+(the check's tolerance is 20 ps or 5%). Each Liberty abstract is written in a session that loads only its own corner.
 The database passes sign-off; the views carry the two open items below.
 
 Open items
 ==========
 
-The sign-off command passes on route-6's database (run signoff-6: SIGNOFF PASS, 29 checks; base flow and ECO stage at
-commit cfcd10e, built in one piece from a clean checkout). Setup and hold are met in both modes at every corner (+0.135 ns
-and +0.034 ns), every slew, capacitance and fanout limit is met, LVS, DRC (without density), antenna and routing pass, and
-parasitics are complete. Two of the project's own targets are open and listed in ``signoff/pending``:
+The sign-off command passes on route-8's database (run signoff-8: SIGNOFF PASS, 29 checks; base flow and ECO stage at
+commit 43b5a00, built in one piece from a clean checkout; release 1.0). Setup and hold are met in both modes at every corner
+(+0.107 ns and +0.031 ns), every slew, capacitance and fanout limit is met, LVS, DRC (without density), antenna and routing
+pass, and parasitics are complete. Two of the project's own targets are open and listed in ``signoff/pending``:
 
-- Rule 1 (clock trunks on Metal4 and Metal5) fails on 343 of 495 trunk nets, which the detailed router joins on Metal2 or
+- Rule 1 (clock trunks on Metal4 and Metal5) fails on 337 of 495 trunk nets, which the detailed router joins on Metal2 or
   Metal3 between pins in neighbouring routing cells. Rules 2 and 3 pass.
-- Clock skew between ``core_clk`` registers is 0.756 ns against the plan's 0.3 ns.
+- Clock skew between ``core_clk`` registers is 0.543 ns on the final database with the sign-off extraction (0.280 ns at the
+  tree stage) against the plan's 0.3 ns. Port registers, which set the chip's budgets, spread by at most 0.23 ns in
+  ``func`` (signoff-8).
 
-Later commits route the failing trunks again through windows at their pins in the ECO stage and balance the tree after it
-is built; neither is in route-6, so these notes and the views describe route-6.
+Later commits change the ECO stage's routing call for the failing trunks (off by default); they are not in route-8, so these
+notes and the views describe route-8.
 
 Not yet run or measured:
 

@@ -31,3 +31,6 @@ trunk-1,a3bfe43,trunk routing through pin windows on route-5's ECO database (scr
 route-6,cfcd10e,make signoff from a clean checkout in one piece; sign-off run signoff-6 (SIGNOFF PASS),2,126179,64969,0.135,0,0.034,0,0,2944728,route-6.rst
 eco-6,3a2c2fb,ECO trunk routing through pin windows on eco-5's database; partial sign-off,2,,,0.144,0,-0.005,,9,2944728,eco-6.rst
 route-7,3a2c2fb,development build: a011078's tree on route-5's placement and the ECO stage with trunk routing; stopped in ECO pass 1,2,,,-0.667,-0.724,-0.099,0,7,2944728,route-7.rst
+route-8,43b5a00,make signoff from a clean checkout in one piece; sign-off run signoff-8 (SIGNOFF PASS); release 1.0,2,126179,64969,0.107,0,0.031,0,0,2944728,route-8.rst
+release-1,43b5a00,signoff run --release on route-8's database (SIGNOFF PASS; release true),2,,,0.107,0,0.031,,0,2944728,release-1.rst
+eco-7,dedf8ce,ECO trunk call on route-6's ECO database: hold and deferral faults found; partial sign-off,2,,,0.146,0,0.015,,157,2944728,eco-7.rst
