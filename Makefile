@@ -148,11 +148,11 @@ ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/amc/eco
 
 ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_wiring.tcl eco_route.tcl eco_opens.tcl spef_opens.py rules.tcl route.tcl extraction.tcl)
 
-# The first pass's trunk routing through pin windows (rule 1) is off by default: on route-5's
-# database (run eco-6) it left 58 of 343 trunks off Metal4 and Metal5 but three Metal4 shorts of
-# trunks with the supply, which the routing session's own count missed, and Metal5 spacing to the
-# reserved tracks. ECO_TRUNKS=1 turns it on.
-ECO_TRUNKS ?= 0
+# The first pass's trunk routing through pin windows (rule 1) is on by default: on route-8's base
+# (run trunk-2) it took rule 1 from 337 to 70 trunks, and the stage's database passed routing,
+# antenna, electrical, clocks and slack at sign-off, at 0.12 ns more register skew. ECO_TRUNKS=0
+# turns it off (route-8, release 1.0, ran without it).
+ECO_TRUNKS ?= 1
 
 # One pass: $(1) input folder (6_final.odb and .sdc), $(2) its sign-off variant, $(3) output folder,
 # $(4) 1 where the pass routes the trunks that break rule 1 again, else 0. The extraction's folder

@@ -389,7 +389,7 @@ pass, and parasitics are complete. Two of the project's own targets are open and
   tree stage) against the plan's 0.3 ns. Port registers, which set the chip's budgets, spread by at most 0.23 ns in
   ``func`` (signoff-8).
 
-Later commits change the ECO stage's routing call for the failing trunks (off by default); they are not in route-8, so these
+Later commits fix the ECO stage's routing call for the failing trunks and turn it on; they are not in route-8, so these
 notes and the views describe route-8.
 
 Not yet run or measured:

@@ -364,8 +364,10 @@ spacing to a reserved track was never routed again, and the router, which checks
 report it again (eco-6: three Metal4 shorts with the supply, five Metal5 spacings); and a first fix let the violations between
 trunks and signal nets wait past the end of the call (eco-7: 157 violations at sign-off). With the reserved Metal5 tracks
 blocked at their normal width the router keeps the rule's spacing to them; a wider blockage, tried in route-7, took most
-Metal5 tracks beside the reserved ones from the trunks (300 of 337 failed) and is gone. The call stays off by default until
-a full build has taken it through sign-off (run trunk-2 is the first).
+Metal5 tracks beside the reserved ones from the trunks (300 of 337 failed) and is gone. On route-8's base the fixed call
+took rule 1 from 337 to 70 trunks, and both ECO passes' database passed routing, antenna, electrical, clocks and slack at
+sign-off, at 0.12 ns more register skew (run trunk-2). The call is on by default since then (``ECO_TRUNKS=0`` leaves it
+out); release 1.0 was built without it.
 
 Rule 2: padding
 ---------------

@@ -88,6 +88,13 @@ proc amc_read_names {file} {
 }
 set windows [amc_read_names $::env(AMC_ROUTE_WINDOWS)]
 set keep [amc_read_names $::env(AMC_ROUTE_KEEP)]
+# Whether this session routes trunks through windows.
+set windowed 0
+dict for {name -} $windows {
+  if {[dict exists $route $name]} {
+    set windowed 1
+  }
+}
 
 # CHANGED CELLS
 # A held wire that crosses a new or moved cell on Metal1 or Metal2 may cover its pins, which the
@@ -199,7 +206,9 @@ foreach net [$block getNets] {
         if {!$covers && $layer in $low && [dict size $cells]} {
           set covers [amc_covers cells {*}$box]
         }
-        if {!$covers && $layer in $spot_layers && [dict size $spots]} {
+        # Not while trunks route through windows: the windows' blockage would cut the released nets
+        # off from their pins (trunk-2's last trunk attempt: 253 violations against it).
+        if {!$covers && $layer in $spot_layers && [dict size $spots] && !$windowed} {
           set covers [amc_covers spots {*}$box]
         }
       }

@@ -34,3 +34,4 @@ route-7,3a2c2fb,development build: a011078's tree on route-5's placement and the
 route-8,43b5a00,make signoff from a clean checkout in one piece; sign-off run signoff-8 (SIGNOFF PASS); release 1.0,2,126179,64969,0.107,0,0.031,0,0,2944728,route-8.rst
 release-1,43b5a00,signoff run --release on route-8's database (SIGNOFF PASS; release true),2,,,0.107,0,0.031,,0,2944728,release-1.rst
 eco-7,dedf8ce,ECO trunk call on route-6's ECO database: hold and deferral faults found; partial sign-off,2,,,0.146,0,0.015,,157,2944728,eco-7.rst
+trunk-2,dedf8ce,ECO stage with the fixed trunk call on route-8's base (development); partial sign-off passes,2,,,0.106,0,0.037,,0,2944728,trunk-2.rst

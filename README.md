@@ -28,7 +28,7 @@ Not met, listed in `signoff/pending` with their causes and the attempts made:
   detailed router joins trunk pins that share or neighbour a global routing cell on Metal2 or Metal3 (run trunk-1). Tried:
   the clock layers and rule in both routers (route-2), rule and routing order (route-3), and an ECO routing call through
   windows at the pins (eco-6, eco-7: 58 trunks, but with routing violations left, whose causes eco-7 found and fixed after
-  the release; run trunk-2 below).
+  the release: run trunk-2 took route-8's base to 70 trunks with routing and timing passing).
 - **Clock skew** between `core_clk` registers: 0.543 ns on the signed-off database with the sign-off extraction, against the
   plan's 0.3 ns (0.280 ns at the tree stage, where the balancing works). Tried: the stock tree (route-1), the planned trunk
   and gates (route-2 to route-6, 0.756 ns at the tree stage), and balancing after the tree (route-8).
@@ -41,8 +41,9 @@ Metal1 to Metal5 obstructed except the 736 reserved Metal5 tracks, TopMetal2 cle
 `make clock-final` writes the clock tree's report on the final database. The chip team's notes are in
 `doc/integration.rst`. No view is committed.
 
-Since the release, main changes the ECO stage's trunk routing call (still off by default; runs eco-7 and trunk-2) and adds
-`make clock-final`; none of it is in the release's figures.
+Since the release, main fixes the ECO stage's trunk routing call and turns it on by default (runs eco-7 and trunk-2: rule 1
+from 337 to 70 trunks on route-8's base, with routing, electrical, clocks and slack passing at sign-off, at 0.12 ns more
+register skew) and adds `make clock-final`. None of it is in the release's figures, and no full `make signoff` has run it yet.
 
 ## Targets and results
 
@@ -74,12 +75,12 @@ within it, with its figures in `runs/signoff.csv`. Route-6 and signoff-6 (commit
 | Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, signoff-8 |
 | Flow against sign-off, 200 worst endpoints | | placement estimate up to 0.53 ns optimistic at p90, post-route extraction 0.30 ns | gap-1, on route-1 |
 | Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.12 to 2.66 ns on the final database (2.22 to 2.50 at the tree stage), mean 2.13 ns | route-8, signoff-8 |
-| Clock skew, `core_clk` registers | under 0.3 ns | 0.543 ns on the final database (not met); 0.280 ns at the tree stage | route-8 |
+| Clock skew, `core_clk` registers | under 0.3 ns | 0.543 ns on the final database (not met); 0.280 ns at the tree stage; 0.662 ns with the trunk call | route-8; trunk-2 |
 | Clock slew at registers, port registers' skew | at most 150 ps at typical; 0.5 ns | 139.6 ps; 0.228 ns (`core_clk`, `func`) | `clocks`, signoff-8 |
 | SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.44 to 0.51 ns (tree stage; SRAM clock pins 1.79 to 1.97 ns) | route-8 |
 | Clock fanout | at most 8 | 8 | route-8 |
 | Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-8 |
-| Three rules on the routed database | no violation | rule 2 passes (9,436 padded cells, 0 pairs); rule 3 passes (0 shapes near the 736 reserved tracks, 123,585 patches read); rule 1: 337 of 495 trunks leave Metal4/5 beyond pin access (not met) | `check_rules.tcl`, route-8 |
+| Three rules on the routed database | no violation | rule 2 passes (9,436 padded cells, 0 pairs); rule 3 passes (0 shapes near the 736 reserved tracks, 123,585 patches read); rule 1: 337 of 495 trunks leave Metal4/5 beyond pin access (not met); 70 with the fixed ECO trunk call | `check_rules.tcl`, route-8; trunk-2, dedf8ce |
 | No control output unknown after reset (Icarus) | none | none, on the RTL and the ECO netlist | `x_check.py`, route-8 |
 | Idle against busy standard-cell power | at most 15% | 11.15% (9.14 mW against 81.94 mW) | `check_idle_power.py`, route-8 |
 | Hand-off views read back | no failure | 0 failures; 136 pins, 736 bands open, 352 arcs a corner within 5.9 ps | `make handoff-check`, route-8 |
@@ -127,12 +128,15 @@ Closed:
 Open (the first two listed in `signoff/pending`):
 
 - Rule 1: on route-8, 337 of 495 trunks leave Metal4 and Metal5 beyond pin access (see the release section for the
-  attempts). The ECO stage's routing call for these trunks (`make ... ECO_TRUNKS=1`, off by default) took them to 58 on
+  attempts). The ECO stage's routing call for these trunks (on by default on main since release 1.0) took them to 58 on
   route-6's database, but left routing violations at sign-off. Run eco-7 found why: the call held each trunk after its first
   attempt, so a trunk's short with the supply or spacing to a reserved track could never be routed again (eco-6), and a
   first fix let the violations between trunks and signal nets wait for an attempt that never came (157 violations). Both
   are fixed on main (`flow/eco_wiring.tcl`); the earlier idea of blocking the reserved tracks wider is taken out. Run trunk-2
-  (`runs/trunk-2.rst`) takes the fixed call through the ECO stage of route-8's base.
+  (`runs/trunk-2.rst`) took the fixed call through both ECO passes of route-8's base: rule 1 on 70 of 495 trunks, rules 2
+  and 3 clean, and routing, antenna, electrical, clocks and slack (setup +0.106 ns, hold +0.037 ns) passing at sign-off;
+  DRC, LVS and power were not run on it. Register skew rose to 0.662 ns. The call is now on by default; the next full
+  `make signoff` is its first.
 - Clock skew: 0.543 ns on route-8's final database against the plan's 0.3 ns; 0.280 ns at the tree stage. After routing,
   the spread lies within the larger branches (0.408 ns under the scoring job gate), which the balancing, working on
   placement parasitics, does not see.
@@ -148,15 +152,15 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it passed in 10 minutes 33 seconds (commit 44882da; 07b0efc took 9 minutes
-15 seconds); later commits change only this README.
+database. On a clean checkout with an empty HOME it passed in 8 minutes 43 seconds (commit 299af79; 44882da took 10 minutes 33
+seconds); later commits change only records and this README.
 
 | Command | Result |
 |---|---|
 | `make test` | the checks above |
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow`, with the rule, floorplan, flow and size checks |
 | `make final` | clock tree, global and detailed routing, fill and the base flow's GDS |
-| `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS; `ECO_TRUNKS=1` adds the trunk routing call (off by default, see Open) |
+| `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS; `ECO_TRUNKS=0` leaves out the trunk routing call (on by default, see Open) |
 | `make signoff` | everything from a clean work area to the GDS, the sign-off run with `--record`, the own checks, the hand-off views, the power reports and the final clock report (hours, outside CI) |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their read-back check |
 | `make clock-final` | the clock tree's per-clock and per-branch report on the final database with the sign-off extraction (`build/handoff/clock_branches.txt`) |
