@@ -152,8 +152,8 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it passed in 8 minutes 43 seconds (commit 299af79; 44882da took 10 minutes 33
-seconds); later commits change only records and this README.
+database. On a clean checkout with an empty HOME it passed in 8 minutes 39 seconds (commit 841c459; 299af79 took 8 minutes 43
+seconds); later commits change only this README.
 
 | Command | Result |
 |---|---|
