@@ -2,6 +2,7 @@
 import math
 import random
 import sys
+from collections import deque
 from dataclasses import dataclass, field
 from fractions import Fraction
 
@@ -404,12 +405,21 @@ BLOCK_DISCARD = "block_discard"
 CONFIG_DATA = "config_data"
 CONFIG_DISCARD = "config_discard"
 
+FIFO_DEPTH = 16
+CONFIG_QUEUE = 4
+RESULT_QUEUE = 2
+BLOCK_BANKS = 2
+
 
 class StreamModel:
-    """Input stream in beat order, without timing.
+    """Input stream in beat order, in the state that the design settles to after each beat.
 
     Rows never written hold None, a status read of such a row records None and a block that needs one raises
     ValueError. The decisions and status_reads lists are a record of the run and are kept through core_reset().
+
+    Writes change the table and thresholds when they enter the configuration queue. Every stage is in order, so
+    this gives the same decisions as applying them when they leave it. Beats wait in the FIFO only while the result
+    port is held (hold_results), because then full block buffers and waiting writes stop the parser.
     """
 
     def __init__(self, table=None):
@@ -422,21 +432,56 @@ class StreamModel:
         self.nosig_count = 0
         self.decision_count = 0
         self.state = IDLE
+        self.results_held = False
+        self._release_on_stall = False
         self._header = None
         self._symbols = []
         self._command = None
+        self._fifo = deque()
+        self._held = None           # complete packet waiting in the parser
+        self._clear_core()
 
+    def _clear_core(self):
+        self._queue = deque()       # (opcode, blocks accepted before it, table row and old word)
+        self._accepted = 0
+        self._scored = 0            # blocks whose scoring has made its table reads
+        self._parked = 0            # complete blocks holding a buffer until scoring starts
+        self._results = 0           # result queue entries in use
+        self._port_busy = False
+
+    # RESULT PORT
+    def hold_results(self, until_stall=False):
+        self.results_held = True
+        self._release_on_stall = until_stall
+
+    def release_results(self):
+        self.results_held = False
+        self._release_on_stall = False
+        self._settle()
+
+    # RESETS
     def core_reset(self):
+        # queued table writes are lost, and the table keeps what it had
+        for _, _, undo in reversed(self._queue):
+            if undo is not None:
+                self.table[undo[0]] = undo[1]
+        self._clear_core()
         self.thr = [THR_DEFAULT] * ORDERS
         self.framing_errors = 0
         self.config_errors = 0
         self.nosig_count = 0
         self.decision_count = 0
-        self._drop_partial()
+        self._drop_input()
 
     def eq_reset(self):
+        # Only a block that has reached a buffer is counted. Beats in the FIFO, a header among them, go uncounted.
         if self.state == BLOCK:
             self.framing_errors += 1
+        self._drop_input()
+
+    def _drop_input(self):
+        self._fifo.clear()
+        self._held = None
         self._drop_partial()
 
     def _drop_partial(self):
@@ -445,19 +490,82 @@ class StreamModel:
         self._symbols = []
         self._command = None
 
+    # SETTLING
+    def _settle(self):
+        # Every step runs on each pass, so no short-circuit.
+        while self._score() | self._unqueue() | self._parse_fifo():
+            pass
+
+    def _write_waits(self, block):
+        return any(opcode != OP_STATUS and seq <= block for opcode, seq, _ in self._queue)
+
+    def _score(self):
+        moved = False
+        while self._parked and self._results < RESULT_QUEUE and not self._write_waits(self._scored):
+            self._parked -= 1
+            self._scored += 1
+            self._results += 1
+            moved = True
+        if not self.results_held:
+            moved |= self._results > 0 or self._port_busy
+            self._results = 0
+            self._port_busy = False
+        elif self._results and not self._port_busy:
+            self._port_busy = True
+            moved = True
+        return moved
+
+    def _unqueue(self):
+        moved = False
+        while self._queue:
+            opcode, seq, _ = self._queue[0]
+            if opcode == OP_STATUS:
+                if self._results or self._port_busy:
+                    break
+                self._port_busy = self.results_held
+            elif self._scored < seq:
+                break
+            self._queue.popleft()
+            moved = True
+        if self._held is not None and len(self._queue) < CONFIG_QUEUE:
+            self._enqueue(*self._held)
+            self._held = None
+            moved = True
+        return moved
+
+    def _parse_fifo(self):
+        moved = False
+        while self._fifo and self._held is None:
+            tuser, tlast, tdata = self._fifo[0]
+            if self.state == IDLE and not tuser and not tlast and self._parked >= BLOCK_BANKS:
+                break
+            self._fifo.popleft()
+            self._parse(tuser, tlast, tdata)
+            moved = True
+        return moved
+
+    # CONFIGURATION
+    def _complete(self, opcode, address, data):
+        if len(self._queue) < CONFIG_QUEUE:
+            self._enqueue(opcode, address, data)
+        else:
+            self._held = (opcode, address, data)
+
+    def _enqueue(self, opcode, address, data):
+        undo = None
+        if opcode == OP_TABLE:
+            undo = (address, self.table[address])
+            self.table[address] = data
+        elif opcode == OP_THRESHOLD:
+            self.thr[address] = data
+        else:
+            self.status_reads.append((address, self.table[address]))
+        self._queue.append((opcode, self._accepted, undo))
+
     def _config_error(self, tlast):
         self.config_errors += 1
         self._command = None
         self.state = IDLE if tlast else CONFIG_DISCARD
-
-    def _finish_block(self):
-        v, tag = self._header
-        decision = classify(self._symbols, v, tag, self.table, self.thr)
-        self.decisions.append(decision)
-        self.decision_count += 1
-        if decision.nosig:
-            self.nosig_count += 1
-        self._drop_partial()
 
     def _command_beat(self, tlast, tdata):
         opcode = tdata >> 28
@@ -466,7 +574,7 @@ class StreamModel:
             if not tlast:
                 self._config_error(tlast)
                 return
-            self.status_reads.append((address, self.table[address]))
+            self._complete(OP_STATUS, address, None)
             return
         if opcode not in (OP_TABLE, OP_THRESHOLD) or tlast:
             self._config_error(tlast)
@@ -482,12 +590,21 @@ class StreamModel:
             self._config_error(tlast)
             return
         opcode, address = self._command
-        if opcode == OP_TABLE:
-            self.table[address] = tdata
-        else:
-            self.thr[address] = tdata
         self._command = None
         self.state = IDLE
+        self._complete(opcode, address, tdata)
+
+    # BLOCKS
+    def _finish_block(self):
+        v, tag = self._header
+        decision = classify(self._symbols, v, tag, self.table, self.thr)
+        self.decisions.append(decision)
+        self.decision_count += 1
+        if decision.nosig:
+            self.nosig_count += 1
+        self._accepted += 1
+        self._parked += 1
+        self._drop_partial()
 
     def _symbol_beat(self, tlast, tdata):
         self._symbols.append((_signed(tdata, 12), _signed(tdata >> 16, 12)))
@@ -502,11 +619,16 @@ class StreamModel:
             self._drop_partial()
             self.state = BLOCK_DISCARD
 
+    # BEATS
     def beat(self, tuser, tlast, tdata):
-        tuser = bool(tuser)
-        tlast = bool(tlast)
-        tdata &= 0xFFFFFFFF
+        if len(self._fifo) == FIFO_DEPTH:
+            if not self._release_on_stall:
+                raise ValueError("the input FIFO is full behind the held result port, so the stream stops for good")
+            self.release_results()
+        self._fifo.append((bool(tuser), bool(tlast), tdata & 0xFFFFFFFF))
+        self._settle()
 
+    def _parse(self, tuser, tlast, tdata):
         if self.state == CONFIG_DISCARD:
             if tlast:
                 self.state = IDLE
@@ -815,6 +937,42 @@ def _stream_selftest(table):
         stream.beat(*item)
     expect("framing errors after an equalizer reset", stream.framing_errors, 2)
     expect("decision tags", [d.tag for d in stream.decisions], [10, 15, 17, 20])
+
+    # equalizer reset behind the held result port
+    held = StreamModel(table)
+    held.hold_results()
+    for tag in range(4):
+        for item in block_beats(block_1, v_1, 30 + tag):
+            held.beat(*item)
+    for item in block_beats(block_1, v_1, 34)[:12]:
+        held.beat(*item)
+    held.eq_reset()
+    expect("header in the FIFO dropped uncounted", (held.framing_errors, len(held.decisions)), (0, 4))
+    try:
+        for item in block_beats(block_1, v_1, 35)[:FIFO_DEPTH + 1]:
+            held.beat(*item)
+        problems.append("a full FIFO behind the held port was taken")
+    except ValueError:
+        pass
+    held.eq_reset()
+    held.release_results()
+
+    held.hold_results()
+    for tag in range(3):
+        for item in block_beats(block_1, v_1, 40 + tag):
+            held.beat(*item)
+    for row in range(220, 225):
+        for item in table_write_beats(row, row):
+            held.beat(*item)
+    held.beat(*status_read_beats(220)[0])
+    held.eq_reset()
+    held.release_results()
+    expect("queued writes kept, held write and read dropped", (held.table[220:225], held.status_reads),
+           ([220, 221, 222, 223, table[224]], []))
+    for item in block_beats(block_1, v_1, 43)[:100]:
+        held.beat(*item)
+    held.eq_reset()
+    expect("framing errors after a reset in mid-block", held.framing_errors, 1)
 
     for problem in problems:
         print(f"  {problem}")
