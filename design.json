@@ -58,6 +58,7 @@
       "+test=resets",
       "+test=reset_sweep",
       "+test=reset_table",
+      "+test=reset_eq",
       "+test=errors",
       "+test=ordering",
       "+test=classify",

@@ -74,6 +74,7 @@ class Case:
         self.tag = 0
         self.fifo_pointer = 0
         self.uncertain_rows = {}
+        self.reads_noted = 0
 
     # BEATS
     def beat(self, tuser, tlast, data, feed=True):
@@ -81,13 +82,22 @@ class Case:
         self.fifo_pointer += 1
         if not feed:
             return
-        reads = len(self.stream.status_reads)
         self.stream.beat(tuser, tlast, data)
-        if len(self.stream.status_reads) > reads:
-            self.note_status_read()
+        self.note_status_reads()
 
     def directive(self, op, arg0=0, arg1=0):
         self.directives.append((len(self.beats), op, arg0 & 0xFFFF, arg1 & 0xFFFF))
+
+        # result port as the model sees it once the design has settled
+        if op == OUT_HOLD:
+            self.stream.hold_results()
+        elif op == OUT_STALL:
+            self.stream.hold_results(until_stall=True)
+        elif op == OUT_RELEASE:
+            self.stream.release_results()
+        elif op == OUT_WAIT:
+            assert arg0 < 2, "the model keeps a held packet on the port until it is released"
+        self.note_status_reads()
 
     def next_tag(self):
         self.tag += 1
@@ -162,20 +172,21 @@ class Case:
         for row, word in enumerate(table):
             self.table_write(row, word)
 
-    def note_status_read(self):
-        address, word = self.stream.status_reads[-1]
-        assert word is not None, f"status read of row {address} before it was written"
-        entry = {
-            "row": word,
-            "alternative": self.uncertain_rows.get(address, word),
-            "framing": self.stream.framing_errors,
-            "config": self.stream.config_errors,
-            "segment": self.segment,
-            "packet": self.segment.packets,
-        }
-        self.segment.packets += 1
-        self.segment.reads.append(entry)
-        self.status.append(entry)
+    def note_status_reads(self):
+        for address, word in self.stream.status_reads[self.reads_noted:]:
+            assert word is not None, f"status read of row {address} before it was written"
+            entry = {
+                "row": word,
+                "alternative": self.uncertain_rows.get(address, word),
+                "framing": self.stream.framing_errors,
+                "config": self.stream.config_errors,
+                "segment": self.segment,
+                "packet": self.segment.packets,
+            }
+            self.segment.packets += 1
+            self.segment.reads.append(entry)
+            self.status.append(entry)
+        self.reads_noted = len(self.stream.status_reads)
 
     # SYNCHRONIZATION
     def close_segment(self):
@@ -183,6 +194,7 @@ class Case:
         self.segment = Segment(self.stream)
 
     def drain(self):
+        assert not self.stream.results_held, "a drain needs the result port released"
         self.directive(DRAIN, len(self.stream.decisions), len(self.stream.status_reads))
         self.close_segment()
 
@@ -486,6 +498,74 @@ def case_reset_table():
     read_back()
     case.table_write(row, table[row])
     case.block(1, 16)
+    case.drain()
+    return case
+
+
+def case_reset_eq():
+    case = started("reset_eq", 1212)
+
+    # header waiting in the FIFO for a buffer, four blocks parked behind the held result port
+    case.directive(OUT_HOLD)
+    for order, snr in ((0, 10), (2, 22), (4, 34), (1, 16)):
+        case.block(order, snr)
+    symbols, v = model.make_block(3, 28, case.rng)
+    case.send_block(symbols, v, count=10)
+    assert case.stream.state == model.IDLE
+    case.idle(32)
+    framing = case.stream.framing_errors
+    case.reset(RESET_EQ, cycles=MIN_RESET_CYCLES, phase_ps=1100)
+    assert case.stream.framing_errors == framing
+    case.directive(OUT_RELEASE)
+    case.send_block(symbols, v)
+    case.drain()
+    case.status_read(44)
+    case.drain()
+
+    # complete table write held in the parser by a full configuration queue
+    case.directive(OUT_HOLD)
+    for order, snr in ((5, 40), (3, 30), (2, 24)):
+        case.block(order, snr)
+    symbols, v, old = case.decision_for(1, 18, case.stream.table, case.stream.thr)
+    queued = [210, 211, 212, 213]
+    for row in queued:
+        case.table_write(row, 0x5A00A500 | row)
+    row = old.order_a * model.BINS + old.bin
+    table = list(case.stream.table)
+    table[row] = (table[row] >> 16) * 3 // 4 << 16 | table[row] & 0xFFFF
+    assert differs(old, model.classify(symbols, v, 0, table, case.stream.thr))
+    case.table_write(row, table[row])
+    case.idle(32)
+    case.reset(RESET_EQ, cycles=MIN_RESET_CYCLES, phase_ps=4600)
+    case.directive(OUT_RELEASE)
+    for read in queued + [row]:
+        case.status_read(read)
+    case.send_block(symbols, v)
+    assert case.stream.table[row] != table[row]
+    case.drain()
+
+    # partial block whose header has reached a buffer
+    case.block(2, 20, count=700)
+    case.idle(16)
+    case.reset(RESET_EQ, cycles=MIN_RESET_CYCLES, phase_ps=7300)
+    case.block(4, 30)
+    case.drain()
+    case.status_read(45)
+    case.drain()
+
+    # table write offered in the first cycle after s_axis_tready rises
+    symbols, v, old = case.decision_for(2, 22, case.stream.table, case.stream.thr)
+    row = old.order_a * model.BINS + old.bin
+    table = list(case.stream.table)
+    table[row] = (table[row] >> 16) * 5 // 4 << 16 | table[row] & 0xFFFF
+    assert differs(old, model.classify(symbols, v, 0, table, case.stream.thr))
+    case.block(0, 12)
+    case.idle(16)
+    case.reset(RESET_EQ, cycles=MIN_RESET_CYCLES, phase_ps=2900)
+    case.table_write(row, table[row])
+    case.send_block(symbols, v)
+    case.drain()
+    case.status_read(row)
     case.drain()
     return case
 
@@ -946,8 +1026,8 @@ def case_moment_steps():
     return case
 
 
-CASES = [case_workload, case_resets, case_reset_sweep, case_reset_table, case_errors, case_ordering, case_classify,
-         case_thresholds, case_counter_wrap, case_decision_wrap, case_moment_steps]
+CASES = [case_workload, case_resets, case_reset_sweep, case_reset_table, case_reset_eq, case_errors, case_ordering,
+         case_classify, case_thresholds, case_counter_wrap, case_decision_wrap, case_moment_steps]
 
 
 def main():
