@@ -510,9 +510,9 @@ so a sender that resumes inside a packet has its remaining beats parsed as if a 
    * - ``eq_rst_n`` alone
      - ``s_axis_tready`` falls. The input FIFO with every beat in it, a partial block, a partial configuration packet and a complete
        configuration packet that waits in the parser because the queue is full are dropped. The partial block is counted as a
-       framing error once its header has left the FIFO, and a header still waiting in the FIFO for a free buffer is dropped
-       uncounted. No configuration error is counted. Full block buffers are still classified, queued configuration packets are
-       still applied, and the counters and thresholds keep their values.
+       framing error once its header has reached a block buffer, and a header still waiting in the FIFO for a free buffer is
+       dropped uncounted. No configuration error is counted. Full block buffers are still classified, queued configuration
+       packets are still applied, and the counters and thresholds keep their values.
    * - ``core_rst_n`` alone
      - All core state clears, including the block buffers' contents, the block in pruning or scoring, the result queue, the
        configuration queue with its status reads, and the counters. The thresholds return to their defaults. The table keeps its
