@@ -121,6 +121,14 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - minor
      - The estimate is held by the count at first synthesis and by the lane count.
      - Cell count record in ``runs/``.
+   * - D21
+     - After ``eq_rst_n`` alone the model counted a framing error for a header still waiting in the FIFO for a free buffer, and
+       applied a complete write held in the parser by a full configuration queue. The interface and the RTL drop both, uncounted.
+     - minor
+     - The model keeps the input FIFO, the packet held in the parser and the configuration and result queues behind a held
+       result port. The interface counts the partial block once its header has reached a block buffer.
+     - Bench run ``test=reset_eq`` (minimum-length equalizer resets with a header in the FIFO, a write held in the parser, a
+       block in progress and a write in the first cycle after release, each followed by status reads), model self-test.
    * - R1
      - Either reset changed live logic of the other domain between its edges (FIFO word switching under the parser,
        ``s_axis_tready`` falling mid-cycle).
