@@ -61,12 +61,16 @@ $(STAMPS)/repair: $(INPUTS)/flow/place_repair.tcl
 	rm -f $(RESULTS)/3_5_place_dp.odb
 	touch $@
 
-$(STAMPS)/cts: $(addprefix $(INPUTS)/flow/,clock_tree.tcl post_cts.tcl clock_skew.tcl clock_report.tcl)
+$(STAMPS)/cts: $(addprefix $(INPUTS)/flow/,clock_tree.tcl post_cts.tcl clock_skew.tcl clock_report.tcl trunk_place.tcl)
 	rm -f $(RESULTS)/4_1_cts.odb
 	touch $@
 
-$(STAMPS)/route: $(INPUTS)/flow/route.tcl
+$(STAMPS)/route: $(addprefix $(INPUTS)/flow/,route.tcl padding.tcl trunk_place.tcl)
 	rm -f $(RESULTS)/5_1_grt.odb
+	touch $@
+
+$(STAMPS)/detail-route: $(addprefix $(INPUTS)/flow/,trunk_route.tcl trunk_restore.tcl eco_route.tcl eco_wiring.tcl)
+	rm -f $(RESULTS)/5_2_route.odb
 	touch $@
 
 $(STAMPS)/finish: $(INPUTS)/flow/extraction.tcl
@@ -125,7 +129,7 @@ global-route: cts $(STAMPS)/route
 	$(ORFS) $(RESULTS)/5_1_grt.odb
 	$(call MODES,$(RESULTS)/5_1_grt.odb,grt)
 
-route: global-route
+route: global-route $(STAMPS)/detail-route
 	$(ORFS) route
 
 final: route $(STAMPS)/finish

@@ -14,7 +14,11 @@
 #   AMC_ROUTE_OUT     the wiring of the routed nets, one Tcl list a line
 #   AMC_ROUTE_WINDOWS trunk nets to route through windows at their pins, one a line
 #   AMC_ROUTE_KEEP    nets that stay held even over changed cells or beside violations, one a line
-source [file join [file dirname [info script]] .. scripts flow_env.tcl]
+# The base flow's routing stage starts this session with the flow's settings already in its
+# environment; the ECO stage names them in AMC_VARS.
+if {[info exists ::env(AMC_VARS)]} {
+  source [file join [file dirname [info script]] .. scripts flow_env.tcl]
+}
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
@@ -38,38 +42,6 @@ foreach name [split [string trim [read $stream]] "\n"] {
 close $stream
 if {[dict size $route] == 0} {
   utl::error FLW 941 "ECO route: no net to route"
-}
-
-# PATCHES
-# The patches of a wire, each as its layer and its rectangle. A via moves the path to its other
-# layer. The path iterator that reads the segments and vias passes patches over.
-proc amc_via_layers {via} {
-  return [list [$via getBottomLayer] [$via getTopLayer]]
-}
-
-proc amc_wire_patches {decoder wire} {
-  set patches {}
-  $decoder begin $wire
-  while {1} {
-    set op [$decoder next]
-    switch $op {
-      0 - 1 { set layer [$decoder getLayer] }
-      4 { set last [$decoder getPoint] }
-      5 { set last [lrange [$decoder getPoint_ext] 0 1] }
-      6 - 7 {
-        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
-        lassign [amc_via_layers $via] bottom top
-        set layer [expr {$layer eq $bottom ? $top : $bottom}]
-      }
-      8 {
-        lassign [amc_wire_data $wire [$decoder getJunctionId] 4] x0 y0 x1 y1
-        lassign $last x y
-        lappend patches [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
-      }
-      12 { break }
-    }
-  }
-  return $patches
 }
 
 # The nets that the ECO session's global route covers; a held net without a guide stays held.
@@ -174,75 +146,33 @@ set released 0
 set shapes 0
 set low {Metal1 Metal2}
 set spot_layers {Metal1 Metal2 Metal3}
-set decoder [odb::new_dbWireDecoder]
-set path [odb::new_dbWirePath]
-set path_shape [odb::new_dbWirePathShape]
-set iterator [odb::new_dbWirePathItr]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $route [$net getName]]} {
     continue
   }
-  set wire [$net getWire]
-  set items {}
+  set items [amc_wire_items $net]
   set covers 0
-  if {$wire ne "NULL"} {
-    $iterator begin $wire
-    while {[$iterator getNextPath $path]} {
-      while {[$iterator getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        if {[$shape isVia]} {
-          set point [odb::dbWirePathShape_point_get $path_shape]
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          lappend items [list via $via [$point getX] [$point getY] $box]
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set layer [[$shape getTechLayer] getName]
-          lappend items [list rect [$shape getTechLayer] {*}$box]
-        }
-        if {!$covers && $layer in $low && [dict size $cells]} {
-          set covers [amc_covers cells {*}$box]
-        }
-        # Not while trunks route through windows: the windows' blockage would cut the released nets
-        # off from their pins (trunk-2's last trunk attempt: 253 violations against it).
-        if {!$covers && $layer in $spot_layers && [dict size $spots] && !$windowed} {
-          set covers [amc_covers spots {*}$box]
-        }
-      }
+  foreach item $items {
+    lassign $item kind - x0 y0 x1 y1 layer
+    if {$kind eq "patch"} {
+      continue
     }
-    foreach patch [amc_wire_patches $decoder $wire] {
-      lappend items [list rect {*}$patch]
+    if {!$covers && $layer in $low && [dict size $cells]} {
+      set covers [amc_covers cells $x0 $y0 $x1 $y1]
+    }
+    # Not while trunks route through windows: the windows' blockage would cut the released nets
+    # off from their pins (trunk-2's last trunk attempt: 253 violations against it).
+    if {!$covers && $layer in $spot_layers && [dict size $spots] && !$windowed} {
+      set covers [amc_covers spots $x0 $y0 $x1 $y1]
     }
   }
   if {$covers && [dict exists $guided_nets [$net getName]] && ![dict exists $keep [$net getName]]} {
-    odb::dbWire_destroy $wire
+    odb::dbWire_destroy [$net getWire]
     dict set route [$net getName] 1
     incr released
     continue
   }
-  if {[llength $items]} {
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach item $items {
-      if {[lindex $item 0] eq "via"} {
-        lassign $item - via x y box
-        set sbox [odb::dbSBox_create $swire $via $x $y NONE]
-        if {[list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] ne $box} {
-          utl::error FLW 942 "ECO route: via [$via getName] of [$net getName] moved in conversion"
-        }
-      } else {
-        odb::dbSBox_create $swire {*}[lrange $item 1 end] NONE
-      }
-      incr shapes
-    }
-    odb::dbWire_destroy $wire
-  }
-  $net setSpecial
-  foreach iterm [$net getITerms] {
-    $iterm setSpecial
-  }
+  incr shapes [amc_hold_net $net $items]
   incr held
 }
 utl::report "ECO route: $released nets over changed cells or beside violations routed again"
@@ -288,10 +218,81 @@ read_guides $guides
 # WINDOWS
 # Around the pins of each trunk named in AMC_ROUTE_WINDOWS, in their global routing cells and one
 # cell around, Metal1 to Metal3 are blocked except within 0.95 um of each such pin, so that the
-# router can leave Metal4 and Metal5 only to reach a pin (rule 1). Each cell's blocked area is cut
-# into bands between the windows' edges.
+# router can leave Metal4 and Metal5 only to reach a pin (rule 1). With AMC_ROUTE_WINDOW_SCOPE set
+# to die, the whole die is blocked so, which serves where no signal net is routed at all. Each
+# cell's blocked area is cut into bands between the windows' edges.
 proc amc_cell_index {value first pitch} {
   return [expr {($value - $first) / $pitch}]
+}
+
+# Two windows that overlap would let the router join their pins on Metal2 or Metal3 (a trunk's
+# buffer 1.3 um from a pin of the same net, joined by a 5 um Metal3 run). Such windows are cut back
+# on the side where their pins lie apart, to 0.1 um each side of the middle of the gap, but never
+# inside a pin, so that a wall stays between them.
+proc amc_separate_windows {pins windows} {
+  set wall 100
+  set bucket 20000
+  set buckets [dict create]
+  for {set index 0} {$index < [llength $windows]} {incr index} {
+    lassign [lindex $windows $index] x0 y0 x1 y1
+    for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket} {incr bx} {
+      for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket} {incr by} {
+        dict lappend buckets "$bx $by" $index
+      }
+    }
+  }
+  set pairs [dict create]
+  dict for {key members} $buckets {
+    foreach first $members {
+      foreach second $members {
+        if {$first < $second} {
+          dict set pairs "$first $second" 1
+        }
+      }
+    }
+  }
+  set cut 0
+  dict for {pair -} $pairs {
+    lassign $pair first second
+    lassign [lindex $windows $first] ax0 ay0 ax1 ay1
+    lassign [lindex $windows $second] bx0 by0 bx1 by1
+    if {$ax0 >= $bx1 || $bx0 >= $ax1 || $ay0 >= $by1 || $by0 >= $ay1} {
+      continue
+    }
+    lassign [lindex $pins $first] pa0 qa0 pa1 qa1
+    lassign [lindex $pins $second] pb0 qb0 pb1 qb1
+    set gap_x [expr {max($pb0 - $pa1, $pa0 - $pb1)}]
+    set gap_y [expr {max($qb0 - $qa1, $qa0 - $qb1)}]
+    if {$gap_x < 0 && $gap_y < 0} {
+      continue
+    }
+    if {$gap_x >= $gap_y} {
+      if {$pa1 <= $pb0} {
+        set middle [expr {($pa1 + $pb0) / 2}]
+        set ax1 [expr {min($ax1, max($pa1, $middle - $wall))}]
+        set bx0 [expr {max($bx0, min($pb0, $middle + $wall))}]
+      } else {
+        set middle [expr {($pb1 + $pa0) / 2}]
+        set bx1 [expr {min($bx1, max($pb1, $middle - $wall))}]
+        set ax0 [expr {max($ax0, min($pa0, $middle + $wall))}]
+      }
+    } else {
+      if {$qa1 <= $qb0} {
+        set middle [expr {($qa1 + $qb0) / 2}]
+        set ay1 [expr {min($ay1, max($qa1, $middle - $wall))}]
+        set by0 [expr {max($by0, min($qb0, $middle + $wall))}]
+      } else {
+        set middle [expr {($qb1 + $qa0) / 2}]
+        set by1 [expr {min($by1, max($qb1, $middle - $wall))}]
+        set ay0 [expr {max($ay0, min($qa0, $middle + $wall))}]
+      }
+    }
+    lset windows $first [list $ax0 $ay0 $ax1 $ay1]
+    lset windows $second [list $bx0 $by0 $bx1 $by1]
+    incr cut
+  }
+  utl::report "ECO route: $cut pairs of overlapping windows separated"
+  return $windows
 }
 
 if {[dict size $windows]} {
@@ -305,27 +306,40 @@ if {[dict size $windows]} {
   set first_y [lindex $grid_ys 0]
   set die [$block getDieArea]
   set grow 950
-  set openings [dict create]
-  set blocked [dict create]
+  set pins {}
+  set pin_windows {}
   dict for {name -} $windows {
     if {![dict exists $route $name]} {
       continue
     }
     foreach iterm [[$block findNet $name] getITerms] {
       set box [$iterm getBBox]
-      set window [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend pin_windows [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
         [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]]
-      lassign $window wx0 wy0 wx1 wy1
-      set cx0 [amc_cell_index $wx0 $first_x $pitch_x]
-      set cy0 [amc_cell_index $wy0 $first_y $pitch_y]
-      set cx1 [amc_cell_index $wx1 $first_x $pitch_x]
-      set cy1 [amc_cell_index $wy1 $first_y $pitch_y]
-      for {set cx [expr {$cx0 - 1}]} {$cx <= $cx1 + 1} {incr cx} {
-        for {set cy [expr {$cy0 - 1}]} {$cy <= $cy1 + 1} {incr cy} {
-          dict set blocked "$cx $cy" 1
-          if {$cx >= $cx0 && $cx <= $cx1 && $cy >= $cy0 && $cy <= $cy1} {
-            dict lappend openings "$cx $cy" $window
-          }
+    }
+  }
+  set pin_windows [amc_separate_windows $pins $pin_windows]
+  set openings [dict create]
+  set blocked [dict create]
+  if {[info exists ::env(AMC_ROUTE_WINDOW_SCOPE)] && $::env(AMC_ROUTE_WINDOW_SCOPE) eq "die"} {
+    for {set cx 0} {$cx < [llength $grid_xs]} {incr cx} {
+      for {set cy 0} {$cy < [llength $grid_ys]} {incr cy} {
+        dict set blocked "$cx $cy" 1
+      }
+    }
+  }
+  foreach window $pin_windows {
+    lassign $window wx0 wy0 wx1 wy1
+    set cx0 [amc_cell_index $wx0 $first_x $pitch_x]
+    set cy0 [amc_cell_index $wy0 $first_y $pitch_y]
+    set cx1 [amc_cell_index $wx1 $first_x $pitch_x]
+    set cy1 [amc_cell_index $wy1 $first_y $pitch_y]
+    for {set cx [expr {$cx0 - 1}]} {$cx <= $cx1 + 1} {incr cx} {
+      for {set cy [expr {$cy0 - 1}]} {$cy <= $cy1 + 1} {incr cy} {
+        dict set blocked "$cx $cy" 1
+        if {$cx >= $cx0 && $cx <= $cx1 && $cy >= $cy0 && $cy <= $cy1} {
+          dict lappend openings "$cx $cy" $window
         }
       }
     }
@@ -388,6 +402,7 @@ detailed_route {*}$route_args
 # The wires are written as the decoder reads them: paths and junctions with their layer, type and
 # rule, points with the junction number that later paths refer to, vias, and patch rectangles.
 # Vias that the router made go out with their shapes.
+set decoder [odb::new_dbWireDecoder]
 set out [open $::env(AMC_ROUTE_OUT) w]
 set made [dict create]
 dict for {name -} $route {

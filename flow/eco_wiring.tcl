@@ -64,8 +64,9 @@ proc amc_end_wire {encoder net sum} {
   }
 }
 
-# Writes the wiring that eco_route.tcl wrote out into the nets of this database.
-proc amc_copy_wiring {block file} {
+# Writes the wiring that eco_route.tcl wrote out into the nets of this database, or into those
+# named in the dict only.
+proc amc_copy_wiring {block file {only {}}} {
   set tech [ord::get_db_tech]
   set encoder [odb::new_dbWireEncoder]
   set stream [open $file]
@@ -73,16 +74,25 @@ proc amc_copy_wiring {block file} {
   close $stream
   set open 0
   set copied 0
+  set skip 0
   foreach line $lines {
     if {$line eq ""} {
       continue
     }
     set args [lrange $line 1 end]
+    if {[lindex $line 0] eq "net"} {
+      if {$open} {
+        amc_end_wire $encoder $net $length
+        set open 0
+      }
+      set skip [expr {[dict size $only] && ![dict exists $only [lindex $args 0]]}]
+    }
+    # A via that the router made is declared once, where first used, and may serve later nets.
+    if {$skip && [lindex $line 0] ne "blockvia"} {
+      continue
+    }
     switch [lindex $line 0] {
       net {
-        if {$open} {
-          amc_end_wire $encoder $net $length
-        }
         set length [lindex $args 1]
         set net [$block findNet [lindex $args 0]]
         if {$net eq "NULL"} {
@@ -148,6 +158,100 @@ proc amc_copy_wiring {block file} {
     amc_end_wire $encoder $net $length
   }
   return $copied
+}
+
+# HELD NETS
+# A net is held by turning it into a special net whose wires become fixed shapes: each segment and
+# patch a rectangle of a special wire, each via a special via at its point, so that the router sees
+# the exact shapes and keeps its spacing to them. The path iterator that reads segments and vias
+# passes patches over, so the decoder reads those.
+proc amc_via_layers {via} {
+  return [list [$via getBottomLayer] [$via getTopLayer]]
+}
+
+proc amc_wire_patches {wire} {
+  set decoder [odb::new_dbWireDecoder]
+  set patches {}
+  $decoder begin $wire
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      0 - 1 { set layer [$decoder getLayer] }
+      4 { set last [$decoder getPoint] }
+      5 { set last [lrange [$decoder getPoint_ext] 0 1] }
+      6 - 7 {
+        set via [expr {$op == 6 ? [$decoder getVia] : [$decoder getTechVia]}]
+        lassign [amc_via_layers $via] bottom top
+        set layer [expr {$layer eq $bottom ? $top : $bottom}]
+      }
+      8 {
+        lassign [amc_wire_data $wire [$decoder getJunctionId] 4] x0 y0 x1 y1
+        lassign $last x y
+        lappend patches [list $layer [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]]
+      }
+      12 { break }
+    }
+  }
+  return $patches
+}
+
+# A net's wire as items {kind object x0 y0 x1 y1 layer_name ?x y?}: kind rect or patch with its
+# layer, or via with the via and its point. A via's layer name is its bottom layer's.
+proc amc_wire_items {net} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set iterator [odb::new_dbWirePathItr]
+  set path [odb::new_dbWirePath]
+  set path_shape [odb::new_dbWirePathShape]
+  set items {}
+  $iterator begin $wire
+  while {[$iterator getNextPath $path]} {
+    while {[$iterator getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      if {[$shape isVia]} {
+        set point [odb::dbWirePathShape_point_get $path_shape]
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        lappend items [list via $via {*}$box [[$via getBottomLayer] getName] [$point getX] [$point getY]]
+      } else {
+        lappend items [list rect [$shape getTechLayer] {*}$box [[$shape getTechLayer] getName]]
+      }
+    }
+  }
+  foreach patch [amc_wire_patches $wire] {
+    lassign $patch layer x0 y0 x1 y1
+    lappend items [list patch $layer $x0 $y0 $x1 $y1 [$layer getName]]
+  }
+  return $items
+}
+
+# Holds a net with the items of its wire. Returns the number of fixed shapes.
+proc amc_hold_net {net items} {
+  if {[llength $items]} {
+    set swire [odb::dbSWire_create $net ROUTED]
+    foreach item $items {
+      lassign $item kind object x0 y0 x1 y1 layer x y
+      if {$kind eq "via"} {
+        set sbox [odb::dbSBox_create $swire $object $x $y NONE]
+        if {[list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] ne [list $x0 $y0 $x1 $y1]} {
+          utl::error FLW 942 "ECO route: via [$object getName] of [$net getName] moved in conversion"
+        }
+      } else {
+        odb::dbSBox_create $swire $object $x0 $y0 $x1 $y1 NONE
+      }
+    }
+    odb::dbWire_destroy [$net getWire]
+  }
+  $net setSpecial
+  foreach iterm [$net getITerms] {
+    $iterm setSpecial
+  }
+  return [llength $items]
 }
 
 # Each placed cell's master, location and orientation, against which a routing session finds the

@@ -1,5 +1,8 @@
 source $::env(AMC_FLOW)/rules.tcl
 
+# Timing repair at global routing may have moved trunk cells back beside a rail stack.
+source $::env(AMC_FLOW)/trunk_place.tcl
+
 # CROWDED CELLS
 # Cells that the flow inserts after detailed placement (antenna diodes, repair buffers, hold cells)
 # are put next to their pins by the tool that inserts them. The antenna repair after detailed

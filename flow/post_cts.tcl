@@ -270,5 +270,6 @@ amc_apply_clock_rule
 # REPAIR
 repair_timing_helper
 detailed_placement
+source $::env(AMC_FLOW)/trunk_place.tcl
 source $::env(AMC_FLOW)/supplies.tcl
 amc_clock_report $::env(REPORTS_DIR)/clock_branches.txt
