@@ -337,6 +337,8 @@ set grid [$block getGCellGrid]
 if {$grid ne "NULL" && [llength [$grid getGridX]] > 1} {
   lassign [$grid getGridX] first second
   set gcell [expr {$second - $first}]
+  set grid_xs [$grid getGridX]
+  set grid_ys [$grid getGridY]
 }
 
 proc pin_boxes {net} {
@@ -452,10 +454,17 @@ if {$routed == 0} {
 # RULE 1 CLOCK TRUNKS
 # Every trunk carries the double-width rule. Its guides show whether the global router held it to
 # Metal4 and Metal5, and its wires whether the detailed router did.
+# The last routing cell of a row or column takes the rest of the die, so it can be wider than the
+# grid's pitch (13.44 um at the east edge); a guide is judged by the cells it spans.
+proc cells_spanned {lines low high} {
+  return [expr {[lsearch -bisect -integer $lines [expr {$high - 1}]] - [lsearch -bisect -integer $lines $low] + 1}]
+}
+
 proc guide_ok {guide pins} {
-  global gcell
+  global gcell grid_xs grid_ys
   set box [$guide getBox]
-  if {$gcell == 0 || [$box dx] > $gcell || [$box dy] > $gcell} {
+  if {$gcell == 0 || [cells_spanned $grid_xs [$box xMin] [$box xMax]] > 1
+      || [cells_spanned $grid_ys [$box yMin] [$box yMax]] > 1} {
     return 0
   }
   foreach pin $pins {
@@ -481,6 +490,7 @@ if {!$tree} {
   set guided 0
   set guide_totals [dict create]
   set off_guides 0
+  set off_guides_wired 0
   set off_wires 0
   set off_both 0
   set worst 0
@@ -531,9 +541,14 @@ if {!$tree} {
     if {![llength $guides] && $any_guides && !$routed} {
       fail "rule 1: trunk $name has no guides in a globally routed database"
     }
+    # Guides judge a trunk only until it has wires. The trunks are routed through pin windows with
+    # Metal1 to Metal3 blocked, so a routed trunk may leave a guide on a lower layer for Metal4 and
+    # Metal5, and then its wires decide.
     if {$beyond} {
       incr off_guides
-      if {$off_guides <= 10} {
+      if {[dict exists $trunk_reach $net]} {
+        incr off_guides_wired
+      } elseif {$off_guides - $off_guides_wired <= 10} {
         fail "rule 1: trunk $name has $beyond guides off Metal4 and Metal5 beyond pin access"
       }
     }
@@ -554,8 +569,8 @@ if {!$tree} {
       }
     }
   }
-  if {$off_guides > 10} {
-    fail "rule 1: [expr {$off_guides - 10}] more trunk nets with guides off Metal4 and Metal5 beyond pin access"
+  if {$off_guides - $off_guides_wired > 10} {
+    fail "rule 1: [expr {$off_guides - $off_guides_wired - 10}] more trunk nets with guides off Metal4 and Metal5 beyond pin access"
   }
   if {$off_wires > 10} {
     fail "rule 1: [expr {$off_wires - 10}] more trunk nets leave Metal4 and Metal5 beyond pin access"
@@ -568,7 +583,8 @@ if {!$tree} {
   }
   if {$guided} {
     puts "rule 1: [dict size $trunks] trunk nets, $guided with guides ([join $line {, }])"
-    puts "rule 1: $off_guides trunk nets have guides off Metal4 and Metal5 beyond pin access"
+    puts "rule 1: $off_guides trunk nets have guides off Metal4 and Metal5 beyond pin access, $off_guides_wired of them\
+      routed, where the wires decide"
   } else {
     puts "rule 1: [dict size $trunks] trunk nets, no guides yet, global routing not checked"
   }
