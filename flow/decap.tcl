@@ -2,10 +2,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # MASTERS
-# Capacitance in fF per cell. The kit's Liberty gives none, so it is the gate area of the cell's
-# two devices (kit netlist) times the oxide capacitance of the kit's MOS model (toxo 2.2404 nm
-# nmos, 1.9704 nm pmos, so 15.41 and 17.53 fF/um2): decap_4 0.42 + 1.0 um2, decap_8 0.84 + 2.0 um2.
-set decap_cells {sg13g2_decap_8 48 sg13g2_decap_4 24}
+# Capacitance in aF per cell. The kit's Liberty gives none, so it is the small-signal capacitance of
+# the kit's netlist with its MOS models at 1.20 V, typical corner (scripts/decap_cap.sp). Gate area
+# times the models' oxide capacitance gives a third more (24 and 48 fF), since it leaves out poly
+# depletion and the depth of the inversion layer.
+set decap_cells {sg13g2_decap_8 35464 sg13g2_decap_4 17915}
 set decap_masters {}
 dict for {name capacitance} $decap_cells {
   set master [$db findMaster $name]
@@ -270,7 +271,7 @@ set line {}
 dict for {name count} $counts {
   lappend line "$count $name"
 }
-utl::report [format "Decap: %s, %.1f pF" [join $line {, }] [expr {$total / 1000.0}]]
+utl::report [format "Decap: %s, %.1f pF" [join $line {, }] [expr {$total / 1e6}]]
 
 # Spread by quarter of the core and by 100 um tile. Tiles count only where rows cover half their
 # area or more, so that tiles under the SRAMs do not set the minimum.
@@ -289,7 +290,7 @@ foreach decap $decaps {
 set line {}
 foreach quarter {southwest southeast northwest northeast} {
   dict incr quarters $quarter 0
-  lappend line [format "%s %.1f pF" $quarter [expr {[dict get $quarters $quarter] / 1000.0}]]
+  lappend line [format "%s %.1f pF" $quarter [expr {[dict get $quarters $quarter] / 1e6}]]
 }
 utl::report "Decap by quarter: [join $line {, }]"
 
@@ -311,8 +312,8 @@ dict for {key area} $row_area {
 }
 set values [lsort -integer $values]
 utl::report [format "Decap per 100 um tile: %d tiles with rows, min %.2f, median %.2f, max %.2f pF, %d without decap" \
-  [llength $values] [expr {[lindex $values 0] / 1000.0}] [expr {[lindex $values [expr {[llength $values] / 2}]] / 1000.0}] \
-  [expr {[lindex $values end] / 1000.0}] [llength [lsearch -all -exact $values 0]]]
+  [llength $values] [expr {[lindex $values 0] / 1e6}] [expr {[lindex $values [expr {[llength $values] / 2}]] / 1e6}] \
+  [expr {[lindex $values end] / 1e6}] [llength [lsearch -all -exact $values 0]]]
 if {[info exists free_before]} {
   utl::report [format "Decap: %.1f%% of the free sites kept" [expr {100.0 * $free_after / $free_before}]]
 }

@@ -85,5 +85,6 @@ for (rule, spacer), subjects in sorted(spacers.items()):
 if args.pairs or len(pairs) <= 40:
     for (rule, pair), count in sorted(pairs.items()):
         print(f"  {rule} at {pair}: {count}")
-for rule, count in sorted(unplaced.items()):
-    print(f"  {rule} away from any spacer boundary: {count}")
+if args.boundaries:
+    for rule, count in sorted(unplaced.items()):
+        print(f"  {rule} away from any spacer boundary: {count}")
