@@ -78,7 +78,7 @@ export SLEW_MARGIN            = 20
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL  = $(AMC_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(AMC_FLOW)/padding.tcl
-export PRE_DETAIL_ROUTE_TCL  = $(AMC_FLOW)/trunk_route.tcl
+export PRE_DETAIL_ROUTE_TCL  = $(AMC_FLOW)/pre_route.tcl
 export POST_DETAIL_ROUTE_TCL = $(AMC_FLOW)/trunk_restore.tcl
 
 # The router's last iterations only circle round a few shorts at SRAM pins under a rail's via
@@ -87,8 +87,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # FINISHING
-# Decap cells break the kit's Metal1 spacing rule beside some cells, so rows are filled with
-# filler cells alone. The GDS carries no metal fill, which the chip adds.
+# Decaps are placed before detailed routing (decap.tcl), and the rest of each row is filled with
+# filler cells. The GDS carries no metal fill, which the chip adds.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export USE_FILL   = 0
 export PRE_FINAL_REPORT_TCL = $(AMC_FLOW)/extraction.tcl

@@ -1,4 +1,3 @@
-source $::env(AMC_FLOW)/rules.tcl
 source $::env(AMC_FLOW)/eco_wiring.tcl
 
 # RULE 1 TRUNKS FIRST
