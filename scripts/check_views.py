@@ -280,9 +280,14 @@ def read_netlist(path):
 
 
 def check_netlists(views, facts, final_net):
-    expected = {master: count for master, (count, signals) in facts["masters"].items() if signals}
-    physical = {master for master, (count, signals) in facts["masters"].items() if not signals}
+    logical = {master: count for master, (count, signals) in facts["masters"].items() if signals}
+    decaps = {master: count for master, (count, signals) in facts["masters"].items()
+              if not signals and master.startswith("sg13g2_decap_")}
     for name, supplies in (("amc.v", False), ("amc_pg.v", True)):
+        # The netlist with supplies keeps the decaps for the chip's LVS.
+        expected = {**logical, **decaps} if supplies else logical
+        physical = {master for master, (count, signals) in facts["masters"].items()
+                    if not signals and master not in expected}
         ports, counts = read_netlist(os.path.join(views, name))
         if not ports:
             fail(f"{name} has no module amc")

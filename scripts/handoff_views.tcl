@@ -7,8 +7,10 @@ set work $::env(AMC_HANDOFF_WORK)
 
 # NETLISTS
 # Physical-only cells are the masters without a signal pin (fill and decap cells). Antenna diodes
-# and ties have a signal pin and stay.
+# and ties have a signal pin and stay. The netlist with supplies keeps the decaps, which hold
+# transistors between the supplies, so that it serves the chip's LVS.
 set physical {}
+set fillers {}
 foreach lib [[ord::get_db] getLibs] {
   foreach master [$lib getMasters] {
     set signals 0
@@ -19,11 +21,14 @@ foreach lib [[ord::get_db] getLibs] {
     }
     if {!$signals} {
       lappend physical [$master getName]
+      if {![string match sg13g2_decap_* [$master getName]]} {
+        lappend fillers [$master getName]
+      }
     }
   }
 }
 write_verilog -remove_cells $physical $out/amc.v
-write_verilog -include_pwr_gnd -remove_cells $physical $out/amc_pg.v
+write_verilog -include_pwr_gnd -remove_cells $fillers $out/amc_pg.v
 
 # ABSTRACT
 # Only the pins are taken from the written abstract. The obstructions are redrawn from the layout
