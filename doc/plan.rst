@@ -224,8 +224,11 @@ port or a gate, down to the sinks that it reaches through buffers) with its sink
   above it less.
 
 The edits after the tree run in this order: net splits, register moves (only onto a leaf net with a free load), leaf moves,
-skew balancing, SRAM taps (timed to the capture flops as balanced), then the trunk rule and timing repair. The report is
-written last.
+skew balancing, SRAM taps (timed to the capture flops as balanced), then the trunk rule, timing repair and the trunk cells'
+clearance from the rail via stacks (see Rule 1). The report is written last. The balancing works on placement parasitics and is
+not done again on the routed trunks: with the trunks held, no trunk buffer can be resized or moved without routing its trunk
+again, and the skew left after routing lies within the leaf nets of the larger branches (route-8), which route with the signal
+nets.
 
 The targets follow from the floorplan. The farthest register lies about 2.4 mm along the core and 0.6 mm across it from the
 ``core_clk`` pin, which is six trunk stages of 500 um. A ``sg13g2_buf_16`` stage with that wire takes about 0.12 ns at the slow
@@ -333,8 +336,10 @@ The check judges rule 1 only when the database contains a clock tree:
 
 - Every trunk must carry ``amc_clock``.
 - Global-route guides show whether the global router kept the trunk on Metal4 and Metal5. The check lists the guides of each trunk
-  by layer. A guide on another layer is pin access when it spans at most one routing cell (7.2 um) each way and touches a pin of
-  the net, and any other such guide fails.
+  by layer. A guide on another layer is pin access when it spans at most one routing cell each way (7.2 um, and 13.44 um in the
+  east column, which takes the rest of the die) and touches a pin of the net. Any other such guide fails while the trunk has no
+  wires. Once it has wires, those decide and the guide is only counted, since the trunks route through windows that block the
+  lower layers whatever the guides say.
 - Wires show whether the detailed router kept it there. Every shape of the trunk on another layer (wire segment, via enclosure or
   patch) must lie within 1 um of a pin of the net. The check reports how far each trunk reaches past its pins.
 
@@ -344,12 +349,31 @@ a register clock pin for a leaf and routes it on the signal layers, although it 
 moves every register off the trunk nets, and dummy loads no longer count (see Clock tree). On the global route of run route-2,
 all but 19 of 479 trunks have guides only on Metal4 and Metal5 beyond their pins.
 
-The detailed router still leaves Metal4 and Metal5 on most trunks (route-6: 343 of 495, route-8: 337). Every pin's guide
-holds Metal1 to Metal3 in the pin's routing cell, and where two pins of a trunk share a cell or lie in neighbouring ones the
-router joins them there on Metal2 or Metal3 (run trunk-1). The router has no layer bound of its own for clock nets. With
-``make ... ECO_TRUNKS=1`` the ECO stage's first pass routes the trunks that break the rule again in a routing call of their
-own, with Metal1 to Metal3 blocked in their pins' routing cells and one cell around, except within 0.95 um of each of their
-pins. The call then works through the router's violations one at a time (run eco-7):
+Routed among the signal nets, the detailed router left Metal4 and Metal5 on most trunks (route-6: 343 of 495, route-8:
+337). Every pin's guide holds Metal1 to Metal3 in the pin's routing cell, and where two pins of a trunk share a cell or lie in
+neighbouring ones the router joined them there on Metal2 or Metal3 (run trunk-1). The router has no layer bound of its own for
+clock nets. Release 1.0 kept that routing. An ECO routing call for the failing trunks through pin windows took them to 70
+(run trunk-2), and what was left were trunk pins beside a rail via stack and detours off the guides. The flow therefore routes
+the trunks before anything else, at the cause:
+
+- After the tree, and again after global routing's repairs, every cell that drives or receives a trunk net is moved along its
+  row until its trunk pins, widened by 1 um across the row and 2 um along it, touch no Metal2 to Metal4 shape of a rail via
+  stack. The cell is held while the rest is legalized, in up to three rounds (``flow/trunk_place.tcl``). A stack's Metal4 pad
+  is 2.4 um wide, and a trunk's Metal4 at double width and spacing needs about 0.6 um from it, so a pin beside a stack had no
+  way up.
+- Before detailed routing the trunks are routed alone, in a session of their own (``flow/trunk_route.tcl`` with
+  ``flow/eco_route.tcl``). Every other net is held there without shapes, and Metal1 to Metal3 are blocked over the whole die
+  except a window 0.95 um around each trunk pin. Where two windows would meet, both are cut back to 0.1 um each side of the
+  middle of the gap, and never into a pin, so two pins close together are joined by a short Metal4 jog and not on a lower
+  layer. A trunk that a violation names, or that still reaches more than 1 um past its pins, is routed again with only its own
+  windows open and the other trunks held, up to three attempts. A trunk still in a violation after the last attempt would be
+  left to the signal routing.
+- The trunks are then held as fixed shapes while the signal nets route around them, and become ordinary wires again with their
+  guides once detailed routing ends (``flow/trunk_restore.tcl``).
+
+The ECO stage keeps its own trunk call for any trunk that its changes take off Metal4 and Metal5 (``ECO_TRUNKS``, on by
+default, first pass only). It routes such trunks again with windows in their pins' routing cells and one cell around, and
+works through the router's violations as follows (run eco-7):
 
 - a violation that names a net that is not held routes that net again, without windows;
 - one that names only trunks of the call (against the supply, the reserved tracks' blockage or another trunk) routes those
@@ -358,16 +382,6 @@ pins. The call then works through the router's violations one at a time (run eco
   next call routes first;
 - a violation against the windows' blockage itself exists only in the routing session and is not counted;
 - a trunk that the call's last attempt leaves in a violation is no longer held, and later calls route it without windows.
-
-Before these rules the call held every trunk after its first attempt, so a trunk's short with a supply rail stack or its
-spacing to a reserved track was never routed again, and the router, which checks only around the nets it routes, did not
-report it again (eco-6: three Metal4 shorts with the supply, five Metal5 spacings); and a first fix let the violations between
-trunks and signal nets wait past the end of the call (eco-7: 157 violations at sign-off). With the reserved Metal5 tracks
-blocked at their normal width the router keeps the rule's spacing to them; a wider blockage, tried in route-7, took most
-Metal5 tracks beside the reserved ones from the trunks (300 of 337 failed) and is gone. On route-8's base the fixed call
-took rule 1 from 337 to 70 trunks, and both ECO passes' database passed routing, antenna, electrical, clocks and slack at
-sign-off, at 0.12 ns more register skew (run trunk-2). The call is on by default since then (``ECO_TRUNKS=0`` leaves it
-out); release 1.0 was built without it.
 
 Rule 2: padding
 ---------------
