@@ -69,7 +69,7 @@ $(STAMPS)/route: $(addprefix $(INPUTS)/flow/,route.tcl padding.tcl trunk_place.t
 	rm -f $(RESULTS)/5_1_grt.odb
 	touch $@
 
-$(STAMPS)/detail-route: $(addprefix $(INPUTS)/flow/,pre_route.tcl decap.tcl trunk_route.tcl trunk_restore.tcl eco_route.tcl eco_wiring.tcl)
+$(STAMPS)/detail-route: $(addprefix $(INPUTS)/flow/,pre_route.tcl decap.tcl trunk_route.tcl signal_route.tcl trunk_restore.tcl eco_route.tcl eco_wiring.tcl)
 	rm -f $(RESULTS)/5_2_route.odb
 	touch $@
 

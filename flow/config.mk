@@ -79,7 +79,6 @@ export SLEW_MARGIN            = 20
 export PRE_GLOBAL_ROUTE_TCL  = $(AMC_FLOW)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(AMC_FLOW)/padding.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(AMC_FLOW)/pre_route.tcl
-export POST_DETAIL_ROUTE_TCL = $(AMC_FLOW)/trunk_restore.tcl
 
 # The router's last iterations only circle round a few shorts at SRAM pins under a rail's via
 # stack, so detailed routing stops after 20 iterations and two antenna rounds (run route-2).

@@ -1,5 +1,3 @@
-source $::env(AMC_FLOW)/eco_wiring.tcl
-
 # RULE 1 TRUNKS FIRST
 # Routed among the signal nets, the detailed router joined trunk pins that share or neighbour a
 # global routing cell on Metal2 or Metal3 (trunk-1), since every pin's guide there holds the lower
