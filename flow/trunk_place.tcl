@@ -54,10 +54,10 @@ proc amc_stack_hits {x0 y0 x1 y1} {
   return $hits
 }
 
-# The shift in x that takes a cell's trunk pins clear of every stack, or "" if none within reach.
-# The pins are taken together, since a cell whose pins lie on both sides of a stack must move
-# wholly to one side.
-proc amc_clear_shift {pins} {
+# The shifts in x that take a cell's trunk pins clear of every stack, the shorter first: {0} where
+# they are clear already, none where no shift within reach clears them. The pins are taken together,
+# since a cell whose pins lie on both sides of a stack must move wholly to one side.
+proc amc_clear_shifts {pins} {
   upvar #0 amc_clearance_x clearance_x amc_clearance_y clearance_y
   if {![llength $pins]} {
     return 0
@@ -66,16 +66,17 @@ proc amc_clear_shift {pins} {
   set y0 [tcl::mathfunc::min {*}[lmap pin $pins {lindex $pin 1}]]
   set x1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 2}]]
   set y1 [tcl::mathfunc::max {*}[lmap pin $pins {lindex $pin 3}]]
-  set best ""
+  set found {}
   foreach direction {-1 1} {
     set shift 0
     for {set step 0} {$step < 4} {incr step} {
       set hits [amc_stack_hits [expr {$x0 + $shift - $clearance_x}] [expr {$y0 - $clearance_y}] \
         [expr {$x1 + $shift + $clearance_x}] [expr {$y1 + $clearance_y}]]
       if {![llength $hits]} {
-        if {$best eq "" || abs($shift) < abs($best)} {
-          set best $shift
+        if {$shift == 0} {
+          return 0
         }
+        lappend found $shift
         break
       }
       set edges [lmap hit $hits {lindex $hit [expr {$direction < 0 ? 0 : 2}]}]
@@ -86,7 +87,7 @@ proc amc_clear_shift {pins} {
       }
     }
   }
-  return $best
+  return [lsort -command {apply {{a b} {expr {abs($a) - abs($b)}}}} $found]
 }
 
 proc amc_trunk_pins {inst trunks} {
@@ -121,24 +122,43 @@ dict for {net -} $trunks {
 # each other are not all fixed, so a cell that the legalizer puts back beside a stack is moved again
 # in the next round.
 set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set core [$block getCoreArea]
+set spans [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
 set moved [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   set stuck [dict create]
   set moves {}
   dict for {inst -} $cells {
-    set shift [amc_clear_shift [amc_trunk_pins $inst $trunks]]
-    if {$shift eq ""} {
+    set shifts [amc_clear_shifts [amc_trunk_pins $inst $trunks]]
+    if {$shifts eq "0"} {
+      continue
+    }
+    if {![llength $shifts]} {
       dict set stuck [$inst getName] "no position clear of the stacks within four shifts"
       continue
     }
-    if {$shift == 0} {
-      continue
-    }
-    set shift [expr {$shift > 0 ? ($shift + $site - 1) / $site * $site : -((-$shift + $site - 1) / $site * $site)}]
+    # A clear position must lie inside a row, which the SRAM halos cut short (a cell fixed past a
+    # row's end failed the filler stage's placement check).
     set box [$inst getBBox]
-    if {[$box xMin] + $shift < [$core xMin] || [$box xMax] + $shift > [$core xMax]} {
-      dict set stuck [$inst getName] "the clear position lies outside the core"
+    set shift ""
+    foreach candidate $shifts {
+      set candidate [expr {$candidate > 0 ? ($candidate + $site - 1) / $site * $site \
+        : -((-$candidate + $site - 1) / $site * $site)}]
+      foreach span [expr {[dict exists $spans [$box yMin]] ? [dict get $spans [$box yMin]] : {}}] {
+        if {[$box xMin] + $candidate >= [lindex $span 0] && [$box xMax] + $candidate <= [lindex $span 1]} {
+          set shift $candidate
+          break
+        }
+      }
+      if {$shift ne ""} {
+        break
+      }
+    }
+    if {$shift eq ""} {
+      dict set stuck [$inst getName] "every clear position lies outside its row"
       continue
     }
     lassign [$inst getLocation] x y
@@ -186,7 +206,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # CHECK
 set near {}
 dict for {inst -} $cells {
-  if {[amc_clear_shift [amc_trunk_pins $inst $trunks]] ne "0"} {
+  if {[amc_clear_shifts [amc_trunk_pins $inst $trunks]] ne "0"} {
     lappend near [$inst getName]
   }
 }
@@ -196,3 +216,6 @@ foreach name $near {
   set reason [expr {[dict exists $stuck $name] ? [dict get $stuck $name] : "put back beside a stack by legalization"}]
   utl::report "  $name: $reason"
 }
+
+# Every cell must stand in a row; the placer's check stops the stage otherwise.
+check_placement
