@@ -155,6 +155,78 @@ set masters [amc_masters $block]
 source $::env(AMC_FLOW)/route.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock [join $::amc_clock_layers -]
 
+# FAR REGISTERS
+# Timing repair at global routing clones registers next to their loads, on the original's leaf
+# net, so a clone can stand far from its leaf buffer (route-10: a lane flop 860 um away, 154 ps of
+# clock slew at the typical corner against 150). A register more than 100 um from its leaf buffer
+# moves to the nearest leaf net of the same branch with a free load whose buffer is nearer. Leaf
+# nets that clock an SRAM keep their loads.
+source $::env(AMC_FLOW)/clock_report.tcl
+set far_limit [ord::microns_to_dbu 100]
+set fanout_limit 8
+set registers [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict set registers [sta::sta_to_db_pin $pin] 1
+}
+set trunk_nets [dict create]
+foreach net [amc_clock_trunks] {
+  dict set trunk_nets $net 1
+}
+set leaves [dict create]
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || [dict exists $trunk_nets $net]
+      || [[[$driver getInst] getMaster] findMTerm X] eq "NULL"} {
+    continue
+  }
+  set macro 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set macro 1
+    }
+  }
+  if {!$macro} {
+    dict lappend leaves [lindex [amc_clock_source $driver] 0] $net
+  }
+}
+set rehung 0
+dict for {branch nets} $leaves {
+  foreach net $nets {
+    lassign [[$net getFirstOutput] getAvgXY] found driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![dict exists $registers $iterm]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+      if {$distance <= $far_limit} {
+        continue
+      }
+      set best ""
+      set best_distance $distance
+      foreach leaf $nets {
+        if {$leaf eq $net || [llength [$leaf getITerms]] > $fanout_limit} {
+          continue
+        }
+        lassign [[$leaf getFirstOutput] getAvgXY] found leaf_x leaf_y
+        set leaf_distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+        if {$leaf_distance < $best_distance} {
+          set best $leaf
+          set best_distance $leaf_distance
+        }
+      }
+      if {$best ne ""} {
+        $iterm disconnect
+        $iterm connect $best
+        incr rehung
+        utl::report [format "ECO: %s moved from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
+          [$net getName] [ord::dbu_to_microns $distance] [$best getName] [ord::dbu_to_microns $best_distance]]
+      }
+    }
+  }
+}
+utl::report "ECO: $rehung registers far from their leaf buffer moved to a nearer leaf net"
+
 # A buffer beside each driver named takes over its net. Drivers on macros are left out.
 proc amc_buffer_drivers {block pins} {
   set count 0
