@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed before design work by working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix taken into the plan or the interface, and the test or run that covers it. A second pass over the plan added
-the findings R1 to R6, and a review of the rebuilt clock tree the findings C1 to C8. Where a cover is still open, the row says
+the findings R1 to R6, a review of the rebuilt clock tree the findings C1 to C8, and the open findings of release 1.0 the
+rows D21, P1 and P2. Where a cover is still open, the row says
 so and the item is listed in ``signoff/pending`` or ``tb/pending``.
 
 .. list-table::
@@ -207,6 +208,21 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - minor
      - It is the read side's release flag (``u_ingress.read_live``), synchronized and bounded with the pointers.
      - Sign-off crossings (every crossing listed and of its scheme) and constrained (no unconstrained crossing).
+   * - P1
+     - Trunks routed among the signal nets leave Metal4 and Metal5 wherever two of their pins share or neighbour a routing
+       cell, and a trunk pin beside a rail via stack has no way up to Metal4 at double spacing (route-8: 337 of 495 trunks;
+       trunk-2, with an ECO call for the failing trunks: 70).
+     - serious
+     - Trunk cells move clear of the stacks after the tree; the trunks are routed first and alone, with Metal1 to Metal3
+       blocked over the die except separated windows at their pins, and held while the signal nets route.
+     - Trunk session counts (trunk-3, route-9); ``check_rules.tcl`` on the base and the final database of route-10.
+   * - P2
+     - A block of 83 mW at 137 MHz carried no decoupling capacitance, on a stated Metal1 spacing fault of decap cells that no
+       run had shown.
+     - moderate
+     - Every kit cell abutted to both decap cells passed the kit's DRC deck; decaps are placed before detailed routing in at
+       most half of every row gap, outside halos, blockages and rule 2 sites.
+     - Run decap-1 (pairs and windows); sign-off drc and lvs on route-10.
 
 Each threshold write must reach only its own order. The bench run ``test=thresholds`` writes one order's threshold at its default
 and the other five to zero, then sends a block whose second-nearest order is that one, for every order.

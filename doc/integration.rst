@@ -6,7 +6,8 @@ Fretwork-AMC integration notes
 sends decisions from its east edge, runs on two asynchronous clocks, and takes a single 1.20 V supply on TopMetal1. The
 behaviour at the ports is given in the Fretwork-AMC interface specification and is not repeated here.
 
-Figures taken from the routed database are those of run route-8 (release 1.0) and its sign-off run signoff-8, except where a table or
+Figures taken from the routed database are those of run route-10 (the release 1.1 candidate, built at commit 0ffd27a) and its
+sign-off run signoff-10, except where a table or
 sentence names route-1 (the pin map, the straps and the pins' antenna state, which were not read again). Pin and strap
 positions must be
 taken from ``amc.lef`` of the hand-off, never from this note. Figures that rest on the typical-only power analysis, and so on
@@ -88,23 +89,23 @@ Clocks
    * - Clock
      - Period
      - Pin
-     - Insertion delay to the registers, slow corner (route-8)
+     - Insertion delay to the registers, slow corner (route-10)
      - Reaches
    * - ``eq_clk``
      - 8.928 ns (112 MHz)
      - west edge, Metal5
-     - 1.26 to 1.33 ns (mean 1.23 ns extracted)
+     - 1.28 to 1.36 ns (mean 1.25 ns extracted)
      - stream input, FIFO write side, scan chain 0
    * - ``core_clk``
      - 7.30 ns (137 MHz)
      - east edge, Metal5
-     - 2.12 to 2.66 ns (mean 2.13 ns extracted)
+     - 2.10 to 2.53 ns (mean 2.11 ns extracted)
      - everything else, including the result port and scan chains 1 to 11
 
 The ranges are the registers' clock arrivals on the final database with the sign-off extraction (``make clock-final``,
 ``clock_branches.txt`` of the hand-off; at the tree stage, with placement parasitics, 2.22 to 2.50 and 1.26 to 1.31 ns);
-the means are the sign-off command's mean register arrival (signoff-8), which is also 1.36 and 0.78 ns at the typical corner
-and 0.91 and 0.52 ns at the fast corner. The clocks are asynchronous to each other,
+the means are the sign-off command's mean register arrival (signoff-10), which is also 1.35 and 0.79 ns at the typical corner
+and 0.91 and 0.53 ns at the fast corner. The clocks are asynchronous to each other,
 and the chip must not assume any phase relation between them. The only crossing inside the block is the ingress FIFO (Gray
 pointers through two-flop synchronizers, the FIFO words read as held data), bounded at 7.3 ns. No chip path may run between
 logic on one clock and a block port of the other.
@@ -151,7 +152,7 @@ run at 40 ns (25 MHz). ``scan_mode`` opens every clock gate through its test ena
 test the reset pins act directly on the next clock edge. The shift simulation holds both resets high, and the chip should do the
 same while it shifts.
 
-.. list-table:: Scan chains of route-8
+.. list-table:: Scan chains of route-10
    :header-rows: 1
 
    * - Chain
@@ -167,7 +168,7 @@ same while it shifts.
      - 667 to 669 each
      - ``scan_in[1..11]``, ``scan_out[1..11]``, east edge
 
-Every flop of the block is a scan flop (7,919 in route-8). The chains are stitched by location after placement, so their lengths
+Every flop of the block is a scan flop (7,919 in route-10). The chains are stitched by location after placement, so their lengths
 move a little with every build. No chain mixes clocks or ends on a synchronizer's first stage, and each holds at most 700 flops.
 ``scan_en`` and ``scan_mode`` reach both domains and are timed against both clocks in ``shift``.
 
@@ -271,16 +272,16 @@ pins are the vertical TopMetal1 straps, which run the full core height (y = 11.1
 The chip must connect every strap, normally through TopVia2 from a horizontal TopMetal2 grid. The block's own static analysis fed
 every TopMetal1 strap as a source, so a strap left unconnected invalidates the block's figures below.
 
-IR drop. The block's limit is 3% of the supply on each rail, counted from its TopMetal1 pins to the cells. It uses 0.10%
-(1.22 mV) worst case (signoff-8, estimate, typical corner only). The chip's drop from its supply to the straps and along them adds
+IR drop. The block's limit is 3% of the supply on each rail, counted from its TopMetal1 pins to the cells. It uses 0.14%
+(1.69 mV) worst case (signoff-10, estimate, typical corner only). The chip's drop from its supply to the straps and along them adds
 to this, and the chip's own limit must cover the sum.
 
-Current. The busy window of the workload draws 83.27 mW (signoff-8, estimate), about 69 mA per rail at 1.20 V, or about
+Current. The busy window of the workload draws 83.21 mW (signoff-10, estimate), about 69 mA per rail at 1.20 V, or about
 2.2 mA a strap if the 32 straps share it evenly. The technology LEF allows 15 mA per um of TopMetal1 width, which is 45 mA
-for a 3.0 um strap. Inside the block the worst current density is 24.1% of the LEF limit on Metal1 and 3.6% on Via1 to Via3
-(``check_current.py`` on signoff-8, estimate). TopMetal1 itself carried no current in that analysis, because its straps were
+for a 3.0 um strap. Inside the block the worst current density is 23.2% of the LEF limit on Metal1 and 3.6% on Via1 to Via3
+(``check_current.py`` on signoff-10, estimate). TopMetal1 itself carried no current in that analysis, because its straps were
 the feed points, so the chip's analysis must cover the straps and the vias onto them. Only static current was analysed. With
-the stream idle and both clocks running, the standard cells draw 9.14 mW (route-8, estimate), 11.2% of their busy power.
+the stream idle and both clocks running, the standard cells draw 9.15 mW (route-10, estimate), 11.2% of their busy power.
 
 Routing over the block
 ======================
@@ -292,15 +293,43 @@ Routing over the block
   Metal5 wire on each, across the full width. A wider wire would break the spacing to the block's own shapes.
 - TopMetal1 carries the supply straps. Metal1 to Metal4 and the other Metal5 tracks are the block's.
 
-The rule check on route-8 found no Metal5 shape on or beside a reserved track, with wires, vias and all 123,585 router
+The rule check on route-10 found no Metal5 shape on or beside a reserved track, with wires, vias and all 124,751 router
 patches read, and the hand-off LEF keeps all 736 bands open.
+
+Decoupling capacitance
+======================
+
+The rows carry decap cells (``sg13g2_decap_8`` and ``sg13g2_decap_4``) in the gaps left by placement, and filler cells
+elsewhere. They are placed before detailed routing, outside the SRAM halos and the pin-edge blockages and never in the free
+site beside a cell with five or more signal pins, and every gap keeps at least half its free sites for later repairs. In the
+release build that is 18,430 cells and 580 pF between VDD and VSS:
+
+.. list-table:: Decap by quarter of the core
+   :header-rows: 1
+
+   * - Southwest
+     - Southeast
+     - Northwest
+     - Northeast
+   * - 147.5 pF
+     - 149.9 pF
+     - 136.9 pF
+     - 145.7 pF
+
+Of the 234 tiles of 100 x 100 um that hold rows, the median carries 2.1 pF and the largest 14.4 pF. The 22 tiles without decap
+lie along the SRAM pin edges, where the blockage takes half the rows and placement has packed the rest. A cell's capacitance is
+the kit's netlist simulated at 1.20 V and the typical corner (17.9 and 35.5 fF), since the kit's Liberty gives none. The
+intrinsic capacitance of the logic cells is not included, and no dynamic drop analysis was run, so whether 580 pF is enough
+against the switched charge of the busy window (about 0.4 nC a cycle at 83 mW) has not been shown. The decap cells hold
+transistors, so ``amc_pg.v`` keeps them for the chip's LVS, while ``amc.v`` leaves them out. No kit cell breaks a rule beside
+a decap cell (run decap-1).
 
 Metal fill and density
 ======================
 
-The block is delivered without metal fill. Its rows hold filler cells only, without decap cells, because decap cells break the
-kit's Metal1 spacing rule beside some cells. The kit's DRC deck finds the GDS clean (signoff-8), but the density rules were not
-run at block level and the block's layer densities have not been measured.
+The block is delivered without metal fill. Its rows hold decap cells where placement left room and filler cells elsewhere (see
+Decoupling capacitance). The kit's DRC deck finds the GDS clean (signoff-10), but the density rules were not run at block level
+and the block's layer densities have not been measured.
 
 The chip must add fill over the block's area on Metal1 to Metal5, TopMetal1 and TopMetal2, to meet the density rules of the
 SG13G2 Layout Rules (sections 5.16 to 5.18 for Metal1 to Metal5, including the 800 x 800 um window rules, section 5.22 for
@@ -310,7 +339,7 @@ block's timing was closed without fill, so the chip must extract and time the bl
 Antennas at the pins
 ====================
 
-Inside the block, the router's check and the sign-off antenna check pass (signoff-8). Those checks see only the block's own
+Inside the block, the router's check and the sign-off antenna check pass (signoff-10). Those checks see only the block's own
 wires. A chip wire that ends on an input pin adds its area to the gate behind that pin, which is small:
 
 .. list-table:: What the pins present in route-1
@@ -369,28 +398,29 @@ Hand-off views
 
 The kit has SRAM views at 1.32 V only for −55 °C, so the fast corner pairs those with the −40 °C cell library. The block's
 constraints in the repository take the mean clock arrival from a helper of the sign-off tool, so the hand-off copies must carry
-that arrival as plain numbers to be read outside this flow. The views of route-8
-were built and read back (``make handoff-check``): the LEF keeps every reserved Metal5 band open and its 136 pins match the
-database, and the 352 arc values of each Liberty abstract (slow, typical, fast) agree with the block's own timing within 6 ps
-(the check's tolerance is 20 ps or 5%). Each Liberty abstract is written in a session that loads only its own corner.
-The database passes sign-off; the views carry the two open items below.
+that arrival as plain numbers to be read outside this flow. The views of route-10
+were built and read back (``make handoff-check``) with 0 failures: the LEF keeps every reserved Metal5 band open and its 136
+pins match the database, ``amc_pg.v`` holds the 18,430 decap cells besides the 86,349 cells of ``amc.v``, and the arc values
+of each Liberty abstract (slow, typical, fast) agree with the block's own timing within the check's tolerance (20 ps or 5%).
+Each Liberty abstract is written in a session that loads only its own corner.
 
 Open items
 ==========
 
-The sign-off command passes on route-8's database (run signoff-8: SIGNOFF PASS, 29 checks; base flow and ECO stage at
-commit 43b5a00, built in one piece from a clean checkout; release 1.0). Setup and hold are met in both modes at every corner
-(+0.107 ns and +0.031 ns), every slew, capacitance and fanout limit is met, LVS, DRC (without density), antenna and routing
-pass, and parasitics are complete. Two of the project's own targets are open and listed in ``signoff/pending``:
+The release 1.1 candidate (run route-10, commit 0ffd27a, built in one piece from a clean checkout) passes every sign-off
+check but one, so it is not signed off, and these views are those of an unreleased build. Setup and hold are met in both
+modes at every corner (+0.052 ns and +0.031 ns), every slew, capacitance and fanout limit is met, LVS, DRC (without
+density), antenna and routing pass, and parasitics are complete. All three manufacturability rules are clean, rule 1 among
+them (0 of 495 trunks off Metal4 and Metal5). Open, and listed in ``signoff/pending``:
 
-- Rule 1 (clock trunks on Metal4 and Metal5) fails on 337 of 495 trunk nets, which the detailed router joins on Metal2 or
-  Metal3 between pins in neighbouring routing cells. Rules 2 and 3 pass.
-- Clock skew between ``core_clk`` registers is 0.543 ns on the final database with the sign-off extraction (0.280 ns at the
-  tree stage) against the plan's 0.3 ns. Port registers, which set the chip's budgets, spread by at most 0.23 ns in
-  ``func`` (signoff-8).
+- One register clock pin has 154.24 ps of slew at the typical corner against 150 ps
+  (``u_score.lane[1].u_lane.gain[0][8]``, 860 um from its leaf buffer). The ECO stage on main moves such registers to a
+  nearer leaf net; the next one-piece build carries it.
+- Clock skew between ``core_clk`` registers is 0.423 ns on the final database with the sign-off extraction (0.280 ns at the
+  tree stage) against the plan's 0.3 ns. Port registers, which set the chip's budgets, spread by at most 0.24 ns in
+  ``func`` (signoff-10).
 
-Later commits fix the ECO stage's routing call for the failing trunks and turn it on; they are not in route-8, so these
-notes and the views describe route-8.
+Release 1.0 (route-8, commit 43b5a00) remains the signed-off release, with rule 1 failing on 337 trunks.
 
 Not yet run or measured:
 

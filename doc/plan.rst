@@ -293,6 +293,12 @@ project's grid script draws those stacks. The static drop limit is 3% of the sup
 technology LEF's DC limits. The block is delivered without metal fill, which the chip adds around the reserved tracks, so the
 density rules are not run at this level.
 
+Decap cells take part of the row gaps, placed before detailed routing by ``flow/decap.tcl``: blocks of at most 21 sites, each
+followed by at least as many free sites, outside the macro halos, the pin-edge blockages and the free site beside every padded
+cell. Every gap keeps at least half its sites and every 20 um of row that had a free run of eight sites keeps one, for the
+ECO stage's buffers. That gives about 18,400 cells and 580 pF (17.9 and 35.5 fF a cell, from the kit's netlist at 1.20 V).
+Each decap is locked, so the ECO stage's filler removal keeps it.
+
 Manufacturability rules
 =======================
 

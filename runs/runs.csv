@@ -35,3 +35,7 @@ route-8,43b5a00,make signoff from a clean checkout in one piece; sign-off run si
 release-1,43b5a00,signoff run --release on route-8's database (SIGNOFF PASS; release true),2,,,0.107,0,0.031,,0,2944728,release-1.rst
 eco-7,dedf8ce,ECO trunk call on route-6's ECO database: hold and deferral faults found; partial sign-off,2,,,0.146,0,0.015,,157,2944728,eco-7.rst
 trunk-2,dedf8ce,ECO stage with the fixed trunk call on route-8's base (development); partial sign-off passes,2,,,0.106,0,0.037,,0,2944728,trunk-2.rst
+trunk-3,3c1a414,trunk session on this session's global route (scratch); rule 1 0 of 495 on the trunks,2,,,,,,,0,2944728,trunk-3.rst
+decap-1,8fa7329,decap pairs and placement on a global-route database; DRC windows,2,,,,,,,0,2944728,decap-1.rst
+route-9,d22ad77,development build: trunks first and decaps; signal routing crash (8181c2f) then filler placement check failed,2,,,-0.581,-0.968,0.027,0,0,2944728,route-9.rst
+route-10,0ffd27a,make signoff from a clean checkout in one piece; sign-off run signoff-10 (SIGNOFF FAIL: one clock pin slew); rules 1 to 3 clean,2,126179,64969,0.052,0,0.031,0,0,2944728,route-10.rst

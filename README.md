@@ -6,84 +6,92 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed amc, run route-8 after the ECO stage](doc/amc_routed.png)
+![Routed amc, run route-10 after the ECO stage](doc/amc_routed.png)
+
+## Releases
+
+| Release | Commit, tag | Build and sign-off | Verdict |
+|---|---|---|---|
+| 1.1 | not made | candidate build route-10 (`make signoff` from a clean checkout at 0ffd27a), signoff-10 | SIGNOFF FAIL on one clock pin's slew (154.24 ps against 150); rules 1 to 3 clean; fix on main, not yet built in one piece |
+| 1.0 | 43b5a00, `v1.0` | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
+
+Release 1.0 builds from its tag with `make signoff`.
+
+## Release 1.1
+
+Release 1.1 is not made. Its candidate, commit 0ffd27a, was cloned afresh and built by `make signoff NUM_CORES=8` in one
+piece (run route-10, 3 h 26 min). The sign-off run signoff-10 ended **SIGNOFF FAIL amc: 27 passed; failed: clocks**. The
+one failure is the slew at one of 7,919 register clock pins at the typical corner, 154.24 ps against 150, on a lane flop that
+timing repair at global routing left 860 um from its leaf buffer. The ECO stage on main now moves every register more than
+100 um from its leaf buffer to a nearer leaf net of the same branch (`flow/eco.tcl`, run eco-8); no one-piece build has run
+it yet, and the next `make signoff` at main is the next release candidate. The item stands in `signoff/pending`.
+
+Everything else passes on route-10. The three manufacturability rules are clean on the base and the final database for the
+first time (rule 1: 0 of 495 trunks off Metal4 and Metal5, against 337 in release 1.0), and the idle target holds (11.17%).
+Setup and hold are met in both modes at every corner (+0.052 ns, +0.031 ns), with every slew, capacitance and fanout limit,
+routing, DRC (kit deck, without density), LVS, antenna, parasitics, IR drop (0.141%), the bench, coverage, mutants,
+gate-level runs and RTL-to-netlist equivalence. The own checks for floorplan, size, scan shift, four-state, current density
+and idle power pass, and the hand-off views read back with 0 failures. The clock skew between `core_clk` registers is 0.423
+ns against the plan's 0.3 ns (0.543 ns in release 1.0), listed in `signoff/pending` after four attempts.
+
+Since release 1.0:
+
+- Rule 1 is met at its cause. After the clock tree every cell on a trunk net moves clear of the rail via stacks
+  (`flow/trunk_place.tcl`). Before any signal net, the 495 trunks are routed alone with Metal1 to Metal3 blocked over the
+  die except a window at each trunk pin, windows that would meet cut apart (`flow/trunk_route.tcl`), and then held as fixed
+  shapes while the signal nets route around them in a session of their own (`flow/signal_route.tcl`). See runs trunk-3,
+  route-9 and route-10, and the plan's section on rule 1.
+- Decap cells: 18,430 cells, 580 pF, placed before detailed routing where they are legal (`flow/decap.tcl`, run decap-1).
+  No kit cell breaks a rule beside a decap, so the earlier statement that they break Metal1 spacing is withdrawn.
+- The model now predicts the two outcomes of `eq_rst_n` alone that it did not (a header still in the FIFO, a complete packet
+  held in the parser), and the bench checks them (`+test=reset_eq`, design review D21).
+- The hand-off netlist with supplies (`amc_pg.v`) keeps the decaps for the chip's LVS.
 
 ## Release 1.0
 
-**Release 1.0 is commit 43b5a00 (tag `v1.0`), built and judged as run route-8.** The commit was cloned afresh and built by
-`make signoff NUM_CORES=12` in one piece (3 h 39 min). Its sign-off run signoff-8 ended **SIGNOFF PASS amc: 29 passed**.
-The release bars then passed on the same database (`signoff run signoff/amc.toml --release`, run release-1: **SIGNOFF PASS
-amc: 30 passed**, release true, the record check within 2% of `runs/signoff.csv` on all 21 figures). Two of the project's own
-targets are open and are listed misses of the release, each after three attempts: rule 1 and the clock skew (below).
-
-Signed off (signoff-8): setup and hold in both modes at every corner (+0.107 ns, +0.031 ns), every slew, capacitance and
-fanout limit, routing (no open, short or rule violation), DRC (kit deck, without density), LVS, antenna, parasitics at three
-corners, clocks (slew 139.6 ps, port skew 0.228 ns), IR drop (0.101%), the bench, coverage, mutants, gate-level runs and
-RTL-to-netlist equivalence. The project's own checks pass for rules 2 and 3, floorplan, size, scan shift, four-state,
-current density (24.1%) and idle power (11.15% against 15%).
-
-Not met, listed in `signoff/pending` with their causes and the attempts made:
-
-- **Rule 1** (clock trunks on Metal4 and Metal5 only): 337 of 495 trunk nets leave those layers beyond pin access. The
-  detailed router joins trunk pins that share or neighbour a global routing cell on Metal2 or Metal3 (run trunk-1). Tried:
-  the clock layers and rule in both routers (route-2), rule and routing order (route-3), and an ECO routing call through
-  windows at the pins (eco-6, eco-7: 58 trunks, but with routing violations left, whose causes eco-7 found and fixed after
-  the release: run trunk-2 took route-8's base to 70 trunks with routing and timing passing).
-- **Clock skew** between `core_clk` registers: 0.543 ns on the signed-off database with the sign-off extraction, against the
-  plan's 0.3 ns (0.280 ns at the tree stage, where the balancing works). Tried: the stock tree (route-1), the planned trunk
-  and gates (route-2 to route-6, 0.756 ns at the tree stage), and balancing after the tree (route-8).
-
-Hand-off views, built from the final database by `make handoff` (within `make signoff`) into `build/handoff`: `amc.gds`
-(no fill, SRAM layouts merged), `amc.lef` (abstract: pins on their edges and layers, supply pins on the TopMetal1 straps,
-Metal1 to Metal5 obstructed except the 736 reserved Metal5 tracks, TopMetal2 clear), `amc_slow.lib`, `amc_typ.lib`,
-`amc_fast.lib` (each written in a session of its own corner), `amc.v` and `amc_pg.v`, SPEF at each corner, and
-`amc_func.sdc` and `amc_shift.sdc` (stand-alone). `make handoff-check` read them back with 0 failures on route-8, and
-`make clock-final` writes the clock tree's report on the final database. The chip team's notes are in
-`doc/integration.rst`. No view is committed.
-
-Since the release, main fixes the ECO stage's trunk routing call and turns it on by default (runs eco-7 and trunk-2: rule 1
-from 337 to 70 trunks on route-8's base, with routing, electrical, clocks and slack passing at sign-off, at 0.12 ns more
-register skew) and adds `make clock-final`. None of it is in the release's figures, and no full `make signoff` has run it yet.
+Release 1.0 is commit 43b5a00 (tag `v1.0`), built in one piece from a clean checkout as run route-8 (3 h 39 min). Its
+sign-off run signoff-8 ended SIGNOFF PASS with 29 checks, and the release bars passed on the same database (release-1, 30
+checks, release true). Two of the project's own targets were listed misses, each after three attempts: rule 1 (337 of 495
+trunks off Metal4 and Metal5) and the clock skew (0.543 ns against 0.3 ns). Its figures are in `runs/route-8.rst` and
+`runs/release-1.rst`.
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). Run route-8 is `make signoff` at commit 43b5a00 from a clean
-checkout; its base flow is bit for bit that of the development run route-7, and signoff-8 is the sign-off command's run
-within it, with its figures in `runs/signoff.csv`. Route-6 and signoff-6 (commit cfcd10e) are the previous build.
+Figures come from the runs named (records in `runs/`). Run route-10 is `make signoff` at commit 0ffd27a from a clean
+checkout, and signoff-10 is the sign-off command's run within it, with its figures in `runs/signoff.csv`. Release 1.0's
+figures (route-8, signoff-8) are in `runs/route-8.rst`.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed | signoff-8, 43b5a00 |
-| Release bars (`--release`) | nothing open | SIGNOFF PASS, 30 checks passed, release true | release-1, 43b5a00 |
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-8 |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-8 |
-| Testbench runs on RTL | all pass | 14 of 14 items | `bench`, signoff-8 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-8 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-8 |
-| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-8 |
-| RTL against the final netlist | every register | passed (`rtl`; 5 of 25,911 compare points rest on 20,000 random cycles) | signoff-8 |
-| Busy power, workload window | | 83.27 mW | signoff-8 |
-| Static IR drop | at most 3% per rail | 0.101% (VSS), 0.095% (VDD) | signoff-8 |
-| Current density on the supply grid | within the LEF limits | passed, worst 24.1% of the limit (Metal1) | `check_current.py`, route-8 |
-| Planned size | about 65,000 logic cells (the specification estimates 31,000) | 57,640 logic cells placed (0.89), 64,969 synthesized | `check_size.tcl`, route-4 (same netlist as route-8) |
-| Size bar | at most 1.5 x 62,000 | passed (`size`; 64,969 logic cells and inverters against the own bar of 93,000) | signoff-8, `check_size.tcl` route-8 |
-| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 64.2% routed | `check_floorplan.tcl`, route-8 |
-| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-8 |
-| Setup, `func`, slow corner | no violation | met, +0.107 ns (ECO database); base database -0.667 ns by the flow's extraction | signoff-8; route-8 |
-| Setup, `shift`, slow corner | no violation | met, +2.643 ns | signoff-8 |
-| Hold, both modes, every corner | no violation | met (+0.031 ns, fast corner) | signoff-8 |
-| Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, signoff-8 |
-| Flow against sign-off, 200 worst endpoints | | placement estimate up to 0.53 ns optimistic at p90, post-route extraction 0.30 ns | gap-1, on route-1 |
-| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.12 to 2.66 ns on the final database (2.22 to 2.50 at the tree stage), mean 2.13 ns | route-8, signoff-8 |
-| Clock skew, `core_clk` registers | under 0.3 ns | 0.543 ns on the final database (not met); 0.280 ns at the tree stage; 0.662 ns with the trunk call | route-8; trunk-2 |
-| Clock slew at registers, port registers' skew | at most 150 ps at typical; 0.5 ns | 139.6 ps; 0.228 ns (`core_clk`, `func`) | `clocks`, signoff-8 |
-| SRAM clock lead over capture flops | 0.5 ns within 0.15 | 0.44 to 0.51 ns (tree stage; SRAM clock pins 1.79 to 1.97 ns) | route-8 |
-| Clock fanout | at most 8 | 8 | route-8 |
-| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-8 |
-| Three rules on the routed database | no violation | rule 2 passes (9,436 padded cells, 0 pairs); rule 3 passes (0 shapes near the 736 reserved tracks, 123,585 patches read); rule 1: 337 of 495 trunks leave Metal4/5 beyond pin access (not met); 70 with the fixed ECO trunk call | `check_rules.tcl`, route-8; trunk-2, dedf8ce |
-| No control output unknown after reset (Icarus) | none | none, on the RTL and the ECO netlist | `x_check.py`, route-8 |
-| Idle against busy standard-cell power | at most 15% | 11.15% (9.14 mW against 81.94 mW) | `check_idle_power.py`, route-8 |
-| Hand-off views read back | no failure | 0 failures; 136 pins, 736 bands open, 352 arcs a corner within 5.9 ps | `make handoff-check`, route-8 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, `clocks` failed (one pin's slew) | signoff-10 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-10 |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-10 |
+| Testbench runs on RTL | all pass | 15 of 15 items | `bench`, signoff-10 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-10 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-10 |
+| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-10 |
+| RTL against the final netlist | every register | passed (`rtl`) | signoff-10 |
+| Busy power, workload window | | 83.21 mW (typical, estimate) | signoff-10 |
+| Static IR drop | at most 3% per rail | 0.141% | signoff-10 |
+| Current density on the supply grid | within the LEF limits | passed, worst 23.2% of the limit (Metal1) | `check_current.py`, route-10 |
+| Size bar | at most 1.5 x 62,000 | passed (`size`; 64,969 logic cells and inverters against the own bar of 93,000) | signoff-10, `check_size.tcl` route-10 |
+| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 64.1% routed | `check_floorplan.tcl`, route-10 |
+| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-10 |
+| Setup, `func`, slow corner | no violation | met, +0.052 ns (ECO database); base database -0.581 ns by the flow's extraction | signoff-10; route-10 |
+| Setup, `shift`, slow corner | no violation | met, +2.735 ns | signoff-10 |
+| Hold, both modes, every corner | no violation | met (+0.031 ns, fast corner) | signoff-10 |
+| Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, signoff-10 |
+| Clock slew at registers, typical | at most 150 ps | 154.24 ps at one pin of 7,919 (not met; fix on main, run eco-8) | `clocks`, signoff-10 |
+| Port registers' skew | at most 0.5 ns | 0.240 ns (`core_clk`, `func`), 0.045 ns (`eq_clk`) | `clocks`, signoff-10 |
+| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.10 to 2.53 ns on the final database (2.22 to 2.50 at the tree stage), mean 2.11 ns | route-10, signoff-10 |
+| Clock skew, `core_clk` registers | under 0.3 ns | 0.423 ns on the final database (not met); 0.280 ns at the tree stage | `make clock-final`, route-10 |
+| Clock fanout | at most 8 | 8 | route-10 |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-10 |
+| Three rules on the routed database | no violation | rule 1: 0 of 495 trunks leave Metal4/5 beyond pin access; rule 2: 9,436 padded cells, 0 pairs; rule 3: 0 shapes near the 736 reserved tracks (124,751 patches read) | `check_rules.tcl`, route-10 base and final |
+| Decoupling capacitance | | 18,430 decap cells, 580 pF, 137 to 150 pF in each quarter of the core | `flow/decap.tcl`, route-10 |
+| No control output unknown after reset (Icarus) | none | none, on the RTL and the ECO netlist | `x_check.py`, route-10 |
+| Idle against busy standard-cell power | at most 15% | 11.17% (9.15 mW against 81.89 mW) | `check_idle_power.py`, route-10 |
+| Hand-off views read back | no failure | 0 failures; 136 pins, `amc_pg.v` with the decaps | `make handoff-check`, route-10 |
 
 ## RTL freeze
 
@@ -97,53 +105,44 @@ split over two stages (route-1 missed setup there by 0.84 ns), at the same laten
 
 Closed:
 
-- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table with the clock-tree findings C1 to C8
-  (`doc/design_review.rst`) and integration notes for the chip team (`doc/integration.rst`).
-- Bit-exact reference model with its self-test (`model/`), and RTL of every unit at full size (`rtl/`) with `LANES` = 2.
+- Specification (`doc/interface.rst`), plan (`doc/plan.rst`), review table with the findings D1 to D21, R1 to R6, C1 to C8,
+  P1 and P2 (`doc/design_review.rst`) and integration notes for the chip team (`doc/integration.rst`).
+- Bit-exact reference model with its self-test (`model/`), and RTL of every unit at full size (`rtl/`) with `LANES` = 2. The
+  model, the specification and the RTL agree on the equalizer reset alone; the bench checks it (`+test=reset_eq`).
 - Synthesis keeps every flop's own name (`flow/synth.tcl`), so the sign-off `rtl` check pairs every register of the
-  synthesized netlist with the RTL (signoff-8: 5 of 25,911 compare points left to random runs).
+  synthesized netlist with the RTL.
 - Clock tree: trunk buffers every 500 um sized for double-width Metal4/5, no clock net over fanout 8, registers off the trunk
   nets, leaf buffers at their sinks, skew balancing after the tree (`flow/clock_skew.tcl`), SRAM tap buffers fed from nearby
-  ungated nets, and a per-clock and per-branch report at the tree stage and on the final database (`make clock-final`).
+  ungated nets, trunk cells clear of the rail via stacks, and a per-clock and per-branch report at the tree stage and on the
+  final database (`make clock-final`).
+- Rule 1 at its cause: trunks routed first through pin windows and held while the signal nets route (see Release 1.1).
+- Decoupling capacitance: 580 pF of decap cells placed before detailed routing (`flow/decap.tcl`, run decap-1).
 - Constraints for `func` and `shift`; in `shift` the reset inputs are timed as shift data. The flow reports both modes
-  after every stage. They pass `sdc`, `constrained` and `exceptions`; setup and hold are met in both modes at every corner,
-  with every slew, capacitance and fanout limit (signoff-8). The clocks check passes.
-- Routing: route-8's ECO database passes routing (no open, no rule violation, no short), DRC (kit deck, without density),
-  antenna, parasitics (complete at every corner) and LVS at sign-off (signoff-8). The macro halos keep every rail 10 um from
-  the pin edges.
-- Scan: every chain ends on a flop with an active-low synchronous reset on an ungated clock, every scan port has a buffer,
-  all twelve chains shift, and `scan_out` is known within the reset window on the routed netlist (route-8).
+  after every stage.
 - ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff`): two passes of repair with the sign-off extraction, only new
   and resized cells moved, only changed nets rerouted, in a routing session of their own in which every other net is held as
-  fixed shapes (`flow/eco_route.tcl`, `flow/eco_wiring.tcl`), then antenna, rule 2 and open rounds (see the plan's section on
-  closure on the routed database). On route-8 it closed setup (from -0.667 ns by the flow's extraction on the base
-  database) and fast-corner hold (from -0.099 ns) with 25 hold buffers over its two passes, every electrical limit and
-  antenna, left no open net and no routing violation, and kept rules 2 and 3 and the four-state check clean. Its wiring
-  copy is seen to fail on a tampered wiring file (`make eco-wiring-test`, route-6).
-- Hand-off views by `make handoff` and their read-back check `make handoff-check`, which failed on seven damaged views and
-  passed on the views of route-8. The Liberty abstracts carry no OCV derate (see `doc/integration.rst`). Power reports by
-  `make power-reports` (`runs/power-route-8.rst`).
-- Idle power is 11.15% of busy standard-cell power on route-8's ECO database, within the 15% target.
+  fixed shapes (`flow/eco_route.tcl`, `flow/eco_wiring.tcl`), then antenna, rule 2 and open rounds. The base flow's
+  routing now leaves antenna repair to these rounds.
+- Hand-off views by `make handoff` and their read-back check `make handoff-check`. Power reports by `make power-reports`.
 
-Open (the first two listed in `signoff/pending`):
+Open (listed in `signoff/pending`):
 
-- Rule 1: on route-8, 337 of 495 trunks leave Metal4 and Metal5 beyond pin access (see the release section for the
-  attempts). The ECO stage's routing call for these trunks (on by default on main since release 1.0) took them to 58 on
-  route-6's database, but left routing violations at sign-off. Run eco-7 found why: the call held each trunk after its first
-  attempt, so a trunk's short with the supply or spacing to a reserved track could never be routed again (eco-6), and a
-  first fix let the violations between trunks and signal nets wait for an attempt that never came (157 violations). Both
-  are fixed on main (`flow/eco_wiring.tcl`); the earlier idea of blocking the reserved tracks wider is taken out. Run trunk-2
-  (`runs/trunk-2.rst`) took the fixed call through both ECO passes of route-8's base: rule 1 on 70 of 495 trunks, rules 2
-  and 3 clean, and routing, antenna, electrical, clocks and slack (setup +0.106 ns, hold +0.037 ns) passing at sign-off;
-  DRC, LVS and power were not run on it. Register skew rose to 0.662 ns. The call is now on by default; the next full
-  `make signoff` is its first.
-- Clock skew: 0.543 ns on route-8's final database against the plan's 0.3 ns; 0.280 ns at the tree stage. After routing,
-  the spread lies within the larger branches (0.408 ns under the scoring job gate), which the balancing, working on
-  placement parasitics, does not see.
-- The Tcl error that stopped route-7's ECO stage with the trunk call on (after the antenna repair of round 1) was not
-  reproduced in eco-7, and its cause is not known.
-- The specification and the model disagree on two corner cases of `eq_rst_n` (a header still in the FIFO, a complete packet
-  held in the parser); the specification follows the RTL.
+- One register clock pin's slew at the typical corner: 154.24 ps against 150 on route-10 (`clocks`), the only sign-off
+  failure. Cause and fix are above; the fix's own run is eco-8 (`runs/eco-8.rst`). Release 1.1 waits for a one-piece
+  `make signoff` at main.
+- Clock skew: 0.423 ns between `core_clk` registers on route-10's final database against the plan's 0.3 ns (0.280 ns at
+  the tree stage). The spread after routing lies within the leaf nets of the larger branches, which route after the
+  balancing, and the trunks are held once routed, so their buffers cannot be resized on routed parasitics. Four attempts
+  (route-1, route-2 to route-6, route-8, route-10).
+
+Also noted:
+
+- The base flow's routing stage now skips its own post-route antenna repair, which the ECO stage's rounds do (route-10: 133,
+  13, 2 and 2 nets in the first pass, none left after the second).
+- Decap cells stay out of the SRAM pin-edge blockages, where the capture flops switch hardest, and no dynamic drop analysis
+  has been run, so whether 580 pF is enough is not shown.
+- The model predicts settled states after a reset only; the one-cycle window in which a header taken from the FIFO on the
+  last edge before the parser's reset is lost uncounted is not exercised by the bench.
 
 The block is flat, so there is no hierarchy to time flat.
 
@@ -152,8 +151,12 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout with an empty HOME it passed in 8 minutes 39 seconds (commit 841c459; 299af79 took 8 minutes 43
-seconds); later commits change only this README.
+database. On a clean checkout of 14495ef with an empty HOME it passed in 10 minutes 28 seconds; the flow files that changed
+after it are read only by stages after global placement.
+
+`make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
+`signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone). The sign-off run's verdict is in
+`build/signoff/amc/report.json` and on the last line of its output.
 
 | Command | Result |
 |---|---|
