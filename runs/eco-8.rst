@@ -1,0 +1,71 @@
+eco-8: far registers moved to a nearer leaf net, on route-10's base
+===================================================================
+
+A development run: route-10's work area copied without its ECO results, and ``make -o final eco`` at commit f780cf9's flow
+files (``WORK=build/eco8/flow NUM_CORES=6``), whose only change against route-10 is the ECO stage's step for registers far
+from their leaf buffer. route-10's base database is route-9's bit for bit (``6_final.def`` md5 6bc3b3ae...). Started at
+01:53 beside route-10's sign-off run.
+
+Cause
+-----
+
+route-10 failed sign-off on one clock pin: ``u_score.lane[1].u_lane.gain[0][8]`` at 154.24 ps of slew at the typical corner
+against 150, on a leaf net whose ``sg13g2_buf_16`` stands 860 um away while its other five loads lie within 20 um. Timing
+repair at global routing clones registers next to their loads and leaves the clone and the original on the original's leaf
+net. Nothing after the tree moves a register to another leaf.
+
+Fix
+---
+
+Before its repairs the ECO stage moves every register more than 100 um from its leaf buffer to the nearest leaf net of the
+same branch (the same clock port or gate) that has a free load and a nearer buffer. Leaf nets that clock an SRAM keep their
+loads. Both nets lose their wires and route again in the stage's routing session.
+
+.. code-block:: text
+
+   ECO: u_score.lane\[0\].u_lane.gain\[1\]\[8\]$_DFFE_PP_ moved from clknet_4_4__leaf_u_score.lane\[0\].u_lane.param_clk
+        (885 um) to clknet_4_13__leaf_u_score.lane\[0\].u_lane.param_clk (40 um)
+   ECO: 133 registers far from their leaf buffer moved to a nearer leaf net
+   ECO: 18542 cells new or resized, 387 nets to route again      (route-10: 202)
+   repair routing and rounds: antenna 134, 13, 3, 1, 1 nets; 0 routing violations, 0 nets without wires
+   ECO route trunks: 0 trunk nets leave Metal4 and Metal5 beyond pin access
+   worst slack max 0.11, min 0.03 (the pass's own estimate)
+
+Of the 133, the lane gain and scale registers moved by 600 to 890 um, and most of the others, ingress words among them,
+from 100 to 150 um to 30 to 106 um.
+
+Sign-off on the first pass
+--------------------------
+
+``signoff run signoff/amc.toml --only clocks -D variant=eco1`` on the first pass's database:
+
+.. code-block:: text
+
+   pass slew/func/typ_1p20V_25C: 133.29 ps (at most 150), u_buf.ping[3].u_sram.addr_q[3]$_DFF_P_/CLK; 0 of 7919 pins over
+   pass port_skew/func/slow_1p08V_125C/core_clk: 0.24137 ns (at most 0.5)
+   clock_skew_ns=0.36736  (route-10's final database: 0.40292)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - route-10, final database
+     - eco-8, first pass
+   * - worst clock pin slew, typical
+     - 154.24 ps
+     - 133.29 ps
+   * - clock_skew_ns (sign-off)
+     - 0.403
+     - 0.367
+   * - port skew, core_clk, func, slow
+     - 0.240 ns
+     - 0.241 ns
+
+The check's only other item failed on the pending row, which names route-10's pin and which nothing under it fails here.
+
+Not run
+-------
+
+The second ECO pass was still running when this record was written, and no other sign-off check (slack, electrical,
+routing, antenna, DRC, LVS) has been run on either pass of this run. The first pass left one antenna net to the second, as
+route-10's did. The step has not been through a one-piece ``make signoff``.

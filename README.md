@@ -23,8 +23,8 @@ Release 1.1 is not made. Its candidate, commit 0ffd27a, was cloned afresh and bu
 piece (run route-10, 3 h 26 min). The sign-off run signoff-10 ended **SIGNOFF FAIL amc: 27 passed; failed: clocks**. The
 one failure is the slew at one of 7,919 register clock pins at the typical corner, 154.24 ps against 150, on a lane flop that
 timing repair at global routing left 860 um from its leaf buffer. The ECO stage on main now moves every register more than
-100 um from its leaf buffer to a nearer leaf net of the same branch (`flow/eco.tcl`, run eco-8); no one-piece build has run
-it yet, and the next `make signoff` at main is the next release candidate. The item stands in `signoff/pending`.
+100 um from its leaf buffer to a nearer leaf net of the same branch (`flow/eco.tcl`). On route-10's base its first pass
+takes the worst clock pin to 133.29 ps (run eco-8), but no one-piece build has run it yet, and the next `make signoff` at main is the next release candidate. The item stands in `signoff/pending`.
 
 Everything else passes on route-10. The three manufacturability rules are clean on the base and the final database for the
 first time (rule 1: 0 of 495 trunks off Metal4 and Metal5, against 337 in release 1.0), and the idle target holds (11.17%).
@@ -81,7 +81,7 @@ figures (route-8, signoff-8) are in `runs/route-8.rst`.
 | Setup, `shift`, slow corner | no violation | met, +2.735 ns | signoff-10 |
 | Hold, both modes, every corner | no violation | met (+0.031 ns, fast corner) | signoff-10 |
 | Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, signoff-10 |
-| Clock slew at registers, typical | at most 150 ps | 154.24 ps at one pin of 7,919 (not met; fix on main, run eco-8) | `clocks`, signoff-10 |
+| Clock slew at registers, typical | at most 150 ps | 154.24 ps at one pin of 7,919 (not met); 133.29 ps with the fix on main, first ECO pass | `clocks`, signoff-10; eco-8 |
 | Port registers' skew | at most 0.5 ns | 0.240 ns (`core_clk`, `func`), 0.045 ns (`eq_clk`) | `clocks`, signoff-10 |
 | Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.10 to 2.53 ns on the final database (2.22 to 2.50 at the tree stage), mean 2.11 ns | route-10, signoff-10 |
 | Clock skew, `core_clk` registers | under 0.3 ns | 0.423 ns on the final database (not met); 0.280 ns at the tree stage | `make clock-final`, route-10 |
@@ -128,7 +128,8 @@ Closed:
 Open (listed in `signoff/pending`):
 
 - One register clock pin's slew at the typical corner: 154.24 ps against 150 on route-10 (`clocks`), the only sign-off
-  failure. Cause and fix are above; the fix's own run is eco-8 (`runs/eco-8.rst`). Release 1.1 waits for a one-piece
+  failure. Cause and fix are above. The fix's own run, eco-8 (`runs/eco-8.rst`), was judged by the clocks check on its first
+  ECO pass only; its second pass and the other sign-off checks were not run on it. Release 1.1 waits for a one-piece
   `make signoff` at main.
 - Clock skew: 0.423 ns between `core_clk` registers on route-10's final database against the plan's 0.3 ns (0.280 ns at
   the tree stage). The spread after routing lies within the leaf nets of the larger branches, which route after the
@@ -151,8 +152,8 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout of 14495ef with an empty HOME it passed in 10 minutes 28 seconds; the flow files that changed
-after it are read only by stages after global placement.
+database. On a clean checkout of bd9c06b with an empty HOME it passed in 10 minutes 43 seconds; later commits change only
+records and documents.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
 `signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone). The sign-off run's verdict is in
