@@ -1,7 +1,7 @@
 decap-1: decap cells beside every kit cell and on the global-route database
 ==========================================================================
 
-A development run in the shared work area, with the scripts of commits c41308d and 8fa7329. The rows of ``amc`` have held
+A development run in the development work area, with the scripts of commits c41308d and 8fa7329. The rows of ``amc`` have held
 filler cells only, because ``flow/config.mk`` states that decap cells break the kit's Metal1 spacing rule beside some cells.
 No earlier run named the cells or the rule, so the pairs were tried first and the placement followed.
 
