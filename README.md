@@ -24,7 +24,7 @@ piece (run route-10, 3 h 26 min). The sign-off run signoff-10 ended **SIGNOFF FA
 one failure is the slew at one of 7,919 register clock pins at the typical corner, 154.24 ps against 150, on a lane flop that
 timing repair at global routing left 860 um from its leaf buffer. The ECO stage on main now moves every register more than
 100 um from its leaf buffer to a nearer leaf net of the same branch (`flow/eco.tcl`). On route-10's base its first pass
-takes the worst clock pin to 133.29 ps (run eco-8), but no one-piece build has run it yet, and the next `make signoff` at main is the next release candidate. The item stands in `signoff/pending`.
+takes the worst clock pin to 133.29 ps (run eco-8), but no one-piece build has run it yet, and the next `make signoff` at main is the next release candidate. The item's pending row is removed ahead of that build, since sign-off requires a row under which nothing fails to be removed; if the clock pin still fails, the build fails on it.
 
 Everything else passes on route-10. The three manufacturability rules are clean on the base and the final database for the
 first time (rule 1: 0 of 495 trunks off Metal4 and Metal5, against 337 in release 1.0), and the idle target holds (11.17%).
