@@ -63,9 +63,58 @@ Sign-off on the first pass
 
 The check's only other item failed on the pending row, which names route-10's pin and which nothing under it fails here.
 
+Second pass and full sign-off
+-----------------------------
+
+The second pass and the stage's final views were finished later at the same flow files (f780cf9's flow, unchanged at
+f6a2f2a), with the make recipe's commands run by hand from the second pass on (``NUM_CORES=6``), and then the whole
+sign-off run without ``--record``:
+
+.. code-block:: text
+
+   signoff run signoff/amc.toml -j 6 -D work=build/eco8/flow -D variant=eco --out build/signoff/eco8
+
+.. code-block:: text
+
+   second pass: ECO: 0 registers far from their leaf buffer moved to a nearer leaf net
+                ECO: 18477 cells new or resized, 61 nets to route again
+                ECO round 2: 0 antenna nets, 0 cells beside padded cells, 0 open nets, 0 routing violations left
+   SIGNOFF PASS amc: 30 passed; not applicable: frozen, rebuilt, levels, faults      (drc 3,481 s of the run)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off)
+     - route-10 (signoff-10)
+     - eco-8, final database
+   * - clock_slew_ps (typical, worst register pin)
+     - 154.24
+     - 133.30
+   * - clock_skew_ns
+     - 0.403
+     - 0.367
+   * - port_skew_ns
+     - 0.240
+     - 0.257
+   * - setup slack, func, slow
+     - +0.052 ns
+     - +0.028 ns
+   * - hold slack, fast
+     - +0.031 ns
+     - +0.032 ns
+   * - power_mw (workload)
+     - 83.21
+     - 83.09
+   * - IR drop, DRC violations, router violations
+     - 0.141%, 0, 0
+     - 0.141%, 0, 0
+
+This pending row for the clock pin was removed at f6a2f2a, before the release candidate's build, since sign-off fails a
+row under which nothing fails.
+
 Not run
 -------
 
-The second ECO pass was still running when this record was written, and no other sign-off check (slack, electrical,
-routing, antenna, DRC, LVS) has been run on either pass of this run. The first pass left one antenna net to the second, as
-route-10's did. The step has not been through a one-piece ``make signoff``.
+The project's own checks (rules on routed wires, floorplan, size, scan shift, four-state, current density, idle power) and
+the hand-off views were not run on this database; the release candidate's one-piece build runs them. The step's threshold
+of 100 um is not tuned: 133 registers moved where one pin failed.
