@@ -112,9 +112,24 @@ sign-off run without ``--record``:
 This pending row for the clock pin was removed at f6a2f2a, before the release candidate's build, since sign-off fails a
 row under which nothing fails.
 
+Own checks on the final database
+--------------------------------
+
+``make -k own-checks WORK=build/eco8/flow SIGNOFF=build/signoff/eco8 NUM_CORES=4``, ended with status 0:
+
+.. code-block:: text
+
+   check_rules.tcl      rule 1: 0 of 495 trunk nets leave Metal4 and Metal5 beyond pin access; rule 2: 9,436 padded
+                        cells, 0 pairs; rule 3: 0 shapes too close, 124,643 patches read
+   check_floorplan.tcl  passed, utilization 0.521 at synthesis, 0.641 routed
+   check_size.tcl       passed
+   scan_shift.py        SCAN SHIFT PASS: 12 chains, 7919 flops
+   x_check.py           PASS on the RTL and on the ECO netlist
+   check_current.py     passed, worst 23.2% of the limit (Metal1)
+   check_idle_power.py  passed, idle over busy standard-cell power 0.1118 (limit 0.15)
+
 Not run
 -------
 
-The project's own checks (rules on routed wires, floorplan, size, scan shift, four-state, current density, idle power) and
-the hand-off views were not run on this database; the release candidate's one-piece build runs them. The step's threshold
-of 100 um is not tuned: 133 registers moved where one pin failed.
+The hand-off views and the final clock report were not built from this database; the release candidate's one-piece build
+builds them. The step's threshold of 100 um is not tuned: 133 registers moved where one pin failed.
