@@ -5,7 +5,7 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix taken into the plan or the interface, and the test or run that covers it. A second pass over the plan added
 the findings R1 to R6, a review of the rebuilt clock tree the findings C1 to C8, and the open findings of release 1.0 the
-rows D21, P1 and P2. Where a cover is still open, the row says
+rows D21, P1 and P2, and the release 1.1 candidate's failure the row P3. Where a cover is still open, the row says
 so and the item is listed in ``signoff/pending`` or ``tb/pending``.
 
 .. list-table::
@@ -215,14 +215,23 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - serious
      - Trunk cells move clear of the stacks after the tree; the trunks are routed first and alone, with Metal1 to Metal3
        blocked over the die except separated windows at their pins, and held while the signal nets route.
-     - Trunk session counts (trunk-3, route-9); ``check_rules.tcl`` on the base and the final database of route-10.
+     - Trunk session counts (trunk-3, route-9); ``check_rules.tcl`` on the base and the final database of route-10 and
+       route-11 (release 1.1): 0 of 495.
    * - P2
      - A block of 83 mW at 137 MHz carried no decoupling capacitance, on a stated Metal1 spacing fault of decap cells that no
        run had shown.
      - moderate
      - Every kit cell abutted to both decap cells passed the kit's DRC deck; decaps are placed before detailed routing in at
        most half of every row gap, outside halos, blockages and rule 2 sites.
-     - Run decap-1 (pairs and windows); sign-off drc and lvs on route-10.
+     - Run decap-1 (pairs and windows); sign-off drc and lvs on route-10 and route-11.
+   * - P3
+     - Timing repair at global routing clones registers next to their loads and leaves them on the original's leaf net; one
+       lane register 860 um from its leaf buffer broke the clock slew limit at the typical corner (route-10: 154.24 ps
+       against 150).
+     - serious
+     - The ECO stage moves every register more than 100 um from its leaf buffer to the nearest leaf net of the same branch
+       with a free load and a nearer buffer, before its repairs.
+     - Sign-off clocks on eco-8 and route-11 (release 1.1): 133.3 ps, 0 of 7,919 pins over.
 
 Each threshold write must reach only its own order. The bench run ``test=thresholds`` writes one order's threshold at its default
 and the other five to zero, then sends a block whose second-nearest order is that one, for every order.

@@ -230,6 +230,12 @@ not done again on the routed trunks: with the trunks held, no trunk buffer can b
 again, and the skew left after routing lies within the leaf nets of the larger branches (route-8), which route with the signal
 nets.
 
+Timing repair at global routing clones registers next to their loads and leaves each clone on its original's leaf net, so a
+register can end far from its leaf buffer (route-10: 860 um, 154 ps of clock slew at the typical corner). Before its repairs the
+ECO stage therefore moves every register more than 100 um from its leaf buffer to the nearest leaf net of the same branch with
+a free load and a nearer buffer, and routes both nets again (``flow/eco.tcl``). Leaf nets that clock an SRAM keep their loads.
+In route-11 (release 1.1) it moved 133 registers and took the register skew from 0.423 to 0.385 ns.
+
 The targets follow from the floorplan. The farthest register lies about 2.4 mm along the core and 0.6 mm across it from the
 ``core_clk`` pin, which is six trunk stages of 500 um. A ``sg13g2_buf_16`` stage with that wire takes about 0.12 ns at the slow
 corner, so the trunk takes about 0.7 ns. A gate adds about 0.25 ns, and below it one level (a capture group of 48 flops) to four

@@ -5,16 +5,16 @@ amc,bench_decision_cycles,2213
 amc,bench_idle_end_ns,208593
 amc,bench_idle_start_ns,187593
 amc,bench_stall_cycles,0
-amc,cell_area_um2,1.2727e+06
+amc,cell_area_um2,1.27269e+06
 amc,core_area_um2,2.94473e+06
 amc,die_area_um2,3.02469e+06
 amc,excepted_endpoints,852
 amc,exceptions,20
-amc,hold_slack_ns,0.031009
+amc,hold_slack_ns,0.031587
 amc,max_delays_ns,7.3
 amc,period_ns,7.3
-amc,power_mw,83.2126
-amc,setup_slack_ns,0.052016
+amc,power_mw,83.0889
+amc,setup_slack_ns,0.028093
 amc,synth_cells,126179
 amc,timed_endpoints,33033
-amc,wire_length_um,3.90208e+06
+amc,wire_length_um,3.88838e+06
