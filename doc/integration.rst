@@ -6,9 +6,8 @@ Fretwork-AMC integration notes
 sends decisions from its east edge, runs on two asynchronous clocks, and takes a single 1.20 V supply on TopMetal1. The
 behaviour at the ports is given in the Fretwork-AMC interface specification and is not repeated here.
 
-Figures taken from the routed database are those of run route-10 (the release 1.1 candidate, built at commit 0ffd27a) and its
-sign-off run signoff-10, except where a table or
-sentence names route-1 (the pin map, the straps and the pins' antenna state, which were not read again). Pin and strap
+Figures taken from the routed database are those of run route-11 (release 1.1, built at commit f6a2f2a) and its sign-off
+run signoff-11, except where a table or sentence names route-1 (the pin map, the straps and the pins' antenna state, which were not read again). Pin and strap
 positions must be
 taken from ``amc.lef`` of the hand-off, never from this note. Figures that rest on the typical-only power analysis, and so on
 the kit's typical SRAM model, are marked as estimates.
@@ -89,22 +88,22 @@ Clocks
    * - Clock
      - Period
      - Pin
-     - Insertion delay to the registers, slow corner (route-10)
+     - Insertion delay to the registers, slow corner (route-11)
      - Reaches
    * - ``eq_clk``
      - 8.928 ns (112 MHz)
      - west edge, Metal5
-     - 1.28 to 1.36 ns (mean 1.25 ns extracted)
+     - 1.28 to 1.35 ns (mean 1.25 ns extracted)
      - stream input, FIFO write side, scan chain 0
    * - ``core_clk``
      - 7.30 ns (137 MHz)
      - east edge, Metal5
-     - 2.10 to 2.53 ns (mean 2.11 ns extracted)
+     - 2.10 to 2.49 ns (mean 2.11 ns extracted)
      - everything else, including the result port and scan chains 1 to 11
 
 The ranges are the registers' clock arrivals on the final database with the sign-off extraction (``make clock-final``,
 ``clock_branches.txt`` of the hand-off; at the tree stage, with placement parasitics, 2.22 to 2.50 and 1.26 to 1.31 ns);
-the means are the sign-off command's mean register arrival (signoff-10), which is also 1.35 and 0.79 ns at the typical corner
+the means are the sign-off command's mean register arrival (signoff-11), which is also 1.35 and 0.79 ns at the typical corner
 and 0.91 and 0.53 ns at the fast corner. The clocks are asynchronous to each other,
 and the chip must not assume any phase relation between them. The only crossing inside the block is the ingress FIFO (Gray
 pointers through two-flop synchronizers, the FIFO words read as held data), bounded at 7.3 ns. No chip path may run between
@@ -152,7 +151,7 @@ run at 40 ns (25 MHz). ``scan_mode`` opens every clock gate through its test ena
 test the reset pins act directly on the next clock edge. The shift simulation holds both resets high, and the chip should do the
 same while it shifts.
 
-.. list-table:: Scan chains of route-10
+.. list-table:: Scan chains of route-11
    :header-rows: 1
 
    * - Chain
@@ -168,7 +167,7 @@ same while it shifts.
      - 667 to 669 each
      - ``scan_in[1..11]``, ``scan_out[1..11]``, east edge
 
-Every flop of the block is a scan flop (7,919 in route-10). The chains are stitched by location after placement, so their lengths
+Every flop of the block is a scan flop (7,919 in route-11). The chains are stitched by location after placement, so their lengths
 move a little with every build. No chain mixes clocks or ends on a synchronizer's first stage, and each holds at most 700 flops.
 ``scan_en`` and ``scan_mode`` reach both domains and are timed against both clocks in ``shift``.
 
@@ -273,15 +272,15 @@ The chip must connect every strap, normally through TopVia2 from a horizontal To
 every TopMetal1 strap as a source, so a strap left unconnected invalidates the block's figures below.
 
 IR drop. The block's limit is 3% of the supply on each rail, counted from its TopMetal1 pins to the cells. It uses 0.14%
-(1.69 mV) worst case (signoff-10, estimate, typical corner only). The chip's drop from its supply to the straps and along them adds
+(1.69 mV) worst case (signoff-11, estimate, typical corner only). The chip's drop from its supply to the straps and along them adds
 to this, and the chip's own limit must cover the sum.
 
-Current. The busy window of the workload draws 83.21 mW (signoff-10, estimate), about 69 mA per rail at 1.20 V, or about
+Current. The busy window of the workload draws 83.09 mW (signoff-11, estimate), about 69 mA per rail at 1.20 V, or about
 2.2 mA a strap if the 32 straps share it evenly. The technology LEF allows 15 mA per um of TopMetal1 width, which is 45 mA
 for a 3.0 um strap. Inside the block the worst current density is 23.2% of the LEF limit on Metal1 and 3.6% on Via1 to Via3
-(``check_current.py`` on signoff-10, estimate). TopMetal1 itself carried no current in that analysis, because its straps were
+(``check_current.py`` on signoff-11, estimate). TopMetal1 itself carried no current in that analysis, because its straps were
 the feed points, so the chip's analysis must cover the straps and the vias onto them. Only static current was analysed. With
-the stream idle and both clocks running, the standard cells draw 9.15 mW (route-10, estimate), 11.2% of their busy power.
+the stream idle and both clocks running, the standard cells draw 9.14 mW (route-11, estimate), 11.2% of their busy power.
 
 Routing over the block
 ======================
@@ -293,7 +292,7 @@ Routing over the block
   Metal5 wire on each, across the full width. A wider wire would break the spacing to the block's own shapes.
 - TopMetal1 carries the supply straps. Metal1 to Metal4 and the other Metal5 tracks are the block's.
 
-The rule check on route-10 found no Metal5 shape on or beside a reserved track, with wires, vias and all 124,751 router
+The rule check on route-11 found no Metal5 shape on or beside a reserved track, with wires, vias and all 124,643 router
 patches read, and the hand-off LEF keeps all 736 bands open.
 
 Decoupling capacitance
@@ -328,7 +327,7 @@ Metal fill and density
 ======================
 
 The block is delivered without metal fill. Its rows hold decap cells where placement left room and filler cells elsewhere (see
-Decoupling capacitance). The kit's DRC deck finds the GDS clean (signoff-10), but the density rules were not run at block level
+Decoupling capacitance). The kit's DRC deck finds the GDS clean (signoff-11), but the density rules were not run at block level
 and the block's layer densities have not been measured.
 
 The chip must add fill over the block's area on Metal1 to Metal5, TopMetal1 and TopMetal2, to meet the density rules of the
@@ -339,7 +338,7 @@ block's timing was closed without fill, so the chip must extract and time the bl
 Antennas at the pins
 ====================
 
-Inside the block, the router's check and the sign-off antenna check pass (signoff-10). Those checks see only the block's own
+Inside the block, the router's check and the sign-off antenna check pass (signoff-11). Those checks see only the block's own
 wires. A chip wire that ends on an input pin adds its area to the gate behind that pin, which is small:
 
 .. list-table:: What the pins present in route-1
@@ -398,29 +397,27 @@ Hand-off views
 
 The kit has SRAM views at 1.32 V only for −55 °C, so the fast corner pairs those with the −40 °C cell library. The block's
 constraints in the repository take the mean clock arrival from a helper of the sign-off tool, so the hand-off copies must carry
-that arrival as plain numbers to be read outside this flow. The views of route-10
+that arrival as plain numbers to be read outside this flow. The views of route-11
 were built and read back (``make handoff-check``) with 0 failures: the LEF keeps every reserved Metal5 band open and its 136
-pins match the database, ``amc_pg.v`` holds the 18,430 decap cells besides the 86,349 cells of ``amc.v``, and the arc values
+pins match the database, ``amc_pg.v`` holds the 18,430 decap cells besides the 86,348 cells of ``amc.v``, and the arc values
 of each Liberty abstract (slow, typical, fast) agree with the block's own timing within the check's tolerance (20 ps or 5%).
 Each Liberty abstract is written in a session that loads only its own corner.
 
 Open items
 ==========
 
-The release 1.1 candidate (run route-10, commit 0ffd27a, built in one piece from a clean checkout) passes every sign-off
-check but one, so it is not signed off, and these views are those of an unreleased build. Setup and hold are met in both
-modes at every corner (+0.052 ns and +0.031 ns), every slew, capacitance and fanout limit is met, LVS, DRC (without
-density), antenna and routing pass, and parasitics are complete. All three manufacturability rules are clean, rule 1 among
-them (0 of 495 trunks off Metal4 and Metal5). Open, and listed in ``signoff/pending``:
+Release 1.1 (run route-11, commit f6a2f2a, built in one piece from a clean checkout) is signed off: SIGNOFF PASS at ``amc``
+(signoff-11), and the release bars on the same database (release-2). Setup and hold are met in both modes at every corner
+(+0.028 ns and +0.032 ns), every slew, capacitance and fanout limit is met, the worst register clock pin has 133.3 ps of slew
+at the typical corner against 150, LVS, DRC (without density), antenna and routing pass, and parasitics are complete. All
+three manufacturability rules are clean, rule 1 among them (0 of 495 trunks off Metal4 and Metal5). Open, and listed in
+``signoff/pending``:
 
-- One register clock pin has 154.24 ps of slew at the typical corner against 150 ps
-  (``u_score.lane[1].u_lane.gain[0][8]``, 860 um from its leaf buffer). The ECO stage on main moves such registers to a
-  nearer leaf net; the next one-piece build carries it.
-- Clock skew between ``core_clk`` registers is 0.423 ns on the final database with the sign-off extraction (0.280 ns at the
-  tree stage) against the plan's 0.3 ns. Port registers, which set the chip's budgets, spread by at most 0.24 ns in
-  ``func`` (signoff-10).
+- Clock skew between ``core_clk`` registers is 0.385 ns on the final database with the sign-off extraction (0.280 ns at the
+  tree stage) against the plan's 0.3 ns. Port registers, which set the chip's budgets, spread by at most 0.26 ns in either
+  mode (signoff-11).
 
-Release 1.0 (route-8, commit 43b5a00) remains the signed-off release, with rule 1 failing on 337 trunks.
+Release 1.0 (route-8, commit 43b5a00) had rule 1 failing on 337 trunks and 0.543 ns of register skew.
 
 Not yet run or measured:
 

@@ -41,3 +41,4 @@ route-9,d22ad77,development build: trunks first and decaps; signal routing crash
 route-10,0ffd27a,make signoff from a clean checkout in one piece; sign-off run signoff-10 (SIGNOFF FAIL: one clock pin slew); rules 1 to 3 clean,2,126179,64969,0.052,0,0.031,0,0,2944728,route-10.rst
 eco-8,f780cf9,ECO stage with far registers moved on route-10's base (development); full sign-off run SIGNOFF PASS (30 checks),2,126179,64969,0.028,0,0.032,0,0,2944728,eco-8.rst
 route-11,f6a2f2a,make signoff from a clean checkout in one piece; sign-off run signoff-11 (SIGNOFF PASS); rules 1 to 3 clean; release 1.1,2,126179,64969,0.028,0,0.032,0,0,2944728,route-11.rst
+release-2,f6a2f2a,signoff run --release on route-11's database (SIGNOFF PASS; release true; 30 checks with the lock beside),2,,,0.028,0,0.032,,0,2944728,release-2.rst

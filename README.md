@@ -6,33 +6,33 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed amc, run route-10 after the ECO stage](doc/amc_routed.png)
+![Routed amc, run route-11 (release 1.1) after the ECO stage](doc/amc_routed.png)
 
 ## Releases
 
 | Release | Commit, tag | Build and sign-off | Verdict |
 |---|---|---|---|
-| 1.1 | not made | candidate build route-10 (`make signoff` from a clean checkout at 0ffd27a), signoff-10 | SIGNOFF FAIL on one clock pin's slew (154.24 ps against 150); rules 1 to 3 clean; fix on main, not yet built in one piece |
+| 1.1 | f6a2f2a, `v1.1` | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.0 | 43b5a00, `v1.0` | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
 
-Release 1.0 builds from its tag with `make signoff`.
+Each release builds from its tag with `make signoff`. The records of a release's runs (`runs/`) and its `runs/signoff.csv`
+are committed after its tag; the tag holds the files that were built.
 
 ## Release 1.1
 
-Release 1.1 is not made. Its candidate, commit 0ffd27a, was cloned afresh and built by `make signoff NUM_CORES=8` in one
-piece (run route-10, 3 h 26 min). The sign-off run signoff-10 ended **SIGNOFF FAIL amc: 27 passed; failed: clocks**. The
-one failure is the slew at one of 7,919 register clock pins at the typical corner, 154.24 ps against 150, on a lane flop that
-timing repair at global routing left 860 um from its leaf buffer. The ECO stage on main now moves every register more than
-100 um from its leaf buffer to a nearer leaf net of the same branch (`flow/eco.tcl`). On route-10's base its first pass
-takes the worst clock pin to 133.29 ps (run eco-8), but no one-piece build has run it yet, and the next `make signoff` at main is the next release candidate. The item's pending row is removed ahead of that build, since sign-off requires a row under which nothing fails to be removed; if the clock pin still fails, the build fails on it.
+Release 1.1 is commit f6a2f2a (tag `v1.1`). It was cloned afresh and built by `make signoff NUM_CORES=8` in one piece with
+an empty HOME (run route-11, 4 h 8 min), which ended with status 0. Its sign-off run signoff-11 ended **SIGNOFF PASS amc: 28
+passed** (`lock` is not applicable in a clone without the locked limits beside it, and passes in the working tree). The release bars then passed on the same database (release-2:
+SIGNOFF PASS, 30 checks with the locked limits beside the checkout, release true, the record within 2% of signoff-11).
+Its figures are in `runs/route-11.rst`, `runs/release-2.rst` and `runs/signoff.csv`.
 
-Everything else passes on route-10. The three manufacturability rules are clean on the base and the final database for the
-first time (rule 1: 0 of 495 trunks off Metal4 and Metal5, against 337 in release 1.0), and the idle target holds (11.17%).
-Setup and hold are met in both modes at every corner (+0.052 ns, +0.031 ns), with every slew, capacitance and fanout limit,
-routing, DRC (kit deck, without density), LVS, antenna, parasitics, IR drop (0.141%), the bench, coverage, mutants,
-gate-level runs and RTL-to-netlist equivalence. The own checks for floorplan, size, scan shift, four-state, current density
-and idle power pass, and the hand-off views read back with 0 failures. The clock skew between `core_clk` registers is 0.423
-ns against the plan's 0.3 ns (0.543 ns in release 1.0), listed in `signoff/pending` after four attempts.
+The requirements' definition of done holds for the first time: sign-off passes, the three manufacturability rules are clean
+on the base and the final database (rule 1: 0 of 495 trunks off Metal4 and Metal5, against 337 in release 1.0), and the idle
+target holds (11.18%). Setup and hold are met in both modes at every corner (+0.028 ns, +0.032 ns), the worst register clock
+pin has 133.3 ps of slew at the typical corner against 150, and every own check passes: floorplan, size, scan shift,
+four-state, current density and idle power. The hand-off views were rebuilt from the release's database and read back with 0
+failures. The clock skew between `core_clk` registers is 0.385 ns against the plan's 0.3 ns (0.543 ns in release 1.0),
+listed in `signoff/pending`.
 
 Since release 1.0:
 
@@ -40,12 +40,17 @@ Since release 1.0:
   (`flow/trunk_place.tcl`). Before any signal net, the 495 trunks are routed alone with Metal1 to Metal3 blocked over the
   die except a window at each trunk pin, windows that would meet cut apart (`flow/trunk_route.tcl`), and then held as fixed
   shapes while the signal nets route around them in a session of their own (`flow/signal_route.tcl`). See runs trunk-3,
-  route-9 and route-10, and the plan's section on rule 1.
+  route-9, route-10 and route-11, and the plan's section on rule 1.
+- The ECO stage moves every register more than 100 um from its leaf buffer to a nearer leaf net of the same branch
+  (`flow/eco.tcl`): timing repair at global routing had left a cloned lane register 860 um from its leaf buffer, whose
+  clock pin failed the slew limit in the candidate build route-10 (154.24 ps). Runs eco-8 and route-11.
 - Decap cells: 18,430 cells, 580 pF, placed before detailed routing where they are legal (`flow/decap.tcl`, run decap-1).
   No kit cell breaks a rule beside a decap, so the earlier statement that they break Metal1 spacing is withdrawn.
 - The model now predicts the two outcomes of `eq_rst_n` alone that it did not (a header still in the FIFO, a complete packet
   held in the parser), and the bench checks them (`+test=reset_eq`, design review D21).
 - The hand-off netlist with supplies (`amc_pg.v`) keeps the decaps for the chip's LVS.
+
+The first candidate, route-10 at commit 0ffd27a, failed sign-off on that one clock pin alone (signoff-10, `runs/route-10.rst`).
 
 ## Release 1.0
 
@@ -57,41 +62,41 @@ trunks off Metal4 and Metal5) and the clock skew (0.543 ns against 0.3 ns). Its 
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). Run route-10 is `make signoff` at commit 0ffd27a from a clean
-checkout, and signoff-10 is the sign-off command's run within it, with its figures in `runs/signoff.csv`. Release 1.0's
-figures (route-8, signoff-8) are in `runs/route-8.rst`.
+Figures come from the runs named (records in `runs/`). Run route-11 is `make signoff` at commit f6a2f2a from a clean
+checkout (release 1.1), and signoff-11 is the sign-off command's run within it, with its figures in `runs/signoff.csv`.
+Release 1.0's figures (route-8, signoff-8) are in `runs/route-8.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF FAIL, 27 passed, `clocks` failed (one pin's slew) | signoff-10 |
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-10 |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-10 |
-| Testbench runs on RTL | all pass | 15 of 15 items | `bench`, signoff-10 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-10 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-10 |
-| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-10 |
-| RTL against the final netlist | every register | passed (`rtl`) | signoff-10 |
-| Busy power, workload window | | 83.21 mW (typical, estimate) | signoff-10 |
-| Static IR drop | at most 3% per rail | 0.141% | signoff-10 |
-| Current density on the supply grid | within the LEF limits | passed, worst 23.2% of the limit (Metal1) | `check_current.py`, route-10 |
-| Size bar | at most 1.5 x 62,000 | passed (`size`; 64,969 logic cells and inverters against the own bar of 93,000) | signoff-10, `check_size.tcl` route-10 |
-| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 64.1% routed | `check_floorplan.tcl`, route-10 |
-| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-10 |
-| Setup, `func`, slow corner | no violation | met, +0.052 ns (ECO database); base database -0.581 ns by the flow's extraction | signoff-10; route-10 |
-| Setup, `shift`, slow corner | no violation | met, +2.735 ns | signoff-10 |
-| Hold, both modes, every corner | no violation | met (+0.031 ns, fast corner) | signoff-10 |
-| Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, signoff-10 |
-| Clock slew at registers, typical | at most 150 ps | 154.24 ps at one pin of 7,919 (not met); 133.29 ps with the fix on main, first ECO pass | `clocks`, signoff-10; eco-8 |
-| Port registers' skew | at most 0.5 ns | 0.240 ns (`core_clk`, `func`), 0.045 ns (`eq_clk`) | `clocks`, signoff-10 |
-| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.10 to 2.53 ns on the final database (2.22 to 2.50 at the tree stage), mean 2.11 ns | route-10, signoff-10 |
-| Clock skew, `core_clk` registers | under 0.3 ns | 0.423 ns on the final database (not met); 0.280 ns at the tree stage | `make clock-final`, route-10 |
-| Clock fanout | at most 8 | 8 | route-10 |
-| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-10 |
-| Three rules on the routed database | no violation | rule 1: 0 of 495 trunks leave Metal4/5 beyond pin access; rule 2: 9,436 padded cells, 0 pairs; rule 3: 0 shapes near the 736 reserved tracks (124,751 patches read) | `check_rules.tcl`, route-10 base and final |
-| Decoupling capacitance | | 18,430 decap cells, 580 pF, 137 to 150 pF in each quarter of the core | `flow/decap.tcl`, route-10 |
-| No control output unknown after reset (Icarus) | none | none, on the RTL and the ECO netlist | `x_check.py`, route-10 |
-| Idle against busy standard-cell power | at most 15% | 11.17% (9.15 mW against 81.89 mW) | `check_idle_power.py`, route-10 |
-| Hand-off views read back | no failure | 0 failures; 136 pins, `amc_pg.v` with the decaps | `make handoff-check`, route-10 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed; release bars passed, 30 checks (release true) | signoff-11, release-2 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-11 |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-11 |
+| Testbench runs on RTL | all pass | 15 of 15 items | `bench`, signoff-11 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-11 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-11 |
+| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-11 |
+| RTL against the final netlist | every register | passed (`rtl`) | signoff-11 |
+| Busy power, workload window | | 83.09 mW (typical, estimate) | signoff-11 |
+| Static IR drop | at most 3% per rail | 0.141% | signoff-11 |
+| Current density on the supply grid | within the LEF limits | passed, worst 23.2% of the limit (Metal1) | `check_current.py`, route-11 |
+| Size bar | at most 1.5 x 62,000 | passed (`size`; 64,969 logic cells and inverters against the own bar of 93,000) | signoff-11, `check_size.tcl` route-11 |
+| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 64.1% routed | `check_floorplan.tcl`, route-11 |
+| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-11 |
+| Setup, `func`, slow corner | no violation | met, +0.028 ns (ECO database); base database -0.581 ns by the flow's extraction | signoff-11; route-10 (same base) |
+| Setup, `shift`, slow corner | no violation | met, +2.744 ns | signoff-11 |
+| Hold, both modes, every corner | no violation | met (+0.032 ns, fast corner) | signoff-11 |
+| Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, signoff-11 |
+| Clock slew at registers, typical | at most 150 ps | 133.3 ps, 0 of 7,919 pins over (route-10: 154.24 ps) | `clocks`, signoff-11 |
+| Port registers' skew | at most 0.5 ns | 0.241 ns (`core_clk`, `func`), 0.040 ns (`eq_clk`) | `clocks`, signoff-11 |
+| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.10 to 2.49 ns on the final database (2.22 to 2.50 at the tree stage), mean 2.11 ns | route-11, signoff-11 |
+| Clock skew, `core_clk` registers | under 0.3 ns | 0.385 ns on the final database (not met); 0.280 ns at the tree stage | `make clock-final`, route-11 |
+| Clock fanout | at most 8 | 8 | route-11 |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-11 |
+| Three rules on the routed database | no violation | rule 1: 0 of 495 trunks leave Metal4/5 beyond pin access; rule 2: 9,436 padded cells, 0 pairs; rule 3: 0 shapes near the 736 reserved tracks (124,643 patches read) | `check_rules.tcl`, route-11 base and final |
+| Decoupling capacitance | | 18,430 decap cells, 580 pF, 137 to 150 pF in each quarter of the core | `flow/decap.tcl`, route-11 |
+| No control output unknown after reset (Icarus) | none | none, on the RTL and the ECO netlist | `x_check.py`, route-11 |
+| Idle against busy standard-cell power | at most 15% | 11.18% (9.14 mW against 81.76 mW) | `check_idle_power.py`, route-11 |
+| Hand-off views read back | no failure | 0 failures; 136 pins, `amc_pg.v` with the decaps | `make handoff-check`, route-11 |
 
 ## RTL freeze
 
@@ -113,7 +118,8 @@ Closed:
   synthesized netlist with the RTL.
 - Clock tree: trunk buffers every 500 um sized for double-width Metal4/5, no clock net over fanout 8, registers off the trunk
   nets, leaf buffers at their sinks, skew balancing after the tree (`flow/clock_skew.tcl`), SRAM tap buffers fed from nearby
-  ungated nets, trunk cells clear of the rail via stacks, and a per-clock and per-branch report at the tree stage and on the
+  ungated nets, trunk cells clear of the rail via stacks, registers far from their leaf buffer moved to a nearer leaf net in
+  the ECO stage, and a per-clock and per-branch report at the tree stage and on the
   final database (`make clock-final`).
 - Rule 1 at its cause: trunks routed first through pin windows and held while the signal nets route (see Release 1.1).
 - Decoupling capacitance: 580 pF of decap cells placed before detailed routing (`flow/decap.tcl`, run decap-1).
@@ -127,19 +133,18 @@ Closed:
 
 Open (listed in `signoff/pending`):
 
-- One register clock pin's slew at the typical corner: 154.24 ps against 150 on route-10 (`clocks`), the only sign-off
-  failure. Cause and fix are above. The fix's own run, eco-8 (`runs/eco-8.rst`), was judged by the clocks check on its first
-  ECO pass only; its second pass and the other sign-off checks were not run on it. Release 1.1 waits for a one-piece
-  `make signoff` at main.
-- Clock skew: 0.423 ns between `core_clk` registers on route-10's final database against the plan's 0.3 ns (0.280 ns at
-  the tree stage). The spread after routing lies within the leaf nets of the larger branches, which route after the
-  balancing, and the trunks are held once routed, so their buffers cannot be resized on routed parasitics. Four attempts
-  (route-1, route-2 to route-6, route-8, route-10).
+- Clock skew: 0.385 ns between `core_clk` registers on route-11's final database against the plan's 0.3 ns (0.280 ns at
+  the tree stage). The spread after routing lies within the leaf nets of the larger branches (up to 0.205 ns under one
+  clock gate), which route after the balancing, and the trunks are held once routed, so their buffers cannot be resized on
+  routed parasitics. Attempts: route-1, route-2 to route-6, route-8, route-10; route-11's far-register step took it from
+  0.423 to 0.385 ns.
 
 Also noted:
 
-- The base flow's routing stage now skips its own post-route antenna repair, which the ECO stage's rounds do (route-10: 133,
-  13, 2 and 2 nets in the first pass, none left after the second).
+- The base flow's routing stage now skips its own post-route antenna repair, which the ECO stage's rounds do (route-11: 134,
+  13, 3 and 1 nets in the first pass, 7 in the second, none left).
+- The far-register step's threshold (100 um) is not tuned: it moved 133 registers in route-11, where one pin failed in
+  route-10. Setup slack is +0.028 ns against route-10's +0.052 ns, and this step is the only flow change between the two builds.
 - Decap cells stay out of the SRAM pin-edge blockages, where the capture flops switch hardest, and no dynamic drop analysis
   has been run, so whether 580 pF is enough is not shown.
 - The model predicts settled states after a reset only; the one-cycle window in which a header taken from the FIFO on the
@@ -152,11 +157,11 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout of bd9c06b with an empty HOME it passed in 10 minutes 43 seconds; later commits change only
+database. On a clean checkout of f6a2f2a (release 1.1) with an empty HOME it passed in 14 minutes; later commits change only
 records and documents.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
-`signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone). The sign-off run's verdict is in
+`signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's ended with status 0). The sign-off run's verdict is in
 `build/signoff/amc/report.json` and on the last line of its output.
 
 | Command | Result |
