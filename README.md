@@ -145,6 +145,8 @@ Also noted:
   13, 3 and 1 nets in the first pass, 7 in the second, none left).
 - The far-register step's threshold (100 um) is not tuned: it moved 133 registers in route-11, where one pin failed in
   route-10. Setup slack is +0.028 ns against route-10's +0.052 ns, and this step is the only flow change between the two builds.
+- The Tcl error that stopped route-7's ECO stage did not recur in route-9, route-10, eco-8 or route-11, and its cause was not
+  found.
 - Decap cells stay out of the SRAM pin-edge blockages, where the capture flops switch hardest, and no dynamic drop analysis
   has been run, so whether 580 pF is enough is not shown.
 - The model predicts settled states after a reset only; the one-cycle window in which a header taken from the FIFO on the
@@ -157,8 +159,8 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. On a clean checkout of f6a2f2a (release 1.1) with an empty HOME it passed in 14 minutes; later commits change only
-records and documents.
+database. With an empty HOME it passed on clean checkouts of f6a2f2a (release 1.1) in 14 minutes and of 37a40c2 in 10 minutes 37
+seconds; later commits change only records and documents.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
 `signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's ended with status 0). The sign-off run's verdict is in
