@@ -443,11 +443,48 @@ Two beats, ``m_axis_tuser`` high on both, ``m_axis_tlast`` on beat 1.
      - ``[50:48]``
      - configuration packets still queued behind this read (0 to 3)
 
-The counters wrap and are cleared by a core reset. The counters of beat 0 and bits ``[50:32]`` of beat 1 are sampled on the
-edge at which beat 0 becomes valid, and the table row when the read reached the head of the configuration queue. The decision
-counter counts a decision when it enters the two-entry result queue. A status packet starts only while that queue is empty, so
-its decision count equals the number of decision packets sent before it since the core reset. Bits ``[50:48]`` count packets in
-the configuration queue only, and a packet that waits on the input stream because the queue is full is not counted.
+The counters of beat 0 and bits ``[50:32]`` of beat 1 are sampled on the edge at which beat 0 becomes valid (the sampling
+edge), and the table row when the read reached the head of the configuration queue. The decision counter counts a decision when
+it enters the two-entry result queue, counts from the core reset and wraps at 2^32. A status packet starts only while that queue
+is empty, so its decision count equals the number of decision packets sent before it since the core reset. Bits ``[50:48]``
+count packets in the configuration queue only, and a packet that waits on the input stream because the queue is full is not
+counted.
+
+Event counters
+~~~~~~~~~~~~~~
+
+The framing error, configuration error and no-signal counters count the events since the previous status packet, or since the
+core reset for the first packet after it. Each saturates at 0xFFFF. On the sampling edge each of the three restarts: it takes 1
+if an event is counted on that edge, else 0. An event is therefore reported in exactly one status packet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event or condition
+     - Reported in
+   * - event counted on an edge before the sampling edge, after the previous one
+     - this packet
+   * - event counted on the sampling edge
+     - the next packet, as its count's first event
+   * - event counted on the edge after the sampling edge
+     - the next packet
+   * - 65,535 or more events since the previous packet
+     - this packet, as 0xFFFF; the next packet counts from the sampling edge
+   * - status read with no event since the previous packet
+     - 0 in this packet; the counters restart all the same
+   * - core reset
+     - all three counters cleared; the next packet counts from the reset
+   * - ``eq_rst_n`` alone
+     - counters keep their values; a partial block whose header reached a block buffer is counted as a framing error
+
+A framing or configuration error is counted on the ``core_clk`` edge after the parser has seen it, and can meet the sampling edge.
+A no-signal block is counted one cycle after its decision enters the result queue, and no status packet starts within three cycles
+of that, so a no-signal count never meets the sampling edge. Its count in a packet equals the number of no-signal decisions sent
+since the previous status packet. Back-to-back status reads each get a packet of their own, and each restarts the counters. A
+read that waits behind a held result port is sampled when its beat 0 becomes valid, not when it reached the head of the queue.
+
+In releases 1.0 and 1.1 the three event counters counted from the core reset, wrapped at 2^16 and were not restarted by a status
+packet. The decision counter, the packet format and the timing of the sampling edge are unchanged from release 1.1.
 
 Ordering of results
 -------------------
