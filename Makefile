@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
 # time stamp only on a real change.
 MIRRORED := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl) $(wildcard flow/*.py)
 
-ifneq ($(filter synth floorplan place cts global-route route final eco flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
+ifneq ($(filter synth floorplan place cts global-route route final eco status status-synth flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
   $(shell mkdir -p $(INPUTS)/rtl $(INPUTS)/constraints $(INPUTS)/flow $(STAMPS))
   $(foreach file,$(MIRRORED),$(shell cmp -s $(file) $(INPUTS)/$(file) || cp $(file) $(INPUTS)/$(file)))
   $(foreach file,$(filter-out $(MIRRORED),$(patsubst $(INPUTS)/%,%,$(wildcard $(INPUTS)/rtl/*.sv))),$(shell rm -f $(INPUTS)/$(file)))
@@ -188,27 +188,84 @@ eco: final $(ECO)/6_1_fill.odb
 	AMC_DB=$(ECO)/6_final.odb AMC_NETLIST=$(WORK)/6_eco.v \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
 
+# RELEASE 1.2: STATUS COUNTERS ECO
+# The patch in eco/ is applied to a copy of the source under build/eco/src, which is synthesized for
+# the equivalence check and carries the bench and cases of the change. The ECO script then makes the
+# change on release 1.1's final database (variant eco) and writes variant status, the delivered
+# design. It reads the sign-off extraction of its start, made here, since make signoff no longer
+# runs the base configuration's sign-off.
+ECO_SRC      := build/eco/src
+STATUS       := $(WORK)/results/ihp-sg13g2/amc/status
+STATUS_SYNTH := $(WORK)/results/ihp-sg13g2/amc/status_synth
+STATUS_LOGS  := $(WORK)/logs/ihp-sg13g2/amc/status
+STATUS_START := build/signoff/eco_start
+
+.PHONY: eco-src status-synth status
+
+$(ECO_SRC)/design.json: eco/status_counters.patch eco/design_json.py design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.py tests/cases/*)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/status_counters.patch
+	python3 eco/design_json.py $(ECO_SRC)
+
+eco-src: $(ECO_SRC)/design.json
+
+$(STATUS_SYNTH)/1_2_yosys.v: $(ECO_SRC)/design.json
+	$(ORFS) FLOW_VARIANT=status_synth VERILOG_FILES="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv | sort | tr '\n' ' ')" \
+	  $(STATUS_SYNTH)/1_2_yosys.v
+
+status-synth: $(STATUS_SYNTH)/1_2_yosys.v
+
+$(STATUS_START)/parasitics/slow_1p08V_125C.spef: $(ECO)/6_final.odb
+	rm -rf $(STATUS_START)
+	signoff run signoff/amc.toml --only parasitics -D variant=eco $(WORK_VAR) -j $(NUM_CORES) --out $(STATUS_START) || true
+	test -f $@ -a -f $(STATUS_START)/parasitics/fast_1p32V_m40C.spef
+
+$(STATUS)/6_1_fill.odb: $(STATUS_START)/parasitics/slow_1p08V_125C.spef eco/status_counters.tcl $(ECO_INPUTS)
+	mkdir -p $(STATUS)/reports $(STATUS_LOGS)
+	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(ECO) AMC_ECO_OUT=$(STATUS) AMC_ECO_REPORTS=$(STATUS)/reports \
+	  AMC_ECO_SPEF=$(ROOT)/$(STATUS_START)/parasitics AMC_FLOW=$(INPUTS)/flow NUM_CORES=$(NUM_CORES) \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/eco/status_counters.tcl \
+	  </dev/null > $(STATUS_LOGS)/6_0_status.log 2>&1
+
+$(STATUS)/6_final.odb: $(STATUS)/6_1_fill.odb
+	cp $(STATUS)/6_1_fill.sdc $(STATUS)/6_final.sdc
+	$(ORFS) FLOW_VARIANT=status do-6_report do-gds
+	AMC_DB=$@ AMC_NETLIST=$(WORK)/6_status.v \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
+
+status: eco status-synth $(STATUS)/6_final.odb
+
 # SIGN-OFF
 # The whole sign-off from a clean work area, then the project's own checks on the final database.
-# It takes hours and runs outside CI. The final database is the ECO stage's (variant eco).
-SIGNOFF   := build/signoff/amc
-FINAL_DB  := $(ECO)/6_final.odb
-FINAL_NET := $(WORK)/6_eco.v
+# It takes hours and runs outside CI. The delivered design is release 1.2's, the status counters'
+# ECO (variant status) on release 1.1's final database (variant eco), under signoff/amc_status.toml.
+# Release 1.1's own configuration (signoff/amc.toml) is not run by make signoff: its database is
+# unchanged from release 1.1's, which signoff-11 signed off, and make signoff-base runs it.
+SIGNOFF        := build/signoff/amc_status
+SIGNOFF_CONFIG := signoff/amc_status.toml
+IDLE_CONFIG    := signoff/amc_status_idle.toml
+FINAL_DB       := $(STATUS)/6_final.odb
+FINAL_NET      := $(WORK)/6_status.v
 
-.PHONY: signoff signoff-run own-checks rules-routed floorplan-routed size scan-shift x-check current idle-power
+.PHONY: signoff signoff-run signoff-base own-checks rules-routed floorplan-routed size scan-shift x-check current idle-power
 
 # The hand-off views pick the sign-off run's SPEF files by name when make reads its rules, so they
 # are built by a make of their own once the sign-off run has written them (route-3 stopped there).
 signoff:
 	$(MAKE) clean
-	$(MAKE) eco
+	$(MAKE) status
 	$(MAKE) -k signoff-run own-checks; status=$$?; \
 	  $(MAKE) -k handoff handoff-check power-reports clock-final || status=1; exit $$status
 
 WORK_VAR := -D work=$(patsubst $(ROOT)/%,%,$(WORK))
 
 signoff-run:
-	signoff run signoff/amc.toml -j $(NUM_CORES) $(WORK_VAR) -D variant=eco --record --out $(SIGNOFF)
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(WORK_VAR) --record --out $(SIGNOFF)
+
+signoff-base:
+	signoff run signoff/amc.toml -j $(NUM_CORES) $(WORK_VAR) -D variant=eco --out build/signoff/amc
 
 # The checks that read the sign-off run's outputs follow it.
 # Each check is a target of its own, so that one that fails does not keep the next from running
@@ -227,20 +284,21 @@ size: $(VARS)
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_NET) $(REPORTS)/scan_chains.txt
 
-x-check: x-check-rtl
+x-check: eco-src
+	python3 scripts/x_check.py --rtl-dir $(ECO_SRC)/rtl --out build/xcheck/rtl_status
 	python3 scripts/x_check.py $(FINAL_NET)
 
 # The ECO stage's wiring copy, seen to pass on its own first routing and to fail on it tampered.
 .PHONY: eco-wiring-test
 eco-wiring-test:
-	AMC_DB=$(FINAL_DB) AMC_WIRING=$(ECO)/route_repair_1/wiring.txt \
+	AMC_DB=$(ECO)/6_final.odb AMC_WIRING=$(ECO)/route_repair_1/wiring.txt \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/test_eco_wiring.tcl </dev/null
 
 current:
 	python3 scripts/check_current.py $(SIGNOFF) $(FINAL_DB)
 
 idle-power:
-	signoff run signoff/amc_idle.toml --only power -j $(NUM_CORES) $(WORK_VAR) --out build/signoff/amc_idle
+	signoff run $(IDLE_CONFIG) --only power -j $(NUM_CORES) $(WORK_VAR) --out build/signoff/amc_idle
 	python3 scripts/check_idle_power.py $(SIGNOFF)/report.json build/signoff/amc_idle/report.json
 
 signoff-early: place
@@ -252,8 +310,8 @@ clean:
 # LAYOUT PICTURE
 .PHONY: image
 
-image: eco
-	AMC_DEF=$(ECO)/6_final.def AMC_PNG=doc/amc_routed.png klayout -zz -r scripts/layout_image.py
+image: status
+	AMC_DEF=$(STATUS)/6_final.def AMC_PNG=doc/amc_routed.png klayout -zz -r scripts/layout_image.py
 
 # CELL COUNT
 # The lane count is set from the synthesized size, so both candidate counts are synthesized.
@@ -268,9 +326,9 @@ count: synth
 # The test command of the repository: the model's self-test, the committed cases, the sign-off
 # tool's function checks on the RTL, the four-state check on the RTL, the flow through global
 # placement with its checks, and the sign-off tool's early timing checks on the placed database.
-.PHONY: test model-test cases-check function x-check-rtl early-ci
+.PHONY: test model-test cases-check function function-status x-check-rtl early-ci
 
-test: model-test cases-check function x-check-rtl early-ci
+test: model-test cases-check function function-status x-check-rtl early-ci
 
 model-test:
 	python3 model/amc_model.py --selftest
@@ -280,6 +338,13 @@ cases-check:
 
 function:
 	signoff run signoff/amc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
+
+# Release 1.2's configuration on the patched copy: the lock, its design and its bench, with the
+# patched model's self-test and its cases regenerated and compared.
+function-status: eco-src
+	python3 $(ECO_SRC)/model/amc_model.py --selftest
+	python3 $(ECO_SRC)/tests/gen_cases.py --check
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 $(WORK_VAR) --out build/signoff-function-status
 
 x-check-rtl:
 	python3 scripts/x_check.py

@@ -544,3 +544,76 @@ start of the next call, the rounds of step 3 go on while violations are left, an
 and drc checks judge it.
 
 The trunks thus keep their wires and their rule through the ECO stage, and a net that is routed anew is routed under its own rule.
+
+Status counters ECO (release 1.2)
+=================================
+
+Release 1.2 changes the three event counters of the status packet (framing error, configuration error, no-signal) so that each
+counts the events since the previous status packet and saturates at 0xFFFF (the specification's section on event counters).
+Release 1.1's RTL, scripts and constraints stay as they are and ``make`` still rebuilds release 1.1's final database (variant
+``eco``). The change lives in ``eco/``:
+
+- ``eco/status_counters.patch`` holds the RTL change (``amc_config``), the model, the testbench and the generated cases. make
+  applies it to a copy of the source under ``build/eco/src`` (``make eco-src``), whose ``design.json`` names the copy's files
+  and passes the bench ``+cases`` for the copy's cases (``eco/design_json.py``). The copy is synthesized as flow variant
+  ``status_synth``, which is ``files.synth`` of the ECO's sign-off configuration (``signoff/amc_status.toml``).
+- ``eco/status_counters.tcl`` makes the change on release 1.1's final database and writes variant ``status``, from which the
+  flow writes the final views and the GDS (``make status``). It reads the sign-off extraction of its start database.
+
+The netlist change
+------------------
+
+Synthesis keeps every flop's name, so the script finds its objects by query: the 48 counter flops
+(``u_cfg.<counter>[k]$_SDFF_PN0_``), the event flops (``u_parser.framing_q``, ``u_parser.cfg_err_q``, ``u_cfg.nosig_late``),
+the counters' clock gate (``u_cfg.u_cg_regs.u_cell``) and the status beat 1 registers of the decision unit. The sampling edge
+(``stat_take``) is the select of the muxes that load the status beat 1 registers, traced back through its buffers; the script
+stops if those muxes do not agree on one net. The inverted core reset is the input of a counter bit's D gate that reads 1 with
+the reset synchronizer at 0 and 0 with it at 1, found by case analysis in functional mode.
+
+The release 1.1 next state of bit k (``D_old``, the count plus the event, or 0 in reset) is kept and each bit gets one gate:
+
+- bits 1 to 15: ``D = D_old & !take | hold``, where ``hold = all ones & !reset & !take``;
+- bit 0: ``D = D_old & !take | (!reset & (take ? event : all ones))``;
+- the clock gate's enable becomes ``enable | take``, so that a status read restarts the counters when nothing else opens the
+  gate.
+
+Each counter needs 30 cells: 16 a21o_1, four nand4_1 and an or4_1 for ``all ones``, two nor3_1 for ``hold`` (one per byte,
+to keep the fanout limit of eight), an inv_1, a mux2_1 and a nor2_1 for bit 0, two inv_2 for ``!take`` and two buf_2, one for
+``take`` and one for the reset. Every reset buffer of the start database already drives eight loads, so the counter's reset
+buffer takes over the D gate of bit 15 from the net it taps. A buf_4 brings ``take`` to the counters and an or2_2 makes the
+enable, so the patch has 92 cells. No cell of the start database is resized or moved, and nothing is repaired: the script
+stops if setup or hold is negative or if it adds an electrical miss before routing. The targets follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Target
+     - Derivation
+   * - ``cells_added``
+     - at most 660
+     - 92 patch cells, at most six fillers put back for each (each end of a cell's span keeps less than one filler of eight
+       sites plus the padding site, refilled with fill_4, fill_2 and fill_1), and up to eight antenna diodes
+   * - ``cells_removed``
+     - at most 765
+     - fillers only, at most one for each site of the spans (581 sites of cells and two padding sites each)
+   * - ``cells_resized``, ``cells_moved``
+     - 0
+     - the script holds every start cell
+   * - ``nets_rerouted``
+     - at most 480
+     - 196 nets whose pins change (per counter 16 old and 16 new D nets, 16 Q nets, the event, the reset and 14 nets of its
+       own; the sampling edge, its buffer and the enable's two nets), and at most three held nets over each patch cell
+
+Placement and routing
+---------------------
+
+Each new cell is placed in the nearest span of a row that fillers alone cover, one site wider on each side than the cell, so
+that it keeps rule 2's padding from any neighbour with signal pins. Cells go in the order in which they first touch a placed
+cell, each at the mean place of the placed cells on its nets. The fillers of the span are taken out and the rest of the span is
+filled again. The ``[frozen]`` table keeps ports, pins, pin order, outline, placement and clock tree, with the fillers excepted.
+
+Only nets whose pins changed lose their wires. They are routed in the ECO routing session of ``flow/eco_wiring.tcl`` with
+every other net held, and fillers do not count as changed cells there, since they carry no routing shapes. The rounds that
+follow place a diode beside each pin that the antenna check names, like the patch's cells (the placer cannot place
+``repair_antennas``' diodes among the fillers), and route opens again.

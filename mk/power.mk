@@ -13,8 +13,8 @@ $(POWER_OUT)/busy.txt $(POWER_OUT)/idle.txt &: scripts/power_report.py $(POWER_B
                                                $(POWER_IDLE_RUN)/report.json
 	python3 scripts/power_report.py $(POWER_BUSY_RUN) $(POWER_IDLE_RUN) $(POWER_OUT)
 
-build/signoff/power_busy/report.json: $(FINAL_DB) signoff/amc.toml
-	signoff run signoff/amc.toml --only power -j $(NUM_CORES) $(WORK_VAR) --out build/signoff/power_busy
+build/signoff/power_busy/report.json: $(FINAL_DB) $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) --only power -j $(NUM_CORES) $(WORK_VAR) --out build/signoff/power_busy
 
-build/signoff/power_idle/report.json: $(FINAL_DB) signoff/amc_idle.toml
-	signoff run signoff/amc_idle.toml --only power -j $(NUM_CORES) $(WORK_VAR) --out build/signoff/power_idle
+build/signoff/power_idle/report.json: $(FINAL_DB) $(IDLE_CONFIG)
+	signoff run $(IDLE_CONFIG) --only power -j $(NUM_CORES) $(WORK_VAR) --out build/signoff/power_idle
