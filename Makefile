@@ -379,3 +379,19 @@ bench-long:
 	  $(SRAM_MODELS) $(LONG)/gate_model.sv $(wildcard rtl/*.sv) tb/amc_tb.sv > $(LONG)/build.log
 	$(LONG)/obj/bench +test=decision_wrap +period_ns=7.3 > $(LONG)/decision_wrap.log
 	test "$$(grep -v '^-' $(LONG)/decision_wrap.log | tail -n 1)" = "BENCH PASS"
+
+# Release 1.2's no-signal counter saturates after 65,535 no-signal blocks, about two hours, so that
+# case of the patched bench runs here, outside design.json and CI.
+STATUS_LONG := build/status-bench-long
+
+.PHONY: status-bench-long
+
+status-bench-long: eco-src
+	mkdir -p $(STATUS_LONG)
+	printf '%s\n' 'module sg13g2_slgcp_1 (output logic GCLK, input logic CLK, GATE, SCE);' '  logic open_q;' \
+	  '  always_latch if (!CLK) open_q = GATE | SCE;' '  assign GCLK = CLK & open_q;' 'endmodule' > $(STATUS_LONG)/gate_model.sv
+	verilator --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(STATUS_LONG)/obj --top-module amc_tb -o bench -j $(NUM_CORES) \
+	  $(SRAM_MODELS) $(STATUS_LONG)/gate_model.sv $$(ls $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/tb/amc_tb.sv > $(STATUS_LONG)/build.log
+	$(STATUS_LONG)/obj/bench +test=nosig_saturation +cases=$(ECO_SRC)/tests/cases +period_ns=7.3 > $(STATUS_LONG)/nosig_saturation.log
+	test "$$(grep -v '^-' $(STATUS_LONG)/nosig_saturation.log | tail -n 1)" = "BENCH PASS"

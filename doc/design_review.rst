@@ -5,7 +5,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix taken into the plan or the interface, and the test or run that covers it. A second pass over the plan added
 the findings R1 to R6, a review of the rebuilt clock tree the findings C1 to C8, and the open findings of release 1.0 the
-rows D21, P1 and P2, and the release 1.1 candidate's failure the row P3. Where a cover is still open, the row says
+rows D21, P1 and P2, the release 1.1 candidate's failure the row P3, and release 1.2's change of the status counters the
+rows S1 to S4. Where a cover is still open, the row says
 so and the item is listed in ``signoff/pending`` or ``tb/pending``.
 
 .. list-table::
@@ -232,6 +233,35 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - The ECO stage moves every register more than 100 um from its leaf buffer to the nearest leaf net of the same branch
        with a free load and a nearer buffer, before its repairs.
      - Sign-off clocks on eco-8 and route-11 (release 1.1): 133.3 ps, 0 of 7,919 pins over.
+
+   * - S1
+     - An event on the very edge at which a status packet samples the counters is lost or reported twice when the counters
+       restart on that edge.
+     - serious
+     - On the sampling edge each counter takes the event of that edge as its first count, so the event goes to the next
+       packet only (specification, event counters).
+     - Bench run ``test=status_counters``: a sweep puts framing and configuration errors before, on and after the sampling
+       edge, and the bench holds the sum of each counter over all packets to the model's total. It fails on release 1.1's
+       RTL (run status-bench-1).
+   * - S2
+     - A status read when no event and no other register opens the counters' clock gate leaves the counters unrestarted.
+     - serious
+     - The gate's enable includes the sampling edge, in the RTL and in the ECO's netlist change.
+     - Bench run ``test=status_counters`` (a read, events, a read, then a read with nothing between); ``equiv`` against the
+       resynthesized patched RTL and ``rtl`` against the patched source on the ECO's database.
+   * - S3
+     - A 16-bit counter that wraps between two reads cannot tell a burst from a quiet link.
+     - moderate
+     - Each counter holds 0xFFFF until the next status packet or a core reset.
+     - Bench run ``test=counter_wrap`` (more than 65,535 framing and configuration errors between reads, then a read after a
+       few more); the no-signal counter's saturation needs 65,536 blocks and runs outside CI (``make status-bench-long``).
+   * - S4
+     - The ECO adds loads to the reset and sampling-edge nets, whose buffers in release 1.1 already drive the fanout limit of
+       eight.
+     - minor
+     - Each counter gets its own reset and sampling-edge buffers, and its reset buffer takes over one D gate from the net it
+       taps, so that net keeps eight loads; the ECO script stops on any electrical miss that it adds.
+     - The ECO stage's log (0 misses added) and sign-off ``electrical`` on the ECO's database.
 
 Each threshold write must reach only its own order. The bench run ``test=thresholds`` writes one order's threshold at its default
 and the other five to zero, then sends a block whose second-nearest order is that one, for every order.

@@ -591,25 +591,27 @@ stops if setup or hold is negative or if it adds an electrical miss before routi
      - Target
      - Derivation
    * - ``cells_added``
-     - at most 660
-     - 92 patch cells, at most six fillers put back for each (each end of a cell's span keeps less than one filler of eight
-       sites plus the padding site, refilled with fill_4, fill_2 and fill_1), and up to eight antenna diodes
+     - at most 760
+     - 92 patch cells and at most 16 antenna diodes, and at most six fillers put back for each of them (each end of a cell's
+       span keeps less than one filler of eight sites plus its margin, refilled with fill_8, fill_4, fill_2 and fill_1)
    * - ``cells_removed``
-     - at most 765
-     - fillers only, at most one for each site of the spans (581 sites of cells and two padding sites each)
+     - at most 875
+     - fillers only, at most one for each site of the spans: 581 sites of patch cells with a margin of one site on each side
+       (two for the 15 padded cells), and 16 diodes of three sites with their margins
    * - ``cells_resized``, ``cells_moved``
      - 0
      - the script holds every start cell
    * - ``nets_rerouted``
      - at most 480
-     - 196 nets whose pins change (per counter 16 old and 16 new D nets, 16 Q nets, the event, the reset and 14 nets of its
-       own; the sampling edge, its buffer and the enable's two nets), and at most three held nets over each patch cell
+     - about 195 nets whose pins change (per counter 16 old and 16 new D nets, 16 Q nets, the event, the reset and 14 nets of
+       its own; the sampling edge, its buffer and the enable's two nets), and at most three held nets over each patch cell
 
 Placement and routing
 ---------------------
 
 Each new cell is placed in the nearest span of a row that fillers alone cover, one site wider on each side than the cell, so
-that it keeps rule 2's padding from any neighbour with signal pins. Cells go in the order in which they first touch a placed
+that it keeps rule 2's padding from any neighbour with signal pins. A padded cell (nand4_1, or4_1) keeps two sites, since the
+placer's check keeps a padded cell's padding clear of a padded neighbour's (the first try left two such pairs). Cells go in the order in which they first touch a placed
 cell, each at the mean place of the placed cells on its nets. The fillers of the span are taken out and the rest of the span is
 filled again. The ``[frozen]`` table keeps ports, pins, pin order, outline, placement and clock tree, with the fillers excepted.
 

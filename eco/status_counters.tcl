@@ -237,7 +237,7 @@ utl::report "status ECO: [llength $new_cells] cells added"
 
 # PLACEMENT
 # Each new cell goes to the nearest span of a row that fillers alone cover, one site wider on each
-# side, so that it keeps rule 2's padding from every neighbour with signal pins. The fillers in the
+# side (two for a padded cell), so that it keeps rule 2's padding from every neighbour with signal pins. The fillers in the
 # span are taken out and the rest of the span is filled again. Cells are placed in the order in
 # which they first touch a placed cell, each at the mean place of the placed cells on its nets.
 set rows {}
@@ -307,8 +307,21 @@ proc eco_fill {y x0 x1 orient site} {
   dict set ::row_cells $y [lsort -integer -index 0 [dict get $::row_cells $y]]
 }
 
+# A cell with five or more signal pins is padded (rule 2), and the placer's check keeps a padded
+# cell's padding clear of a padded neighbour's, so such a cell keeps two sites of fillers each side.
+proc eco_margin {master} {
+  set signals 0
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ni {POWER GROUND}} {
+      incr signals
+    }
+  }
+  return [expr {$signals >= 5 ? 2 : 1}]
+}
+
 proc eco_place {inst target_x target_y} {
   set width [[$inst getMaster] getWidth]
+  set margin [eco_margin [$inst getMaster]]
   set best {}
   set best_distance -1
   foreach row $::rows {
@@ -324,10 +337,10 @@ proc eco_place {inst target_x target_y} {
         if {$best_distance >= 0 && $distance >= $best_distance} {
           continue
         }
-        if {$x - $site < $row_x0 || $x + $width + $site > $row_x1} {
+        if {$x - $margin * $site < $row_x0 || $x + $width + $margin * $site > $row_x1} {
           continue
         }
-        set span [eco_filler_span $y [expr {$x - $site}] [expr {$x + $width + $site}]]
+        set span [eco_filler_span $y [expr {$x - $margin * $site}] [expr {$x + $width + $margin * $site}]]
         if {[llength $span]} {
           set best [list $x $y $orient $site $span]
           set best_distance $distance
