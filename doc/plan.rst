@@ -564,8 +564,8 @@ The netlist change
 ------------------
 
 Synthesis keeps every flop's name, so the script finds its objects by query: the 48 counter flops
-(``u_cfg.<counter>[k]$_SDFF_PN0_``), the event flops (``u_parser.framing_q``, ``u_parser.cfg_err_q``, ``u_cfg.nosig_late``),
-the counters' clock gate (``u_cfg.u_cg_regs.u_cell``) and the status beat 1 registers of the decision unit. The sampling edge
+(``u_cfg.<counter>[k]$_SDFF_PN0_``), the counters' clock gate (``u_cfg.u_cg_regs.u_cell``) and the status beat 1 registers of
+the decision unit. The sampling edge
 (``stat_take``) is the select of the muxes that load the status beat 1 registers, traced back through its buffers; the script
 stops if those muxes do not agree on one net. The inverted core reset is the input of a counter bit's D gate that reads 1 with
 the reset synchronizer at 0 and 0 with it at 1, found by case analysis in functional mode.
@@ -573,12 +573,15 @@ the reset synchronizer at 0 and 0 with it at 1, found by case analysis in functi
 The release 1.1 next state of bit k (``D_old``, the count plus the event, or 0 in reset) is kept and each bit gets one gate:
 
 - bits 1 to 15: ``D = D_old & !take | hold``, where ``hold = all ones & !reset & !take``;
-- bit 0: ``D = D_old & !take | (!reset & (take ? event : all ones))``;
+- bit 0: ``D = D_old & !take | (!reset & (take ? event : all ones))``, where the event is bit 0 of the count XOR bit 0 of
+  ``D_old``. The framing and configuration errors reach the counters through logic of the parser's own reset (a partial block
+  under ``eq_rst_n`` counts as a framing error), which no flop's name gives: run eco-status-2 took them from the parser's
+  flops and failed ``equiv`` and ``rtl`` on bit 0 of both counters;
 - the clock gate's enable becomes ``enable | take``, so that a status read restarts the counters when nothing else opens the
   gate.
 
 Each counter needs 30 cells: 16 a21o_1, four nand4_1 and an or4_1 for ``all ones``, two nor3_1 for ``hold`` (one per byte,
-to keep the fanout limit of eight), an inv_1, a mux2_1 and a nor2_1 for bit 0, two inv_2 for ``!take`` and two buf_2, one for
+to keep the fanout limit of eight), an xnor2_1, a mux2_1 and a nor2_1 for bit 0, two inv_2 for ``!take`` and two buf_2, one for
 ``take`` and one for the reset. Every reset buffer of the start database already drives eight loads, so the counter's reset
 buffer takes over the D gate of bit 15 from the net it taps. A buf_4 brings ``take`` to the counters and an or2_2 makes the
 enable, so the patch has 92 cells. No cell of the start database is resized or moved, and nothing is repaired: the script
@@ -591,20 +594,18 @@ stops if setup or hold is negative or if it adds an electrical miss before routi
      - Target
      - Derivation
    * - ``cells_added``
-     - at most 760
-     - 92 patch cells and at most 16 antenna diodes, and at most six fillers put back for each of them (each end of a cell's
-       span keeps less than one filler of eight sites plus its margin, refilled with fill_8, fill_4, fill_2 and fill_1)
+     - at most 92
+     - the patch's 92 cells; fillers and antenna diodes are physical-only cells, which the frozen comparison leaves out
    * - ``cells_removed``
-     - at most 875
-     - fillers only, at most one for each site of the spans: 581 sites of patch cells with a margin of one site on each side
-       (two for the 15 padded cells), and 16 diodes of three sites with their margins
+     - 0
+     - only fillers are taken out
    * - ``cells_resized``, ``cells_moved``
      - 0
      - the script holds every start cell
    * - ``nets_rerouted``
      - at most 480
-     - about 195 nets whose pins change (per counter 16 old and 16 new D nets, 16 Q nets, the event, the reset and 14 nets of
-       its own; the sampling edge, its buffer and the enable's two nets), and at most three held nets over each patch cell
+     - about 192 nets whose pins change (per counter 16 old and 16 new D nets, 16 Q nets, the reset and 14 nets of its own;
+       the sampling edge, its buffer and the enable's two nets), and at most three held nets over each patch cell
 
 Placement and routing
 ---------------------
@@ -613,7 +614,8 @@ Each new cell is placed in the nearest span of a row that fillers alone cover, o
 that it keeps rule 2's padding from any neighbour with signal pins. A padded cell (nand4_1, or4_1) keeps two sites, since the
 placer's check keeps a padded cell's padding clear of a padded neighbour's (the first try left two such pairs). Cells go in the order in which they first touch a placed
 cell, each at the mean place of the placed cells on its nets. The fillers of the span are taken out and the rest of the span is
-filled again. The ``[frozen]`` table keeps ports, pins, pin order, outline, placement and clock tree, with the fillers excepted.
+filled again. The ``[frozen]`` table keeps ports, pins, pin order, outline, placement and clock tree. It names no exception:
+the comparison leaves fillers out, and an exception list that named them matched no change (run eco-status-2).
 
 Only nets whose pins changed lose their wires. They are routed in the ECO routing session of ``flow/eco_wiring.tcl`` with
 every other net held, and fillers do not count as changed cells there, since they carry no routing shapes. The rounds that

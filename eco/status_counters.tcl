@@ -19,7 +19,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $::env(AMC_ECO_REPORTS)
-set counters {framing_count u_parser.framing_q cfg_err_count u_parser.cfg_err_q nosig_count u_cfg.nosig_late}
+set counters {framing_count cfg_err_count nosig_count}
 
 # START
 set ::amc_routed_places [amc_cell_places $block]
@@ -142,8 +142,9 @@ proc eco_cell {master name connections} {
   return $inst
 }
 
+# A net takes its driver's name with a suffix, since a netlist cannot give a cell and a net one name.
 proc eco_net {name} {
-  return [odb::dbNet_create $::block $name]
+  return [odb::dbNet_create $::block ${name}_net]
 }
 
 # Each counter bit takes D = D_old & !take | hold, where hold = all ones & !reset & !take, and bit 0
@@ -151,16 +152,12 @@ proc eco_net {name} {
 # all ones)). D_old is the release 1.1 next state, the count plus the event or 0 in reset.
 set take_counters [eco_net status_take_counters]
 eco_cell sg13g2_buf_4 status_take_counters [list A $take X $take_counters]
-foreach {counter event_name} $counters {
-  set event_net [$block findNet $event_name]
-  if {$event_net eq "NULL"} {
-    utl::error FLW 964 "status ECO: no event net $event_name"
-  }
+foreach counter $counters {
   set reset [eco_reset_input [[eco_driver [eco_pin_net [eco_counter_flop $counter 15] D]] getInst]]
   if {$reset eq ""} {
     utl::error FLW 965 "status ECO: no reset input found in the D gate of $counter\[15\]"
   }
-  utl::report "status ECO: $counter event [$event_net getName], reset [$reset getName]"
+  utl::report "status ECO: $counter reset [$reset getName]"
 
   # Every reset buffer of the start drives its limit of eight, so the counter's reset buffer takes
   # over the D gate of bit 15 from the net it taps.
@@ -205,8 +202,13 @@ foreach {counter event_name} $counters {
   }
 
   # bit 0
+  # Out of reset bit 0 of D_old is bit 0 of the count XOR the event, so the event is recovered from
+  # it. The events reach the counters through logic of the parser's own reset (framing errors of a
+  # partial block under eq_rst_n), which no flop's name gives.
+  set flop_0 [eco_counter_flop $counter 0]
   set not_event [eco_net status_not_event_$counter]
-  eco_cell sg13g2_inv_1 status_not_event_$counter [list A $event_net Y $not_event]
+  eco_cell sg13g2_xnor2_1 status_not_event_$counter [list A [eco_pin_net $flop_0 Q] B [eco_pin_net $flop_0 D] \
+    Y $not_event]
   set restart [eco_net status_restart_$counter]
   eco_cell sg13g2_mux2_1 status_restart_$counter [list S $take_local A0 $not_full A1 $not_event X $restart]
   set first [eco_net status_first_$counter]

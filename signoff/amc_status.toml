@@ -4,6 +4,6 @@ name = "amc_status"
 # POWER WINDOW
 # Power is taken over the sustained stream of the workload run.
 [power]
-workload = "test=workload +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases"
 from_ns = "busy_start_ns"
 to_ns = "busy_end_ns"

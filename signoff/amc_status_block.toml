@@ -16,18 +16,16 @@ gds = "$work/results/ihp-sg13g2/amc/status/6_final.gds"
 [frozen]
 start = "$work/results/ihp-sg13g2/amc/eco/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*", "status_fill_*"]
-reason = "each new cell takes the fillers under it, one site of padding on each side, and the rest of that span is filled again with new fillers"
 
 # TARGETS
 # Derived in the plan (status counters ECO) from the patch's gate count before the run.
 [[goal]]
 figure = "cells_added"
-max = 760
+max = 92
 
 [[goal]]
 figure = "cells_removed"
-max = 875
+max = 0
 
 [[goal]]
 figure = "cells_resized"

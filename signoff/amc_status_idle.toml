@@ -5,6 +5,6 @@ name = "amc_status_idle"
 # Idle power is taken with the stream's valid low and the configuration quiet, in the idle window
 # of the workload run. Only the power check is run on this configuration.
 [power]
-workload = "test=workload +cases=build/eco/src/tests/cases"
+workload = "test=workload,cases=cases"
 from_ns = "idle_start_ns"
 to_ns = "idle_end_ns"

@@ -12,11 +12,38 @@ at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the proje
 
 | Release | Commit, tag | Build and sign-off | Verdict |
 |---|---|---|---|
+| 1.2 | not made yet | development runs eco-status-1 to eco-status-3 on release 1.1's database | in progress: the status counters' ECO; see Release 1.2 |
 | 1.1 | f6a2f2a, `v1.1` | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.0 | 43b5a00, `v1.0` | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
 
 Each release builds from its tag with `make signoff`. The records of a release's runs (`runs/`) and its `runs/signoff.csv`
-are committed after its tag; the tag holds the files that were built.
+are committed after its tag; the tag holds the files that were built. From release 1.2 on, `make signoff` delivers release
+1.2's design; release 1.1 and 1.0 build from their tags.
+
+## Release 1.2 (in progress)
+
+Release 1.2 changes the status packet: its framing error, configuration error and no-signal counters now count the events
+since the previous status packet and saturate at 0xFFFF, and each restarts on the edge at which a status packet's beat 0
+becomes valid, with the event of that edge as its first count. The decision counter is unchanged. The specification gives the
+outcome table and how release 1.1 differs (`doc/interface.rst`, status packet, event counters).
+
+The change is made as an ECO on release 1.1's final database, whose RTL, scripts and constraints stay as they are:
+
+- `eco/status_counters.patch` carries the RTL change, the model, the bench and the generated cases. `make eco-src` applies it
+  to a copy under `build/eco/src`, which is synthesized for the equivalence check (`make status-synth`) and whose bench runs
+  under the ECO's configuration.
+- `eco/status_counters.tcl` makes the change on release 1.1's final database by query on named objects: 92 cells (one gate on
+  each counter bit's D input, all-ones detection, the clock gate's enable widened by the sampling edge, and buffers), placed in
+  free sites near their loads with only the fillers under them taken out, and only the nets whose pins changed routed again
+  in the project's ECO routing session with every other net held. No start cell moves or changes size, and no trunk is
+  touched. `make status` runs it (about 35 minutes with the start's extraction) and writes flow variant `status`.
+- `signoff/amc_status.toml` is the ECO's sign-off configuration: the same locked limits, a `[frozen]` table against release
+  1.1's final database, and the targets derived in the plan (section "Status counters ECO").
+
+`make signoff` now builds release 1.1's database, the ECO on it, and runs the command on the ECO's configuration and the own
+checks on its database. It no longer runs release 1.1's own configuration, whose database is unchanged from signoff-11's
+(`make signoff-base` runs it). Release 1.2 is not made yet: its build from a clean checkout in one piece is expected to take
+about 4 h 45 min (route-11's 4 h 8 min without its sign-off run, plus the ECO stage and the ECO's sign-off).
 
 ## Release 1.1
 
