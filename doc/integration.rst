@@ -12,6 +12,30 @@ positions must be
 taken from ``amc.lef`` of the hand-off, never from this note. Figures that rest on the typical-only power analysis, and so on
 the kit's typical SRAM model, are marked as estimates.
 
+Release 1.2
+===========
+
+Release 1.2 changes one function that the chip's software sees: the framing error, configuration error and no-signal
+counters of the status packet count the events since the previous status packet and saturate at 0xFFFF, where release 1.1
+counted from the core reset and wrapped at 2^16. A log that reads status at any rate can therefore tell a burst of errors from
+a quiet link. The decision counter, the packet format and the ports are unchanged (the specification's section on event
+counters).
+
+The change is an ECO on release 1.1's final database. Ports, pins, pin order, outline, placement and the clock tree are held
+(the sign-off ``frozen`` check), 92 cells are added in place of fillers, and about 300 nets are routed again. For the chip:
+
+- ``amc.lef``: the outline and all 136 pins, with their shapes, layers and antenna values, are equal to release 1.1's
+  (compared on the views of eco-status-3); the whole LEF file is byte for byte equal to release 1.1's.
+- The timing views are rebuilt. ``m_axis_tready`` now also reaches the enable of the configuration unit's clock gate and the
+  three counters through the status packet's take, so its setup arc in the slow Liberty abstract grows from 1.248 and 1.232
+  ns (rise, fall) to 1.414 and 1.345 ns, and its hold arc falls from 0.394 and 0.318 ns to 0.369 and 0.290 ns. Its budget
+  (3.65 ns of the 7.3 ns period) is unchanged and met. The counters become port registers of ``core_clk``, whose skew at
+  the ports is 0.245 ns in ``func`` at the slow corner (0.241 ns in release 1.1).
+- The netlists ``amc.v`` and ``amc_pg.v`` carry the new cells. Scan chains, their order and lengths are unchanged.
+
+Until release 1.2 is made from a clean checkout, the views of the development run eco-status-3 stand for it and the
+figures below remain release 1.1's.
+
 Outline and pins
 ================
 

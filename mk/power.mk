@@ -11,7 +11,8 @@ power-reports: $(POWER_OUT)/busy.txt $(POWER_OUT)/idle.txt
 
 $(POWER_OUT)/busy.txt $(POWER_OUT)/idle.txt &: scripts/power_report.py $(POWER_BUSY_RUN)/report.json \
                                                $(POWER_IDLE_RUN)/report.json
-	python3 scripts/power_report.py $(POWER_BUSY_RUN) $(POWER_IDLE_RUN) $(POWER_OUT)
+	python3 scripts/power_report.py $(POWER_BUSY_RUN) $(POWER_IDLE_RUN) $(POWER_OUT) \
+	  --database $(patsubst $(abspath .)/%,%,$(abspath $(FINAL_DB)))
 
 build/signoff/power_busy/report.json: $(FINAL_DB) $(SIGNOFF_CONFIG)
 	signoff run $(SIGNOFF_CONFIG) --only power -j $(NUM_CORES) $(WORK_VAR) --out build/signoff/power_busy

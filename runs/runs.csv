@@ -42,3 +42,7 @@ route-10,0ffd27a,make signoff from a clean checkout in one piece; sign-off run s
 eco-8,f780cf9,ECO stage with far registers moved on route-10's base (development); full sign-off run SIGNOFF PASS (30 checks),2,126179,64969,0.028,0,0.032,0,0,2944728,eco-8.rst
 route-11,f6a2f2a,make signoff from a clean checkout in one piece; sign-off run signoff-11 (SIGNOFF PASS); rules 1 to 3 clean; release 1.1,2,126179,64969,0.028,0,0.032,0,0,2944728,route-11.rst
 release-2,f6a2f2a,signoff run --release on route-11's database (SIGNOFF PASS; release true; 30 checks with the lock beside),2,,,0.028,0,0.032,,0,2944728,release-2.rst
+eco-status-1,eb9a140,status counters ECO on route-11's final database (development): placement check stopped the first try; sign-off run stopped on set-up faults (names; files.synth; workload name),2,,,0.028,,0.032,,,2944728,eco-status-1.rst
+eco-status-2,eb9a140,status counters ECO with sign-off run on amc_status (development): SIGNOFF FAIL (equiv and rtl on bit 0 of two counters; frozen except unmatched),2,,,0.028,0,0.032,,0,2944728,eco-status-2.rst
+eco-status-3,fa628d7,status counters ECO with sign-off run on amc_status (development): SIGNOFF PASS (30 checks); own checks pass; rules 1 to 3 clean; idle 11.18%,2,127009,,0.028,0,0.032,,0,2944728,eco-status-3.rst
+status-bench-1,fa628d7,status counter cases: fail on release 1.1's RTL; pass on the patched RTL (16 of 16; long no-signal saturation run passes),2,,,,,,,,,status-bench-1.rst

@@ -194,6 +194,8 @@ def main():
     parser.add_argument("busy", type=Path, help="sign-off run folder of the busy window")
     parser.add_argument("idle", type=Path, help="sign-off run folder of the idle window")
     parser.add_argument("out", type=Path, help="folder for busy.txt and idle.txt")
+    parser.add_argument("--database", help="the database whose power both runs take, as report.json names it; a full "
+                        "run of an ECO's configuration also reads its frozen start, which the power check does not")
     arguments = parser.parse_args()
 
     # Remove the old reports first, so a failed run leaves none behind.
@@ -205,6 +207,11 @@ def main():
         busy = read_window(arguments.busy)
         idle = read_window(arguments.idle)
         # A variant run names its own database, which a comparison of shared inputs alone would miss.
+        if arguments.database:
+            for data in (busy, idle):
+                if arguments.database not in data["databases"]:
+                    raise ReportError(f"{data['folder']} did not read {arguments.database}")
+            busy["databases"] = {arguments.database: busy["databases"][arguments.database]}
         if busy["databases"] != idle["databases"]:
             names = [", ".join(f"{name} ({str(digest)[:12]})" for name, digest in sorted(data["databases"].items()))
                      for data in (busy, idle)]

@@ -42,8 +42,34 @@ The change is made as an ECO on release 1.1's final database, whose RTL, scripts
 
 `make signoff` now builds release 1.1's database, the ECO on it, and runs the command on the ECO's configuration and the own
 checks on its database. It no longer runs release 1.1's own configuration, whose database is unchanged from signoff-11's
-(`make signoff-base` runs it). Release 1.2 is not made yet: its build from a clean checkout in one piece is expected to take
-about 4 h 45 min (route-11's 4 h 8 min without its sign-off run, plus the ECO stage and the ECO's sign-off).
+(`make signoff-base` runs it).
+
+State: release 1.2 is not made yet. The ECO was developed on a copy of route-11's work area (release 1.1's databases,
+unchanged) in the runs eco-status-1 to eco-status-3. The last of them, eco-status-3 at commit fa628d7, ran the ECO script
+(17 minutes) and the flow's final report and GDS (4 minutes) on release 1.1's final database, then the command on the ECO's
+configuration and the own checks on its database:
+
+| Figure | Release 1.1 (route-11) | ECO, development (eco-status-3) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS, 28 passed (signoff-11) | SIGNOFF PASS amc_status, 30 passed (`frozen`, `equiv` against the patched copy's synthesis and `rtl` against its source among them) |
+| Cells added, removed, resized, moved (frozen) | | 92, 0, 0, 0 (targets 92, 0, 0, 0) |
+| Nets routed again (frozen) | | 315 (target at most 480) |
+| Setup, `func`, slow | +0.028 ns | +0.028 ns |
+| Hold, fast | +0.032 ns | +0.032 ns |
+| Busy power, workload window (typical, estimate) | 83.09 mW | 83.09 mW |
+| Idle against busy standard-cell power | 11.18% | 11.18% (9.14 mW against 81.76 mW) |
+| Rules 1 to 3 on the final database | 0 of 495, 0 pairs, 0 shapes | 0 of 495, 0 pairs (9,451 padded cells), 0 shapes |
+| Scan shift, four-state, floorplan, size | pass | pass (12 chains; RTL of the patched copy and ECO netlist; 0.642; 65,584 cells) |
+| Current density, hand-off read-back | 23.2%, 0 failures | 23.2%, 0 failures (LEF byte for byte equal to release 1.1's) |
+| Register skew, `core_clk` (`make clock-final`) | 0.385 ns | 0.387 ns (listed miss, unchanged cause) |
+| Added time of `make signoff` | | about 35 minutes for the ECO stage with its start's extraction, and the ECO's sign-off run (51 minutes) in place of the base one |
+
+The bench cases of the change fail on release 1.1's RTL and pass on the patched RTL (run status-bench-1), among them a sweep
+that puts framing and configuration errors on the cycle before, the edge of and the cycle after the sampling edge, more than
+65,535 events of each kind between two reads, and the no-signal counter's saturation after 65,536 blocks (two hours, outside
+CI: `make status-bench-long`). What remains for release 1.2 is its build from a clean checkout in one piece, expected to take
+about 4 h 45 min (route-11's 4 h 8 min without its sign-off run, plus the ECO stage and the ECO's sign-off), followed by
+`signoff run --release` on its database, and the records of that run.
 
 ## Release 1.1
 
@@ -157,6 +183,14 @@ Closed:
   fixed shapes (`flow/eco_route.tcl`, `flow/eco_wiring.tcl`), then antenna, rule 2 and open rounds. The base flow's
   routing now leaves antenna repair to these rounds.
 - Hand-off views by `make handoff` and their read-back check `make handoff-check`. Power reports by `make power-reports`.
+- Release 1.2's change, developed: specification (event counters), model, bench and cases in `eco/status_counters.patch`
+  (run status-bench-1), the ECO script `eco/status_counters.tcl`, the configuration `signoff/amc_status.toml` with its
+  `[frozen]` table and targets, review rows S1 to S4, and the development runs eco-status-1 to eco-status-3.
+
+Open, not in `signoff/pending`:
+
+- Release 1.2 is not made: no `make signoff` from a clean checkout of a release 1.2 commit has run, and no `--release` run.
+  Its figures above come from the development run eco-status-3 on a copy of route-11's work area.
 
 Open (listed in `signoff/pending`):
 
@@ -168,6 +202,13 @@ Open (listed in `signoff/pending`):
 
 Also noted:
 
+- The ECO script places its cells up to 121 um from their targets (median 14 um, eco-status-3), since it takes only spans
+  that fillers cover; timing was met before routing with 1.06 ns on the clock gate's enable, the slowest new path.
+- The ECO script repeats the open check of `flow/eco.tcl` (the `duplicates` tool names the pair), because release 1.1's
+  flow scripts stay as they are.
+- The bench's exactly-once check of the event counters compares sums between exact reads, so a double count and a lost
+  event in the same stretch would cancel (run status-bench-1). A no-signal event on the sampling edge is not tested, since
+  it cannot happen.
 - The base flow's routing stage now skips its own post-route antenna repair, which the ECO stage's rounds do (route-11: 134,
   13, 3 and 1 nets in the first pass, 7 in the second, none left).
 - The far-register step's threshold (100 um) is not tuned: it moved 133 registers in route-11, where one pin failed in
@@ -184,14 +225,15 @@ The block is flat, so there is no hierarchy to time flat.
 ## Use
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
-cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the four-state check on the RTL, the flow
+cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the same for release 1.2's patched copy (self-test,
+cases, lock, design and bench on `signoff/amc_status.toml`), the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
 database. With an empty HOME it passed on clean checkouts of f6a2f2a (release 1.1) in 14 minutes and of 37a40c2 in 10 minutes 37
 seconds; later commits change only records and documents.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
 `signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's ended with status 0). The sign-off run's verdict is in
-`build/signoff/amc/report.json` and on the last line of its output.
+`build/signoff/amc_status/report.json` (release 1.1's: `build/signoff/amc/report.json`) and on the last line of its output.
 
 | Command | Result |
 |---|---|
@@ -199,7 +241,12 @@ seconds; later commits change only records and documents.
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow`, with the rule, floorplan, flow and size checks |
 | `make final` | clock tree, global and detailed routing, fill and the base flow's GDS |
 | `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS; `ECO_TRUNKS=0` leaves out the trunk routing call (on by default, see Open) |
-| `make signoff` | everything from a clean work area to the GDS, the sign-off run with `--record`, the own checks, the hand-off views, the power reports and the final clock report (hours, outside CI) |
+| `make eco-src`, `make status-synth` | the patched copy of the source in `build/eco/src`, and its synthesis (flow variant `status_synth`) |
+| `make status` | release 1.2's ECO on release 1.1's final database (flow variant `status`) and its final views and GDS |
+| `make function-status` | the patched model's self-test and cases, and the command's lock, design and bench on the ECO's configuration (part of `make test`) |
+| `make signoff-base` | the command on release 1.1's configuration (`signoff/amc.toml`) |
+| `make status-bench-long` | the no-signal counter's saturation case of the patched bench (about 70 minutes) |
+| `make signoff` | everything from a clean work area to the ECO's GDS, the sign-off run on `signoff/amc_status.toml` with `--record`, the own checks, the hand-off views, the power reports and the final clock report (hours, outside CI) |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their read-back check |
 | `make clock-final` | the clock tree's per-clock and per-branch report on the final database with the sign-off extraction (`build/handoff/clock_branches.txt`) |
 | `make power-reports` | busy and idle power by group in `build/power` |
@@ -229,5 +276,6 @@ the work folder (default `build/flow`), and the sign-off takes it as `-D work=..
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and Tcl hooks |
 | `scripts/` | floorplan, rule, flow, size, current-density and idle-power checks, scan shift and four-state simulations |
+| `eco/` | release 1.2's patch, ECO script and the patched copy's design file writer |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
