@@ -88,5 +88,14 @@ Before and after
      - 0.367 ns
      - 0.368 ns
 
+The chain in one piece
+----------------------
+
+Afterwards ``make status NUM_CORES=8`` ran on the same work area at commit de91c69, from release 1.1's stages (up to date,
+so only their checks ran) through the ECO stage, in 31 minutes with status 0. Its ECO at eight threads gave the same
+figures as the hand-run at six (306 nets in the first routing call, 96 cells of the patch, 203 fillers taken out, 224 put
+back), and ``signoff run --only equiv,frozen`` on its database passed both (cells_added 92, nets_rerouted 315). The full
+sign-off was not repeated on it.
+
 Not run here: the build from a clean checkout and ``--release``, which release 1.2 still needs; the base configuration's
 sign-off (its database is route-11's).

@@ -228,8 +228,8 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the mo
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the same for release 1.2's patched copy (self-test,
 cases, lock, design and bench on `signoff/amc_status.toml`), the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. With an empty HOME it passed on clean checkouts of f6a2f2a (release 1.1) in 14 minutes and of 37a40c2 in 10 minutes 37
-seconds; later commits change only records and documents.
+database. With an empty HOME it passed on clean checkouts of f6a2f2a (release 1.1) in 14 minutes and of de91c69 (with
+release 1.2's patched copy) in 12 minutes 23 seconds; later commits change only records and documents.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
 `signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's ended with status 0). The sign-off run's verdict is in
