@@ -254,7 +254,8 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - moderate
      - Each counter holds 0xFFFF until the next status packet or a core reset.
      - Bench run ``test=counter_wrap`` (more than 65,535 framing and configuration errors between reads, then a read after a
-       few more); the no-signal counter's saturation needs 65,536 blocks and runs outside CI (``make status-bench-long``).
+       few more); the no-signal counter's saturation needs 65,536 blocks and runs outside CI (``make status-bench-long``, passed in run
+       status-bench-1).
    * - S4
      - The ECO adds loads to the reset and sampling-edge nets, whose buffers in release 1.1 already drive the fanout limit of
        eight.

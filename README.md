@@ -36,7 +36,7 @@ The change is made as an ECO on release 1.1's final database, whose RTL, scripts
   each counter bit's D input, all-ones detection, the clock gate's enable widened by the sampling edge, and buffers), placed in
   free sites near their loads with only the fillers under them taken out, and only the nets whose pins changed routed again
   in the project's ECO routing session with every other net held. No start cell moves or changes size, and no trunk is
-  touched. `make status` runs it (about 35 minutes with the start's extraction) and writes flow variant `status`.
+  touched. `make status` runs it (about 30 minutes with the start's extraction) and writes flow variant `status`.
 - `signoff/amc_status.toml` is the ECO's sign-off configuration: the same locked limits, a `[frozen]` table against release
   1.1's final database, and the targets derived in the plan (section "Status counters ECO").
 
@@ -62,7 +62,7 @@ configuration and the own checks on its database:
 | Scan shift, four-state, floorplan, size | pass | pass (12 chains; RTL of the patched copy and ECO netlist; 0.642; 65,584 cells) |
 | Current density, hand-off read-back | 23.2%, 0 failures | 23.2%, 0 failures (LEF byte for byte equal to release 1.1's) |
 | Register skew, `core_clk` (`make clock-final`) | 0.385 ns | 0.387 ns (listed miss, unchanged cause) |
-| Added time of `make signoff` | | about 35 minutes for the ECO stage with its start's extraction, and the ECO's sign-off run (51 minutes) in place of the base one |
+| Added time of `make signoff` | | about 30 minutes for the ECO stage (start's extraction 6, ECO script 17, final report and GDS 4; `make status` in one piece on the copied work area: 31), and the ECO's sign-off run (51 minutes) in place of the base one |
 
 The bench cases of the change fail on release 1.1's RTL and pass on the patched RTL (run status-bench-1), among them a sweep
 that puts framing and configuration errors on the cycle before, the edge of and the cycle after the sampling edge, more than
