@@ -66,7 +66,7 @@ configuration and the own checks on its database:
 
 The bench cases of the change fail on release 1.1's RTL and pass on the patched RTL (run status-bench-1), among them a sweep
 that puts framing and configuration errors on the cycle before, the edge of and the cycle after the sampling edge, more than
-65,535 events of each kind between two reads, and the no-signal counter's saturation after 65,536 blocks (two hours, outside
+65,535 events of each kind between two reads, and the no-signal counter's saturation after 65,536 blocks (78 minutes, outside
 CI: `make status-bench-long`). What remains for release 1.2 is its build from a clean checkout in one piece, expected to take
 about 4 h 45 min (route-11's 4 h 8 min without its sign-off run, plus the ECO stage and the ECO's sign-off), followed by
 `signoff run --release` on its database, and the records of that run.
