@@ -24,7 +24,7 @@ route-4,840a53f,base flow and two ECO passes; sign-off run signoff-4,2,126179,64
 eco-2,9f3239b,ECO pass 1 on route-4's base; partial sign-off,2,,,0.136,0,0.031,,,2944728,eco-2.rst
 eco-3,850a2c4,ECO pass 1 on route-4's base; partial sign-off,2,,,0.136,0,0.031,,24,2944728,eco-3.rst
 eco-4,fd30a78,ECO pass 1 routing variants on route-4's base; no sign-off,2,,,,,,,9,2944728,eco-4.rst
-route-5,234ea9d,base at 25789b3 and two ECO passes (03204d6, 234ea9d); sign-off run signoff-5,2,126179,64969,0.146,0,0.034,0,1,2944728,route-5.rst
+route-5,234ea9d,"base at 25789b3 and two ECO passes (03204d6, 234ea9d); sign-off run signoff-5",2,126179,64969,0.146,0,0.034,0,1,2944728,route-5.rst
 cts-1,a011078,clock tree and global routing with skew balancing on route-5's placement,2,,,-0.119,-6.1,0.033,0,,2944728,cts-1.rst
 eco-5,3e0ec4e,ECO pass 2 on route-5's first pass; partial sign-off,2,,,0.146,0,0.034,,0,2944728,eco-5.rst
 trunk-1,a3bfe43,trunk routing through pin windows on route-5's ECO database (scratch scripts),2,,,,,,,24,2944728,trunk-1.rst
@@ -46,3 +46,4 @@ eco-status-1,eb9a140,status counters ECO on route-11's final database (developme
 eco-status-2,eb9a140,status counters ECO with sign-off run on amc_status (development): SIGNOFF FAIL (equiv and rtl on bit 0 of two counters; frozen except unmatched),2,,,0.028,0,0.032,,0,2944728,eco-status-2.rst
 eco-status-3,fa628d7,status counters ECO with sign-off run on amc_status (development): SIGNOFF PASS (30 checks); own checks pass; rules 1 to 3 clean; idle 11.18%,2,127009,,0.028,0,0.032,,0,2944728,eco-status-3.rst
 status-bench-1,fa628d7,status counter cases: fail on release 1.1's RTL; pass on the patched RTL (16 of 16; long no-signal saturation run passes),2,,,,,,,,,status-bench-1.rst
+route-12,b453459,make signoff from a clean checkout in one piece: release 1.1's flow then the status counters ECO; sign-off on amc_status SIGNOFF PASS (29 checks); own checks pass; rules 1 to 3 clean; idle 11.18%; release 1.2,2,127009,65439,0.028,0,0.032,0,0,2944728,route-12.rst
