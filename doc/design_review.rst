@@ -248,7 +248,7 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - serious
      - The gate's enable includes the sampling edge, in the RTL and in the ECO's netlist change.
      - Bench run ``test=status_counters`` (a read, events, a read, then a read with nothing between); ``equiv`` against the
-       resynthesized patched RTL and ``rtl`` against the patched source on the ECO's database.
+       resynthesized patched RTL and ``rtl`` against the patched source on the ECO's database (eco-status-3, route-12).
    * - S3
      - A 16-bit counter that wraps between two reads cannot tell a burst from a quiet link.
      - moderate
@@ -262,7 +262,7 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - minor
      - Each counter gets its own reset and sampling-edge buffers, and its reset buffer takes over one D gate from the net it
        taps, so that net keeps eight loads; the ECO script stops on any electrical miss that it adds.
-     - The ECO stage's log (0 misses added) and sign-off ``electrical`` on the ECO's database.
+     - The ECO stage's log (0 misses added) and sign-off ``electrical`` on the ECO's database (eco-status-3, route-12).
 
 Each threshold write must reach only its own order. The bench run ``test=thresholds`` writes one order's threshold at its default
 and the other five to zero, then sends a block whose second-nearest order is that one, for every order.

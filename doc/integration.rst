@@ -7,7 +7,8 @@ sends decisions from its east edge, runs on two asynchronous clocks, and takes a
 behaviour at the ports is given in the Fretwork-AMC interface specification and is not repeated here.
 
 Figures taken from the routed database are those of run route-11 (release 1.1, built at commit f6a2f2a) and its sign-off
-run signoff-11, except where a table or sentence names route-1 (the pin map, the straps and the pins' antenna state, which were not read again). Pin and strap
+run signoff-11, except in the section on release 1.2 (run route-12, built at commit b453459) and where a table or sentence
+names route-1 (the pin map, the straps and the pins' antenna state, which were not read again). Pin and strap
 positions must be
 taken from ``amc.lef`` of the hand-off, never from this note. Figures that rest on the typical-only power analysis, and so on
 the kit's typical SRAM model, are marked as estimates.
@@ -25,7 +26,7 @@ The change is an ECO on release 1.1's final database. Ports, pins, pin order, ou
 (the sign-off ``frozen`` check), 92 cells are added in place of fillers, and about 300 nets are routed again. For the chip:
 
 - ``amc.lef``: the outline and all 136 pins, with their shapes, layers and antenna values, are equal to release 1.1's
-  (compared on the views of eco-status-3); the whole LEF file is byte for byte equal to release 1.1's.
+  (compared on the views of route-12); the whole LEF file is byte for byte equal to release 1.1's.
 - The timing views are rebuilt. ``m_axis_tready`` now also reaches the enable of the configuration unit's clock gate and the
   three counters through the status packet's take, so its setup arc in the slow Liberty abstract grows from 1.248 and 1.232
   ns (rise, fall) to 1.414 and 1.345 ns, and its hold arc falls from 0.394 and 0.318 ns to 0.369 and 0.290 ns. Its budget
@@ -33,8 +34,10 @@ The change is an ECO on release 1.1's final database. Ports, pins, pin order, ou
   the ports is 0.245 ns in ``func`` at the slow corner (0.241 ns in release 1.1).
 - The netlists ``amc.v`` and ``amc_pg.v`` carry the new cells. Scan chains, their order and lengths are unchanged.
 
-Until release 1.2 is made from a clean checkout, the views of the development run eco-status-3 stand for it and the
-figures below remain release 1.1's.
+Release 1.2's views come from run route-12 (``make signoff`` from a clean checkout of b453459); they equal those of the
+development run eco-status-3 apart from their dates. The sections below keep release 1.1's figures: the ECO holds the
+outline, pins, placement and clock tree, and route-12's timing, power and idle figures equal route-11's to the digits given
+(setup +0.028 ns, hold +0.032 ns, 83.09 mW busy, 9.14 mW idle); its register skew is 0.387 ns (0.385 ns in route-11).
 
 Outline and pins
 ================
@@ -430,16 +433,17 @@ Each Liberty abstract is written in a session that loads only its own corner.
 Open items
 ==========
 
-Release 1.1 (run route-11, commit f6a2f2a, built in one piece from a clean checkout) is signed off: SIGNOFF PASS at ``amc``
-(signoff-11), and the release bars on the same database (release-2). Setup and hold are met in both modes at every corner
-(+0.028 ns and +0.032 ns), every slew, capacitance and fanout limit is met, the worst register clock pin has 133.3 ps of slew
-at the typical corner against 150, LVS, DRC (without density), antenna and routing pass, and parasitics are complete. All
-three manufacturability rules are clean, rule 1 among them (0 of 495 trunks off Metal4 and Metal5). Open, and listed in
+Release 1.2 (run route-12, commit b453459, built in one piece from a clean checkout) is signed off: SIGNOFF PASS on the
+ECO's configuration ``amc_status`` (route-12), and the release bars on the same database (release-3). Release 1.1 (run
+route-11, commit f6a2f2a) was signed off at ``amc`` (signoff-11, release-2). In both, setup and hold are met in both modes
+at every corner (+0.028 ns and +0.032 ns), every slew, capacitance and fanout limit is met, the worst register clock pin has
+133.3 ps of slew at the typical corner against 150, LVS, DRC (without density), antenna and routing pass, and parasitics are
+complete. All three manufacturability rules are clean, rule 1 among them (0 of 495 trunks off Metal4 and Metal5). Open, and listed in
 ``signoff/pending``:
 
-- Clock skew between ``core_clk`` registers is 0.385 ns on the final database with the sign-off extraction (0.280 ns at the
-  tree stage) against the plan's 0.3 ns. Port registers, which set the chip's budgets, spread by at most 0.26 ns in either
-  mode (signoff-11).
+- Clock skew between ``core_clk`` registers is 0.387 ns on release 1.2's final database with the sign-off extraction
+  (0.385 ns on release 1.1's, 0.280 ns at the tree stage) against the plan's 0.3 ns. Port registers, which set the chip's
+  budgets, spread by at most 0.26 ns in either mode (signoff-11, route-12).
 
 Release 1.0 (route-8, commit 43b5a00) had rule 1 failing on 337 trunks and 0.543 ns of register skew.
 

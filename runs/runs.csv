@@ -47,3 +47,4 @@ eco-status-2,eb9a140,status counters ECO with sign-off run on amc_status (develo
 eco-status-3,fa628d7,status counters ECO with sign-off run on amc_status (development): SIGNOFF PASS (30 checks); own checks pass; rules 1 to 3 clean; idle 11.18%,2,127009,,0.028,0,0.032,,0,2944728,eco-status-3.rst
 status-bench-1,fa628d7,status counter cases: fail on release 1.1's RTL; pass on the patched RTL (16 of 16; long no-signal saturation run passes),2,,,,,,,,,status-bench-1.rst
 route-12,b453459,make signoff from a clean checkout in one piece: release 1.1's flow then the status counters ECO; sign-off on amc_status SIGNOFF PASS (29 checks); own checks pass; rules 1 to 3 clean; idle 11.18%; release 1.2,2,127009,65439,0.028,0,0.032,0,0,2944728,route-12.rst
+release-3,b453459,signoff run --release on route-12's database (SIGNOFF PASS; release true; 31 checks with the lock beside; record 21 of 21),2,,,0.028,0,0.032,,0,2944728,release-3.rst

@@ -6,26 +6,35 @@ two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelih
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed amc, run route-11 (release 1.1) after the ECO stage](doc/amc_routed.png)
+![Routed amc, run route-12 (release 1.2) after the status counters' ECO](doc/amc_routed.png)
 
 ## Releases
 
 | Release | Commit, tag | Build and sign-off | Verdict |
 |---|---|---|---|
-| 1.2 | not made yet | development runs eco-status-1 to eco-status-3 on release 1.1's database | in progress: the status counters' ECO; see Release 1.2 |
+| 1.2 | b453459, `v1.2` | route-12, release-3 (development runs eco-status-1 to eco-status-3) | SIGNOFF PASS amc_status, 29 checks (`lock` passes in the working tree); release bars 31 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.1 | f6a2f2a, `v1.1` | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.0 | 43b5a00, `v1.0` | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
 
 Each release builds from its tag with `make signoff`. The records of a release's runs (`runs/`) and its `runs/signoff.csv`
-are committed after its tag; the tag holds the files that were built. From release 1.2 on, `make signoff` delivers release
-1.2's design; release 1.1 and 1.0 build from their tags.
+are committed after its tag; the tag holds the files that were built. `make signoff` delivers release 1.2's design, the
+status counters' ECO on release 1.1's final database; release 1.1 and 1.0 build from their tags.
 
-## Release 1.2 (in progress)
+## Release 1.2
+
+Release 1.2 is commit b453459 (tag `v1.2`). It was cloned afresh and built by `make signoff NUM_CORES=8` in one piece with
+an empty HOME (run route-12, 4 h 4 min), which ended with status 0. Its sign-off run on the ECO's configuration ended
+**SIGNOFF PASS amc_status: 29 passed** (`lock` is not applicable in a clone without the locked limits beside it, and passes
+in the working tree). The release bars then passed on the same database (release-3: SIGNOFF PASS, 31 checks with the locked
+limits beside the checkout, release true, the record within 2% of route-12's on all 21 figures). Every own check passed on the
+ECO's database, the three rules are clean and the idle target holds. Its figures are in `runs/route-12.rst`,
+`runs/release-3.rst` and `runs/signoff.csv`.
 
 Release 1.2 changes the status packet: its framing error, configuration error and no-signal counters now count the events
 since the previous status packet and saturate at 0xFFFF, and each restarts on the edge at which a status packet's beat 0
 becomes valid, with the event of that edge as its first count. The decision counter is unchanged. The specification gives the
-outcome table and how release 1.1 differs (`doc/interface.rst`, status packet, event counters).
+outcome table and how release 1.1 differs (`doc/interface.rst`, status packet, event counters). For the chip, the hand-off
+views change only in function: the LEF is byte for byte release 1.1's (`doc/integration.rst`, Release 1.2).
 
 The change is made as an ECO on release 1.1's final database, whose RTL, scripts and constraints stay as they are:
 
@@ -36,22 +45,17 @@ The change is made as an ECO on release 1.1's final database, whose RTL, scripts
   each counter bit's D input, all-ones detection, the clock gate's enable widened by the sampling edge, and buffers), placed in
   free sites near their loads with only the fillers under them taken out, and only the nets whose pins changed routed again
   in the project's ECO routing session with every other net held. No start cell moves or changes size, and no trunk is
-  touched. `make status` runs it (about 30 minutes with the start's extraction) and writes flow variant `status`.
+  touched. `make status` runs it and writes flow variant `status`.
 - `signoff/amc_status.toml` is the ECO's sign-off configuration: the same locked limits, a `[frozen]` table against release
   1.1's final database, and the targets derived in the plan (section "Status counters ECO").
 
-`make signoff` now builds release 1.1's database, the ECO on it, and runs the command on the ECO's configuration and the own
-checks on its database. It no longer runs release 1.1's own configuration, whose database is unchanged from signoff-11's
-(`make signoff-base` runs it).
+`make signoff` builds release 1.1's database, the ECO on it, and runs the command on the ECO's configuration and the own
+checks on its database. It no longer runs release 1.1's own configuration, whose database comes out unchanged (route-12's
+release 1.1 DEF is byte for byte route-11's; `make signoff-base` runs that configuration).
 
-State: release 1.2 is not made yet. The ECO was developed on a copy of route-11's work area (release 1.1's databases,
-unchanged) in the runs eco-status-1 to eco-status-3. The last of them, eco-status-3 at commit fa628d7, ran the ECO script
-(17 minutes) and the flow's final report and GDS (4 minutes) on release 1.1's final database, then the command on the ECO's
-configuration and the own checks on its database:
-
-| Figure | Release 1.1 (route-11) | ECO, development (eco-status-3) |
+| Figure | Release 1.1 (route-11) | Release 1.2 (route-12) |
 |---|---|---|
-| Sign-off verdict | SIGNOFF PASS, 28 passed (signoff-11) | SIGNOFF PASS amc_status, 30 passed (`frozen`, `equiv` against the patched copy's synthesis and `rtl` against its source among them) |
+| Sign-off verdict | SIGNOFF PASS amc, 28 passed (signoff-11); release bars 30 (release-2) | SIGNOFF PASS amc_status, 29 passed (`frozen`, `equiv` against the patched copy's synthesis and `rtl` against its source among them); release bars 31 (release-3) |
 | Cells added, removed, resized, moved (frozen) | | 92, 0, 0, 0 (targets 92, 0, 0, 0) |
 | Nets routed again (frozen) | | 315 (target at most 480) |
 | Setup, `func`, slow | +0.028 ns | +0.028 ns |
@@ -59,17 +63,16 @@ configuration and the own checks on its database:
 | Busy power, workload window (typical, estimate) | 83.09 mW | 83.09 mW |
 | Idle against busy standard-cell power | 11.18% | 11.18% (9.14 mW against 81.76 mW) |
 | Rules 1 to 3 on the final database | 0 of 495, 0 pairs, 0 shapes | 0 of 495, 0 pairs (9,451 padded cells), 0 shapes |
-| Scan shift, four-state, floorplan, size | pass | pass (12 chains; RTL of the patched copy and ECO netlist; 0.642; 65,584 cells) |
+| Scan shift, four-state, floorplan, size | pass | pass (12 chains; the patched RTL and the ECO netlist; 0.642; 65,584 cells) |
 | Current density, hand-off read-back | 23.2%, 0 failures | 23.2%, 0 failures (LEF byte for byte equal to release 1.1's) |
 | Register skew, `core_clk` (`make clock-final`) | 0.385 ns | 0.387 ns (listed miss, unchanged cause) |
-| Added time of `make signoff` | | about 30 minutes for the ECO stage (start's extraction 6, ECO script 17, final report and GDS 4; `make status` in one piece on the copied work area: 31), and the ECO's sign-off run (51 minutes) in place of the base one |
+| `make signoff` from a clean checkout | 4 h 8 min | 4 h 4 min: the ECO stage added 25 minutes (patched synthesis 2, start's extraction 2, ECO script 16, final report and GDS 5), and the ECO's sign-off run (49 minutes) took the place of the base one |
 
 The bench cases of the change fail on release 1.1's RTL and pass on the patched RTL (run status-bench-1), among them a sweep
 that puts framing and configuration errors on the cycle before, the edge of and the cycle after the sampling edge, more than
 65,535 events of each kind between two reads, and the no-signal counter's saturation after 65,536 blocks (78 minutes, outside
-CI: `make status-bench-long`). What remains for release 1.2 is its build from a clean checkout in one piece, expected to take
-about 4 h 45 min (route-11's 4 h 8 min without its sign-off run, plus the ECO stage and the ECO's sign-off), followed by
-`signoff run --release` on its database, and the records of that run.
+CI: `make status-bench-long`). The ECO was developed in the runs eco-status-1 to eco-status-3 on a copy of route-11's work
+area; route-12's ECO gave the same figures as eco-status-3.
 
 ## Release 1.1
 
@@ -115,41 +118,44 @@ trunks off Metal4 and Metal5) and the clock skew (0.543 ns against 0.3 ns). Its 
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). Run route-11 is `make signoff` at commit f6a2f2a from a clean
-checkout (release 1.1), and signoff-11 is the sign-off command's run within it, with its figures in `runs/signoff.csv`.
-Release 1.0's figures (route-8, signoff-8) are in `runs/route-8.rst`.
+Figures come from the runs named (records in `runs/`). Run route-12 is `make signoff` at commit b453459 from a clean
+checkout (release 1.2), and its sign-off run on `signoff/amc_status.toml` wrote the figures in `runs/signoff.csv`; release-3
+is the release bars on the same database. Release 1.1's figures (route-11, signoff-11) are in `runs/route-11.rst`, release
+1.0's (route-8, signoff-8) in `runs/route-8.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS, 28 passed; release bars passed, 30 checks (release true) | signoff-11, release-2 |
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, signoff-11 |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, signoff-11 |
-| Testbench runs on RTL | all pass | 15 of 15 items | `bench`, signoff-11 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | signoff-11 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | signoff-11 |
-| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`) | signoff-11 |
-| RTL against the final netlist | every register | passed (`rtl`) | signoff-11 |
-| Busy power, workload window | | 83.09 mW (typical, estimate) | signoff-11 |
-| Static IR drop | at most 3% per rail | 0.141% | signoff-11 |
-| Current density on the supply grid | within the LEF limits | passed, worst 23.2% of the limit (Metal1) | `check_current.py`, route-11 |
-| Size bar | at most 1.5 x 62,000 | passed (`size`; 64,969 logic cells and inverters against the own bar of 93,000) | signoff-11, `check_size.tcl` route-11 |
-| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 64.1% routed | `check_floorplan.tcl`, route-11 |
-| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | signoff-11 |
-| Setup, `func`, slow corner | no violation | met, +0.028 ns (ECO database); base database -0.581 ns by the flow's extraction | signoff-11; route-10 (same base) |
-| Setup, `shift`, slow corner | no violation | met, +2.744 ns | signoff-11 |
-| Hold, both modes, every corner | no violation | met (+0.032 ns, fast corner) | signoff-11 |
-| Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, signoff-11 |
-| Clock slew at registers, typical | at most 150 ps | 133.3 ps, 0 of 7,919 pins over (route-10: 154.24 ps) | `clocks`, signoff-11 |
-| Port registers' skew | at most 0.5 ns | 0.241 ns (`core_clk`, `func`), 0.040 ns (`eq_clk`) | `clocks`, signoff-11 |
-| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.10 to 2.49 ns on the final database (2.22 to 2.50 at the tree stage), mean 2.11 ns | route-11, signoff-11 |
-| Clock skew, `core_clk` registers | under 0.3 ns | 0.385 ns on the final database (not met); 0.280 ns at the tree stage | `make clock-final`, route-11 |
-| Clock fanout | at most 8 | 8 | route-11 |
-| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-11 |
-| Three rules on the routed database | no violation | rule 1: 0 of 495 trunks leave Metal4/5 beyond pin access; rule 2: 9,436 padded cells, 0 pairs; rule 3: 0 shapes near the 736 reserved tracks (124,643 patches read) | `check_rules.tcl`, route-11 base and final |
-| Decoupling capacitance | | 18,430 decap cells, 580 pF, 137 to 150 pF in each quarter of the core | `flow/decap.tcl`, route-11 |
-| No control output unknown after reset (Icarus) | none | none, on the RTL and the ECO netlist | `x_check.py`, route-11 |
-| Idle against busy standard-cell power | at most 15% | 11.18% (9.14 mW against 81.76 mW) | `check_idle_power.py`, route-11 |
-| Hand-off views read back | no failure | 0 failures; 136 pins, `amc_pg.v` with the decaps | `make handoff-check`, route-11 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS amc_status, 29 passed; release bars passed, 31 checks with the locked limits beside (release true) | route-12, release-3 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, route-12 |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, route-12 |
+| Testbench runs on RTL | all pass | 16 of 16 items (the patched bench, twelve runs) | `bench`, route-12 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | route-12 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | route-12 |
+| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`, 24 items) | route-12 |
+| RTL against the final netlist | every register | passed (`rtl`, against the patched source) | route-12 |
+| Netlist against the patched copy's synthesis | equivalent | passed (`equiv`) | route-12 |
+| ECO frozen: cells added, removed, resized, moved; nets routed again | 92, 0, 0, 0; at most 480 (the plan's targets) | 92, 0, 0, 0; 315 | `frozen`, route-12 |
+| Busy power, workload window | | 83.09 mW (typical, estimate) | route-12 |
+| Static IR drop | at most 3% per rail | 0.141% | route-12 |
+| Current density on the supply grid | within the LEF limits | passed, worst 23.2% of the limit (Metal1) | `check_current.py`, route-12 |
+| Size bar | at most 1.5 x 62,000 | passed (`size`; 65,584 logic cells and inverters against the own bar of 93,000) | route-12, `check_size.tcl` |
+| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 64.2% routed | `check_floorplan.tcl`, route-12 |
+| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | route-12 |
+| Setup, `func`, slow corner | no violation | met, +0.028 ns | route-12 |
+| Setup, `shift`, slow corner | no violation | met, +2.744 ns | route-12 |
+| Hold, both modes, every corner | no violation | met (+0.032 ns, fast corner) | route-12 |
+| Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, route-12 |
+| Clock slew at registers, typical | at most 150 ps | 133.3 ps, 0 of 7,919 pins over | `clocks`, route-12 |
+| Port registers' skew | at most 0.5 ns | 0.245 ns (`core_clk`, `func`), 0.040 ns (`eq_clk`) | `clocks`, route-12 |
+| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.107 to 2.493 ns on the final database, mean 2.116 ns | `make clock-final`, `clocks`, route-12 |
+| Clock skew, `core_clk` registers | under 0.3 ns | 0.387 ns on the final database (not met); 0.280 ns at the tree stage | `make clock-final`, route-12; route-11 |
+| Clock fanout | at most 8 | 8 | route-12 |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-12 |
+| Three rules on the routed database | no violation | rule 1: 0 of 495 trunks leave Metal4/5 beyond pin access; rule 2: 9,451 padded cells, 0 pairs; rule 3: 0 shapes near the 736 reserved tracks (124,982 patches read) | `check_rules.tcl`, route-12 final database (route-11: the base) |
+| Decoupling capacitance | | 18,430 decap cells, 580 pF, 137 to 150 pF in each quarter of the core | `flow/decap.tcl`, route-11 (release 1.1's base, unchanged) |
+| No control output unknown after reset (Icarus) | none | none, on the patched RTL and the ECO netlist | `x_check.py`, route-12 |
+| Idle against busy standard-cell power | at most 15% | 11.18% (9.14 mW against 81.76 mW) | `check_idle_power.py`, route-12 |
+| Hand-off views read back | no failure | 0 failures; 136 pins, `amc_pg.v` with the decaps; LEF equal to release 1.1's | `make handoff-check`, route-12 |
 
 ## RTL freeze
 
@@ -183,37 +189,34 @@ Closed:
   fixed shapes (`flow/eco_route.tcl`, `flow/eco_wiring.tcl`), then antenna, rule 2 and open rounds. The base flow's
   routing now leaves antenna repair to these rounds.
 - Hand-off views by `make handoff` and their read-back check `make handoff-check`. Power reports by `make power-reports`.
-- Release 1.2's change, developed: specification (event counters), model, bench and cases in `eco/status_counters.patch`
-  (run status-bench-1), the ECO script `eco/status_counters.tcl`, the configuration `signoff/amc_status.toml` with its
-  `[frozen]` table and targets, review rows S1 to S4, and the development runs eco-status-1 to eco-status-3.
-
-Open, not in `signoff/pending`:
-
-- Release 1.2 is not made: no `make signoff` from a clean checkout of a release 1.2 commit has run, and no `--release` run.
-  Its figures above come from the development run eco-status-3 on a copy of route-11's work area.
+- Release 1.2, the status counters' ECO: specification (event counters), model, bench and cases in
+  `eco/status_counters.patch` (run status-bench-1), the ECO script `eco/status_counters.tcl`, the configuration
+  `signoff/amc_status.toml` with its `[frozen]` table and targets, review rows S1 to S4, the development runs eco-status-1
+  to eco-status-3, and the release build route-12 with its release bars release-3.
 
 Open (listed in `signoff/pending`):
 
-- Clock skew: 0.385 ns between `core_clk` registers on route-11's final database against the plan's 0.3 ns (0.280 ns at
-  the tree stage). The spread after routing lies within the leaf nets of the larger branches (up to 0.205 ns under one
-  clock gate), which route after the balancing, and the trunks are held once routed, so their buffers cannot be resized on
-  routed parasitics. Attempts: route-1, route-2 to route-6, route-8, route-10; route-11's far-register step took it from
+- Clock skew: 0.387 ns between `core_clk` registers on route-12's final database (release 1.2; 0.385 ns on release 1.1's)
+  against the plan's 0.3 ns (0.280 ns at the tree stage). The ECO leaves the clock tree as it was. The spread after routing
+  lies within the leaf nets of the larger branches (up to 0.205 ns under one clock gate), which route after the balancing,
+  and the trunks are held once routed, so their buffers cannot be resized on routed parasitics. Attempts: route-1, route-2 to route-6, route-8, route-10; route-11's far-register step took it from
   0.423 to 0.385 ns.
 
 Also noted:
 
-- The ECO script places its cells up to 121 um from their targets (median 14 um, eco-status-3), since it takes only spans
+- The ECO script places its cells up to 121 um from their targets (median 14 um, eco-status-3 and route-12), since it takes only spans
   that fillers cover; timing was met before routing with 1.06 ns on the clock gate's enable, the slowest new path.
 - The ECO script repeats the open check of `flow/eco.tcl` (the `duplicates` tool names the pair), because release 1.1's
   flow scripts stay as they are.
 - The bench's exactly-once check of the event counters compares sums between exact reads, so a double count and a lost
-  event in the same stretch would cancel (run status-bench-1). A no-signal event on the sampling edge is not tested, since
+  event in the same stretch would cancel (run status-bench-1). The no-signal saturation case runs only outside CI and
+  outside the sign-off bench (`make status-bench-long`, 78 minutes in status-bench-1). A no-signal event on the sampling edge is not tested, since
   it cannot happen.
 - The base flow's routing stage now skips its own post-route antenna repair, which the ECO stage's rounds do (route-11: 134,
   13, 3 and 1 nets in the first pass, 7 in the second, none left).
 - The far-register step's threshold (100 um) is not tuned: it moved 133 registers in route-11, where one pin failed in
   route-10. Setup slack is +0.028 ns against route-10's +0.052 ns, and this step is the only flow change between the two builds.
-- The Tcl error that stopped route-7's ECO stage did not recur in route-9, route-10, eco-8 or route-11, and its cause was not
+- The Tcl error that stopped route-7's ECO stage did not recur in route-9, route-10, eco-8, route-11 or route-12, and its cause was not
   found.
 - Decap cells stay out of the SRAM pin-edge blockages, where the capture flops switch hardest, and no dynamic drop analysis
   has been run, so whether 580 pF is enough is not shown.
@@ -228,11 +231,12 @@ The test command is `make test`, which CI runs through `.ci/run`. It runs the mo
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the same for release 1.2's patched copy (self-test,
 cases, lock, design and bench on `signoff/amc_status.toml`), the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. With an empty HOME it passed on clean checkouts of f6a2f2a (release 1.1) in 14 minutes and of de91c69 (with
-release 1.2's patched copy) in 12 minutes 23 seconds; later commits change only records and documents.
+database. With an empty HOME it passed on clean checkouts of f6a2f2a (release 1.1) in 14 minutes, of de91c69 (with
+release 1.2's patched copy) in 12 minutes 23 seconds, and of 529aadc (release 1.2's files and route-12's record) in 13
+minutes 22 seconds; later commits change only records and documents.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
-`signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's ended with status 0). The sign-off run's verdict is in
+`signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's and 1.2's ended with status 0). The sign-off run's verdict is in
 `build/signoff/amc_status/report.json` (release 1.1's: `build/signoff/amc/report.json`) and on the last line of its output.
 
 | Command | Result |
