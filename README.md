@@ -232,8 +232,8 @@ cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the 
 cases, lock, design and bench on `signoff/amc_status.toml`), the four-state check on the RTL, the flow
 through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
 database. With an empty HOME it passed on clean checkouts of f6a2f2a (release 1.1) in 14 minutes, of de91c69 (with
-release 1.2's patched copy) in 12 minutes 23 seconds, and of 529aadc (release 1.2's files and route-12's record) in 13
-minutes 22 seconds; later commits change only records and documents.
+release 1.2's patched copy) in 12 minutes 23 seconds, of 529aadc (release 1.2's files and route-12's record) in 13
+minutes 22 seconds, and of 764c1f9 (release-3's record) in 13 minutes 47 seconds; later commits change only documents.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
 `signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's and 1.2's ended with status 0). The sign-off run's verdict is in
