@@ -23,7 +23,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(ROOT)/flow/c
 # time stamp only on a real change.
 MIRRORED := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) $(wildcard flow/*.tcl) $(wildcard flow/*.py)
 
-ifneq ($(filter synth floorplan place cts global-route route final eco status status-synth flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
+ifneq ($(filter synth floorplan place cts global-route route final eco flow-ci signoff-early count test early-ci,$(MAKECMDGOALS)),)
   $(shell mkdir -p $(INPUTS)/rtl $(INPUTS)/constraints $(INPUTS)/flow $(STAMPS))
   $(foreach file,$(MIRRORED),$(shell cmp -s $(file) $(INPUTS)/$(file) || cp $(file) $(INPUTS)/$(file)))
   $(foreach file,$(filter-out $(MIRRORED),$(patsubst $(INPUTS)/%,%,$(wildcard $(INPUTS)/rtl/*.sv))),$(shell rm -f $(INPUTS)/$(file)))
@@ -53,7 +53,7 @@ $(STAMPS)/place: $(addprefix $(INPUTS)/flow/,rules.tcl supplies.tcl)
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
-$(STAMPS)/stitch: $(INPUTS)/flow/stitch.tcl
+$(STAMPS)/stitch: $(addprefix $(INPUTS)/flow/,global_place.tcl stitch.tcl spares.tcl)
 	rm -f $(RESULTS)/3_3_place_gp.odb
 	touch $@
 
@@ -112,6 +112,36 @@ flow-ci: floorplan $(STAMPS)/place $(STAMPS)/stitch $(VARS)
 	$(call CHECK,check_rules,$(RESULTS)/3_3_place_gp.odb)
 	$(call CHECK,check_floorplan,$(RESULTS)/3_3_place_gp.odb)
 	$(call CHECK,check_size,$(RESULTS)/3_3_place_gp.odb)
+	$(call SPARE_CHECK,$(RESULTS)/3_3_place_gp.odb,placed)
+	$(MAKE) --no-print-directory spares-test SPARES_DB=$(RESULTS)/3_3_place_gp.odb
+
+# SPARE CELLS
+# The spare check reads the clusters from the database and measures their spread in Python. The
+# radius is the plan's.
+SPARES        := $(ROOT)/build/spares
+SPARES_RADIUS := 150
+SPARES_DB     ?= $(RESULTS)/3_3_place_gp.odb
+SPARE_DAMAGE  := removed rewired tie-fanout flop-clock flop-chain dont-touch
+SPARE_CHECK    = mkdir -p $(SPARES) && ($(call CHECK,check_spares,$(1),AMC_SPARE_DUMP=$(SPARES)/$(2).txt)) && \
+                 python3 $(ROOT)/scripts/check_spares.py $(SPARES)/$(2).txt --radius $(SPARES_RADIUS)
+
+.PHONY: spares-test
+
+# Each fault of tests/damage_spares.tcl must fail the check on a line of its own, and so must the
+# spread with the central cluster left out. A crash does not count as a failure seen.
+spares-test:
+	mkdir -p $(SPARES)
+	for damage in $(SPARE_DAMAGE); do \
+	  if ($(call CHECK,check_spares,$(SPARES_DB),AMC_SPARE_DUMP=$(SPARES)/damage.txt AMC_SPARES_DAMAGE=$$damage)) \
+	    > $(SPARES)/damage_$$damage.log 2>&1; then echo "check_spares passed the fault $$damage"; exit 1; fi; \
+	  grep -q '^damage: ' $(SPARES)/damage_$$damage.log && grep -q '^FAIL: ' $(SPARES)/damage_$$damage.log \
+	    || { echo "check_spares did not judge the fault $$damage"; tail -5 $(SPARES)/damage_$$damage.log; exit 1; }; \
+	  echo "spare fault $$damage: $$(grep -c '^FAIL: ' $(SPARES)/damage_$$damage.log) failures"; \
+	done
+	$(call CHECK,check_spares,$(SPARES_DB),AMC_SPARE_DUMP=$(SPARES)/intact.txt) > $(SPARES)/intact.log
+	if python3 $(ROOT)/scripts/check_spares.py $(SPARES)/intact.txt --radius $(SPARES_RADIUS) --remove-cluster 45 \
+	  > $(SPARES)/removed_cluster.log; then echo "the spread passed without cluster 45"; exit 1; fi
+	grep '^FAIL: a row site' $(SPARES)/removed_cluster.log | head -1
 
 # Both modes are reported after each stage from the clock tree on, since the flow repairs func
 # with scan_en free and shift would otherwise first be timed at sign-off.
@@ -188,89 +218,34 @@ eco: final $(ECO)/6_1_fill.odb
 	AMC_DB=$(ECO)/6_final.odb AMC_NETLIST=$(WORK)/6_eco.v \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
 
-# RELEASE 1.2: STATUS COUNTERS ECO
-# The patch in eco/ is applied to a copy of the source under build/eco/src, which is synthesized for
-# the equivalence check and carries the bench and cases of the change. The ECO script then makes the
-# change on release 1.1's final database (variant eco) and writes variant status, the delivered
-# design. It reads the sign-off extraction of its start, made here, since make signoff no longer
-# runs the base configuration's sign-off.
-ECO_SRC      := build/eco/src
-STATUS       := $(WORK)/results/ihp-sg13g2/amc/status
-STATUS_SYNTH := $(WORK)/results/ihp-sg13g2/amc/status_synth
-STATUS_LOGS  := $(WORK)/logs/ihp-sg13g2/amc/status
-STATUS_START := build/signoff/eco_start
-
-.PHONY: eco-src status-synth status
-
-$(ECO_SRC)/design.json: eco/status_counters.patch eco/design_json.py design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tests/*.py tests/cases/*)
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb tests design.json $(ECO_SRC)
-	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch < eco/status_counters.patch
-	python3 eco/design_json.py $(ECO_SRC)
-
-eco-src: $(ECO_SRC)/design.json
-
-$(STATUS_SYNTH)/1_2_yosys.v: $(ECO_SRC)/design.json
-	$(ORFS) FLOW_VARIANT=status_synth VERILOG_FILES="$$(ls $(abspath $(ECO_SRC))/rtl/*.sv | sort | tr '\n' ' ')" \
-	  $(STATUS_SYNTH)/1_2_yosys.v
-
-status-synth: $(STATUS_SYNTH)/1_2_yosys.v
-
-$(STATUS_START)/parasitics/slow_1p08V_125C.spef: $(ECO)/6_final.odb
-	rm -rf $(STATUS_START)
-	signoff run signoff/amc.toml --only parasitics -D variant=eco $(WORK_VAR) -j $(NUM_CORES) --out $(STATUS_START) || true
-	test -f $@ -a -f $(STATUS_START)/parasitics/fast_1p32V_m40C.spef
-
-$(STATUS)/6_1_fill.odb: $(STATUS_START)/parasitics/slow_1p08V_125C.spef eco/status_counters.tcl $(ECO_INPUTS)
-	mkdir -p $(STATUS)/reports $(STATUS_LOGS)
-	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(ECO) AMC_ECO_OUT=$(STATUS) AMC_ECO_REPORTS=$(STATUS)/reports \
-	  AMC_ECO_SPEF=$(ROOT)/$(STATUS_START)/parasitics AMC_FLOW=$(INPUTS)/flow NUM_CORES=$(NUM_CORES) \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/eco/status_counters.tcl \
-	  </dev/null > $(STATUS_LOGS)/6_0_status.log 2>&1
-
-$(STATUS)/6_final.odb: $(STATUS)/6_1_fill.odb
-	cp $(STATUS)/6_1_fill.sdc $(STATUS)/6_final.sdc
-	$(ORFS) FLOW_VARIANT=status do-6_report do-gds
-	AMC_DB=$@ AMC_NETLIST=$(WORK)/6_status.v \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) scripts/write_netlist.tcl </dev/null
-
-status: eco status-synth $(STATUS)/6_final.odb
-
 # SIGN-OFF
 # The whole sign-off from a clean work area, then the project's own checks on the final database.
-# It takes hours and runs outside CI. The delivered design is release 1.2's, the status counters'
-# ECO (variant status) on release 1.1's final database (variant eco), under signoff/amc_status.toml.
-# Release 1.1's own configuration (signoff/amc.toml) is not run by make signoff: its database is
-# unchanged from release 1.1's, which signoff-11 signed off, and make signoff-base runs it.
-SIGNOFF        := build/signoff/amc_status
-SIGNOFF_CONFIG := signoff/amc_status.toml
-IDLE_CONFIG    := signoff/amc_status_idle.toml
-FINAL_DB       := $(STATUS)/6_final.odb
-FINAL_NET      := $(WORK)/6_status.v
+# It takes hours and runs outside CI. The final database is the ECO stage's (variant eco).
+SIGNOFF        := build/signoff/amc
+SIGNOFF_CONFIG := signoff/amc.toml
+IDLE_CONFIG    := signoff/amc_idle.toml
+FINAL_DB       := $(ECO)/6_final.odb
+FINAL_NET      := $(WORK)/6_eco.v
 
-.PHONY: signoff signoff-run signoff-base own-checks rules-routed floorplan-routed size scan-shift x-check current idle-power
+.PHONY: signoff signoff-run own-checks rules-routed floorplan-routed size spares scan-shift x-check current idle-power
 
 # The hand-off views pick the sign-off run's SPEF files by name when make reads its rules, so they
 # are built by a make of their own once the sign-off run has written them (route-3 stopped there).
 signoff:
 	$(MAKE) clean
-	$(MAKE) status
+	$(MAKE) eco
 	$(MAKE) -k signoff-run own-checks; status=$$?; \
-	  $(MAKE) -k handoff handoff-check power-reports clock-final || status=1; exit $$status
+	  $(MAKE) -k handoff handoff-check spare-list power-reports clock-final || status=1; exit $$status
 
 WORK_VAR := -D work=$(patsubst $(ROOT)/%,%,$(WORK))
 
 signoff-run:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(WORK_VAR) --record --out $(SIGNOFF)
 
-signoff-base:
-	signoff run signoff/amc.toml -j $(NUM_CORES) $(WORK_VAR) -D variant=eco --out build/signoff/amc
-
 # The checks that read the sign-off run's outputs follow it.
 # Each check is a target of its own, so that one that fails does not keep the next from running
 # under make -k (route-6: the floorplan check followed the failing rule check in one target).
-own-checks: rules-routed floorplan-routed size scan-shift x-check current idle-power
+own-checks: rules-routed floorplan-routed size spares scan-shift x-check current idle-power
 
 rules-routed: $(VARS)
 	$(call CHECK,check_rules,$(FINAL_DB))
@@ -281,11 +256,13 @@ floorplan-routed: $(VARS)
 size: $(VARS)
 	$(call CHECK,check_size,$(FINAL_DB))
 
+spares: $(VARS)
+	$(call SPARE_CHECK,$(FINAL_DB),final)
+
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_NET) $(REPORTS)/scan_chains.txt
 
-x-check: eco-src
-	python3 scripts/x_check.py --rtl-dir $(ECO_SRC)/rtl --out build/xcheck/rtl_status
+x-check: x-check-rtl
 	python3 scripts/x_check.py $(FINAL_NET)
 
 # The ECO stage's wiring copy, seen to pass on its own first routing and to fail on it tampered.
@@ -310,8 +287,8 @@ clean:
 # LAYOUT PICTURE
 .PHONY: image
 
-image: status
-	AMC_DEF=$(STATUS)/6_final.def AMC_PNG=doc/amc_routed.png klayout -zz -r scripts/layout_image.py
+image: eco
+	AMC_DEF=$(ECO)/6_final.def AMC_PNG=doc/amc_routed.png klayout -zz -r scripts/layout_image.py
 
 # CELL COUNT
 # The lane count is set from the synthesized size, so both candidate counts are synthesized.
@@ -326,9 +303,9 @@ count: synth
 # The test command of the repository: the model's self-test, the committed cases, the sign-off
 # tool's function checks on the RTL, the four-state check on the RTL, the flow through global
 # placement with its checks, and the sign-off tool's early timing checks on the placed database.
-.PHONY: test model-test cases-check function function-status x-check-rtl early-ci
+.PHONY: test model-test cases-check function x-check-rtl early-ci
 
-test: model-test cases-check function function-status x-check-rtl early-ci
+test: model-test cases-check function x-check-rtl early-ci
 
 model-test:
 	python3 model/amc_model.py --selftest
@@ -338,13 +315,6 @@ cases-check:
 
 function:
 	signoff run signoff/amc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
-
-# Release 1.2's configuration on the patched copy: the lock, its design and its bench, with the
-# patched model's self-test and its cases regenerated and compared.
-function-status: eco-src
-	python3 $(ECO_SRC)/model/amc_model.py --selftest
-	python3 $(ECO_SRC)/tests/gen_cases.py --check
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j 4 $(WORK_VAR) --out build/signoff-function-status
 
 x-check-rtl:
 	python3 scripts/x_check.py
@@ -380,18 +350,18 @@ bench-long:
 	$(LONG)/obj/bench +test=decision_wrap +period_ns=7.3 > $(LONG)/decision_wrap.log
 	test "$$(grep -v '^-' $(LONG)/decision_wrap.log | tail -n 1)" = "BENCH PASS"
 
-# Release 1.2's no-signal counter saturates after 65,535 no-signal blocks, about two hours, so that
-# case of the patched bench runs here, outside design.json and CI.
+# The no-signal counter saturates after 65,535 no-signal blocks, about 70 minutes, so that case
+# runs here, outside design.json and CI.
 STATUS_LONG := build/status-bench-long
 
 .PHONY: status-bench-long
 
-status-bench-long: eco-src
+status-bench-long:
 	mkdir -p $(STATUS_LONG)
 	printf '%s\n' 'module sg13g2_slgcp_1 (output logic GCLK, input logic CLK, GATE, SCE);' '  logic open_q;' \
 	  '  always_latch if (!CLK) open_q = GATE | SCE;' '  assign GCLK = CLK & open_q;' 'endmodule' > $(STATUS_LONG)/gate_model.sv
 	verilator --binary --timing --timescale 1ns/1ps -O3 -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 	  -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir $(STATUS_LONG)/obj --top-module amc_tb -o bench -j $(NUM_CORES) \
-	  $(SRAM_MODELS) $(STATUS_LONG)/gate_model.sv $$(ls $(ECO_SRC)/rtl/*.sv) $(ECO_SRC)/tb/amc_tb.sv > $(STATUS_LONG)/build.log
-	$(STATUS_LONG)/obj/bench +test=nosig_saturation +cases=$(ECO_SRC)/tests/cases +period_ns=7.3 > $(STATUS_LONG)/nosig_saturation.log
+	  $(SRAM_MODELS) $(STATUS_LONG)/gate_model.sv $(wildcard rtl/*.sv) tb/amc_tb.sv > $(STATUS_LONG)/build.log
+	$(STATUS_LONG)/obj/bench +test=nosig_saturation +period_ns=7.3 > $(STATUS_LONG)/nosig_saturation.log
 	test "$$(grep -v '^-' $(STATUS_LONG)/nosig_saturation.log | tail -n 1)" = "BENCH PASS"

@@ -52,7 +52,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 17,
     "plusargs": [
       "+test=workload",
       "+test=resets",
@@ -64,7 +64,8 @@
       "+test=classify",
       "+test=thresholds",
       "+test=counter_wrap",
-      "+test=moment_steps"
+      "+test=moment_steps",
+      "+test=status_counters"
     ]
   },
   "spec": "doc/interface.rst",

@@ -5,8 +5,8 @@ Design review
 The plan was reviewed before design work by working concrete cases through it. Each finding below gives the failing case, its
 severity, the fix taken into the plan or the interface, and the test or run that covers it. A second pass over the plan added
 the findings R1 to R6, a review of the rebuilt clock tree the findings C1 to C8, and the open findings of release 1.0 the
-rows D21, P1 and P2, the release 1.1 candidate's failure the row P3, and release 1.2's change of the status counters the
-rows S1 to S4. Where a cover is still open, the row says
+rows D21, P1 and P2, the release 1.1 candidate's failure the row P3, release 1.2's change of the status counters the
+rows S1 to S4, and release 1.3's spare cells the rows SP1 to SP5. Where a cover is still open, the row says
 so and the item is listed in ``signoff/pending`` or ``tb/pending``.
 
 .. list-table::
@@ -263,6 +263,43 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - Each counter gets its own reset and sampling-edge buffers, and its reset buffer takes over one D gate from the net it
        taps, so that net keeps eight loads; the ECO script stops on any electrical miss that it adds.
      - The ECO stage's log (0 misses added) and sign-off ``electrical`` on the ECO's database (eco-status-3, route-12).
+   * - SP1
+     - A repair step removes a spare whose output drives nothing, sizes it, or buffers its tie net, or a change leaves a spare
+       input on a live net, so that a later metal-only change finds a different cell or none.
+     - serious
+     - Spare gates, tie cells and tie nets are ``dont_touch``. The spare flops are not, since that stops the clock tree
+       builder, and no repair step touches a flop that has no timing path.
+     - ``check_spares.tcl`` on the placed database in CI and on the final database (``make spares``), with the faults
+       ``removed``, ``rewired`` and ``dont-touch`` of ``tests/damage_spares.tcl`` each failing it (``make spares-test``, CI).
+   * - SP2
+     - One tie cell holding a cluster's 24 inputs breaks the fanout limit of eight, and repair then buffers the tie net.
+     - moderate
+     - Three tie cells a cluster, eight inputs each.
+     - ``check_spares.tcl``, which fails on the fault ``tie-fanout`` (nine loads, ``make spares-test``).
+   * - SP3
+     - A spare flop reaches the clock tree or a scan chain: the tree builder balances an idle sink, or a chain takes a flop
+       that a later change rewires, so that shift breaks.
+     - serious
+     - The flops are made after the scan stitching, and their clock, scan enable, scan input, data and reset are tied.
+       The floorplan check counts them apart from the chained flops.
+     - ``check_spares.tcl`` with the faults ``flop-clock`` and ``flop-chain``; ``check_floorplan.tcl`` (every other scan flop
+       chained) and the scan shift on the final netlist.
+   * - SP4
+     - A spare breaks rule 2 or 3: the flop (five signal pins) without its padding, or a tie net routed on a reserved Metal5
+       track.
+     - serious
+     - The padding is set by master, so spare flops are padded like every flop, and tie nets route under the same track
+       obstructions as every signal net.
+     - ``check_rules.tcl`` on the final database; the inputs ``spare-padding`` and ``spare-track`` of
+       ``tests/damage_rules.tcl`` each fail it on the routed database.
+   * - SP5
+     - A grid point inside a macro's halo or a pin-edge blockage loses its cluster, or legalization drags a cluster away,
+       leaving an area out of reach of a spare of some kind.
+     - moderate
+     - Such a point takes the nearest free span of two rows, and the spread is measured per kind on the placed and the
+       final database against the plan's radius of 150 um.
+     - ``check_spares.py`` in CI and on the final database; with the central cluster left out of the reading it fails
+       (``make spares-test``).
 
 Each threshold write must reach only its own order. The bench run ``test=thresholds`` writes one order's threshold at its default
 and the other five to zero, then sends a block whose second-nearest order is that one, for every order.

@@ -545,79 +545,129 @@ and drc checks judge it.
 
 The trunks thus keep their wires and their rule through the ECO stage, and a net that is routed anew is routed under its own rule.
 
-Status counters ECO (release 1.2)
-=================================
+Status counters (release 1.2)
+=============================
 
-Release 1.2 changes the three event counters of the status packet (framing error, configuration error, no-signal) so that each
+Release 1.2 changed the three event counters of the status packet (framing error, configuration error, no-signal) so that each
 counts the events since the previous status packet and saturates at 0xFFFF (the specification's section on event counters).
-Release 1.1's RTL, scripts and constraints stay as they are and ``make`` still rebuilds release 1.1's final database (variant
-``eco``). The change lives in ``eco/``:
+It was made as an ECO on release 1.1's final database: 92 cells, placed among the fillers and routed with every other net held.
+Commit b453459 holds that patch, the ECO script, its sign-off configuration with the ``[frozen]`` table and the derivation of
+its targets. From release 1.3 on the change is part of the RTL (``rtl/amc_config.sv``), and the block is built from it in the
+base flow.
 
-- ``eco/status_counters.patch`` holds the RTL change (``amc_config``), the model, the testbench and the generated cases. make
-  applies it to a copy of the source under ``build/eco/src`` (``make eco-src``), whose ``design.json`` names the copy's files
-  and passes the bench ``+cases`` for the copy's cases (``eco/design_json.py``). The copy is synthesized as flow variant
-  ``status_synth``, which is ``files.synth`` of the ECO's sign-off configuration (``signoff/amc_status.toml``).
-- ``eco/status_counters.tcl`` makes the change on release 1.1's final database and writes variant ``status``, from which the
-  flow writes the final views and the GDS (``make status``). It reads the sign-off extraction of its start database.
+Spare cells
+===========
 
-The netlist change
-------------------
+The block carries spare cells so that a later change can be made in the metal layers alone. They are placed in clusters on a
+grid over the standard-cell area by ``flow/spares.tcl``, which runs after global placement (from ``flow/global_place.tcl``,
+after the scan stitching) so that the placer does not pull them towards their tie cells. Detailed placement then legalizes them
+with the rest of the netlist.
 
-Synthesis keeps every flop's name, so the script finds its objects by query: the 48 counter flops
-(``u_cfg.<counter>[k]$_SDFF_PN0_``), the counters' clock gate (``u_cfg.u_cg_regs.u_cell``) and the status beat 1 registers of
-the decision unit. The sampling edge
-(``stat_take``) is the select of the muxes that load the status beat 1 registers, traced back through its buffers; the script
-stops if those muxes do not agree on one net. The inverted core reset is the input of a counter bit's D gate that reads 1 with
-the reset synchronizer at 0 and 0 with it at 1, found by case analysis in functional mode.
+Mix
+---
 
-The release 1.1 next state of bit k (``D_old``, the count plus the event, or 0 in reset) is kept and each bit gets one gate:
-
-- bits 1 to 15: ``D = D_old & !take | hold``, where ``hold = all ones & !reset & !take``;
-- bit 0: ``D = D_old & !take | (!reset & (take ? event : all ones))``, where the event is bit 0 of the count XOR bit 0 of
-  ``D_old``. The framing and configuration errors reach the counters through logic of the parser's own reset (a partial block
-  under ``eq_rst_n`` counts as a framing error), which no flop's name gives: run eco-status-2 took them from the parser's
-  flops and failed ``equiv`` and ``rtl`` on bit 0 of both counters;
-- the clock gate's enable becomes ``enable | take``, so that a status read restarts the counters when nothing else opens the
-  gate.
-
-Each counter needs 30 cells: 16 a21o_1, four nand4_1 and an or4_1 for ``all ones``, two nor3_1 for ``hold`` (one per byte,
-to keep the fanout limit of eight), an xnor2_1, a mux2_1 and a nor2_1 for bit 0, two inv_2 for ``!take`` and two buf_2, one for
-``take`` and one for the reset. Every reset buffer of the start database already drives eight loads, so the counter's reset
-buffer takes over the D gate of bit 15 from the net it taps. A buf_4 brings ``take`` to the counters and an or2_2 makes the
-enable, so the patch has 92 cells. No cell of the start database is resized or moved, and nothing is repaired: the script
-stops if setup or hold is negative or if it adds an electrical miss before routing. The targets follow:
+The mix follows the cells that the synthesized netlist uses most and the fixes that a metal-only change is expected to need
+here: a gate on a register's D input, an inverted select or enable, and an extra register bit.
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure
-     - Target
-     - Derivation
-   * - ``cells_added``
-     - at most 92
-     - the patch's 92 cells; fillers and antenna diodes are physical-only cells, which the frozen comparison leaves out
-   * - ``cells_removed``
-     - 0
-     - only fillers are taken out
-   * - ``cells_resized``, ``cells_moved``
-     - 0
-     - the script holds every start cell
-   * - ``nets_rerouted``
-     - at most 480
-     - about 192 nets whose pins change (per counter 16 old and 16 new D nets, 16 Q nets, the reset and 14 nets of its own;
-       the sampling edge, its buffer and the enable's two nets), and at most three held nets over each patch cell
+   * - Kind
+     - Cell
+     - Per cluster
+     - Use in the synthesized netlist
+     - Expected fix
+   * - ``nand2``
+     - sg13g2_nand2_1
+     - 2
+     - 12,742, the most used gate
+     - qualify a D input or an enable; two make an AND
+   * - ``nor2``
+     - sg13g2_nor2_1
+     - 2
+     - 5,754
+     - clear a D input; an OR with the inverter
+   * - ``inv``
+     - sg13g2_inv_1
+     - 2
+     - 6,816
+     - inverted select, enable or reset
+   * - ``ao21``
+     - sg13g2_a21o_1
+     - 1
+     - 660 (a21oi_1: 4,699)
+     - a load or hold term on a D input (``D & enable | set``)
+   * - ``mux2``
+     - sg13g2_mux2_1
+     - 1
+     - 194
+     - a new select in front of a register
+   * - ``xor2``
+     - sg13g2_xor2_1
+     - 1
+     - 4,334 (xnor2_1: 5,823)
+     - a polarity fix or a parity bit
+   * - ``buf``
+     - sg13g2_buf_2
+     - 1
+     - buffers of every size
+     - drive the longer leg of a fix
+   * - ``flop``
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 7,919, every register
+     - an extra register bit
 
-Placement and routing
----------------------
+Every input is tied low through sg13g2_tielo cells, eight inputs to a tie cell at most (the fanout limit), so a cluster's 24
+inputs take three tie cells. Outputs are left open. Tied low, every spare gate has a defined output and the flop is held in
+reset with its clock low, so the spares do not switch and cost only leakage. Cells are named
+``spare_<cluster>_<kind>_<index>`` and the ties ``spare_<cluster>_tie_<index>`` (the tie nets take the tie cells' names), so
+that every script can tell them apart.
 
-Each new cell is placed in the nearest span of a row that fillers alone cover, one site wider on each side than the cell, so
-that it keeps rule 2's padding from any neighbour with signal pins. A padded cell (nand4_1, or4_1) keeps two sites, since the
-placer's check keeps a padded cell's padding clear of a padded neighbour's (the first try left two such pairs). Cells go in the order in which they first touch a placed
-cell, each at the mean place of the placed cells on its nets. The fillers of the span are taken out and the rest of the span is
-filled again. The ``[frozen]`` table keeps ports, pins, pin order, outline, placement and clock tree. It names no exception:
-the comparison leaves fillers out, and an exception list that named them matched no change (run eco-status-2).
+The spare gates, the tie cells and the tie nets are ``dont_touch``, so that no repair step buffers, sizes, rewires or removes
+them. The flops are not, since a ``dont_touch`` flop stops the clock tree builder. The flop's clock, scan enable, scan input,
+data and reset are tied, so it is no sink of the tree and is in no chain. The scan stitching runs before the spares are made.
+A later change clocks a spare flop as the ECO stage moves a far register: its clock pin leaves the tie net for the nearest leaf
+net of the wanted register's branch that drives fewer than eight loads, and only that leaf net is routed again. Its reset comes
+from the nearest reset buffer of the domain with a free load, and its scan pins stay tied, so the new bit is not scanned.
 
-Only nets whose pins changed lose their wires. They are routed in the ECO routing session of ``flow/eco_wiring.tcl`` with
-every other net held, and fillers do not count as changed cells there, since they carry no routing shapes. The rounds that
-follow place a diode beside each pin that the antenna check names, like the patch's cells (the placer cannot place
-``repair_antennas``' diodes among the fillers), and route opens again.
+Grid and radius
+---------------
+
+A fix is affordable when the detour to a spare and back costs less delay than a typical path can spare. At a radius of 150 um
+the route to the spare is at most 212 um long in Manhattan distance, so the detour is at most 424 um. With the flow's signal
+wire estimate (2.07 ohm and 0.173 fF per um) that is 73 fF and 0.88 kohm, or 32 ps of wire delay. Driving it, a nand2_1 at the
+slow corner (0.174 ns input slew) takes about 0.47 ns against 0.22 ns into a short net, and the spare buf_2 about 0.34 ns. A
+fix through one gate and the buffer thus adds about half a nanosecond, which paths with that much setup slack at 7.30 ns can
+absorb. A fix on a path with less slack needs a nearer cluster, and the radius is not made smaller, since the cell count would
+grow with its square.
+
+The grid has 13 columns and 7 rows of clusters over the core (2,426.88 x 1,213.38 um), 186.7 x 173.3 um apart, so a row site
+midway between four grid points is 127 um from each. A grid point inside a macro's halo, or inside the partial blockages in
+front of the SRAM pin edges, moves to the nearest span of two abutting rows that is clear of them and of the clusters already
+placed. A cluster takes two rows about 32 um wide: the flop, the buffer and the inverters in the lower row, the other gates and
+the tie cells in the upper one. Every spare cell is padded by one site for legalization, and the flop, which has five or more
+signal pins, also carries rule 2's padding.
+
+The 91 clusters hold 1,001 spare cells and 273 tie cells (1,274 cells, 1.5% of the logic cells without the ties). The spare
+area is 16,350 um2, which the decap cells lose where the spares take their gaps.
+
+Checks
+------
+
+``scripts/check_spares.tcl`` reads the database and fails when a cluster of the grid lacks a cell of the mix, when any spare
+input is on a net other than a spare tie net, when a tie cell drives more than eight inputs or drives anything but spares, when
+a spare gate, tie cell or tie net is not ``dont_touch``, or when a spare has no supply. A spare whose output drives a net is
+counted as in use, and none are expected. ``scripts/check_spares.py`` then measures, for each kind, the largest distance from
+any standard-cell row site (the centre line of each row) to the nearest free spare of that kind and fails above 150 um. The
+distance is exact: along a row it follows the lower envelope of the spares' distance functions, whose largest value lies at a
+row end or where the nearest spare changes. CI runs both on the placed database, and ``make own-checks`` on the final one.
+
+The faults of ``tests/damage_spares.tcl`` are each put into a database in the check's own session, and every one must fail
+the check (``make spares-test``, in CI): a cluster removed, a spare input moved onto a live net as a repair step could leave
+it, a tie cell with nine loads, a spare flop's clock on ``core_clk``, a spare flop's scan input on a chain, and a spare gate
+without ``dont_touch``. The spread also fails with the central cluster left out of the reading.
+
+Rules 2 and 3 treat the spares like any cell: ``scripts/check_rules.tcl`` pads and measures them with the rest, and two inputs
+of ``tests/damage_rules.tcl`` put a diode inside a spare flop's padding and a Metal5 patch of a spare tie net on a reserved
+track.

@@ -36,8 +36,9 @@ proc amc_clock_report {path} {
     } else {
       set iterm [$inst findITerm CLK]
     }
+    # A spare flop's clock is tied until a change puts it on a leaf net.
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [$master findMTerm X] ne "NULL"
-        || [$master findMTerm GCLK] ne "NULL"} {
+        || [$master findMTerm GCLK] ne "NULL" || [string match spare_*_tie_* [[$iterm getNet] getName]]} {
       continue
     }
     lassign [amc_clock_source $iterm] source levels

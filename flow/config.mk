@@ -54,7 +54,7 @@ export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(AMC_FLOW)/rules.tcl
 export PRE_GLOBAL_PLACE_TCL         = $(AMC_FLOW)/rules.tcl
 export PRE_RESIZE_TCL               = $(AMC_FLOW)/rules.tcl
 export PRE_DETAIL_PLACE_TCL         = $(AMC_FLOW)/rules.tcl
-export POST_GLOBAL_PLACE_TCL        = $(AMC_FLOW)/stitch.tcl
+export POST_GLOBAL_PLACE_TCL        = $(AMC_FLOW)/global_place.tcl
 export POST_RESIZE_TCL              = $(AMC_FLOW)/supplies.tcl
 export POST_DETAIL_PLACE_TCL        = $(AMC_FLOW)/place_repair.tcl
 

@@ -66,10 +66,23 @@ $(HANDOFF)/amc_$(1).lib: $(FINAL_DB) $(wildcard $(HANDOFF_SPEF)/$(1)_*.spef) $(H
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call HANDOFF_CORNER,$(corner))))
 
-handoff-check: handoff
+handoff-check: handoff lef-pins
 	python3 scripts/check_views.py --views $(HANDOFF) --db $(FINAL_DB) --gds $(FINAL_GDS) --netlist $(FINAL_NET) \
 	  --signoff $(SIGNOFF) --sdc-dir constraints --vars $(HANDOFF_VARS) --work $(HANDOFF)/check \
 	  --threads $(HANDOFF_THREADS)
+
+# The LEF's pins and outline against release 1.2's, which chip integration already holds.
+.PHONY: lef-pins spare-list
+lef-pins: $(HANDOFF)/amc.lef
+	python3 scripts/lef_pins.py $< --compare tests/cases/amc_lef_pins.txt
+
+# The spare cells, for the next metal-only change.
+spare-list: $(HANDOFF)/amc_spares.txt
+
+$(HANDOFF)/amc_spares.txt: $(FINAL_DB) scripts/spare_list.tcl | $(HANDOFF_WORK)
+	AMC_DB=$(abspath $(FINAL_DB)) AMC_SPARE_LIST=$(abspath $@) openroad -exit -no_init -no_splash \
+	  -threads $(HANDOFF_THREADS) scripts/spare_list.tcl </dev/null > $(HANDOFF_WORK)/spare_list.log 2>&1 \
+	  || (tail -5 $(HANDOFF_WORK)/spare_list.log; false)
 
 # The clock tree's per-clock and per-branch report on the final database with the sign-off
 # extraction at the slow corner (the tree stage's report uses placement parasitics).

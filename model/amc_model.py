@@ -34,6 +34,9 @@ OP_TABLE = 1
 OP_THRESHOLD = 2
 OP_STATUS = 3
 
+COUNTER_MAX = 0xFFFF
+DECISION_MASK = 0xFFFFFFFF
+
 
 # INTEGER HELPERS
 def _signed(value, bits):
@@ -398,6 +401,17 @@ def make_block(order, snr_db, rng, scale=1.0, phase=0.0):
     return symbols, v
 
 
+# STATUS PACKET
+@dataclass
+class StatusPacket:
+    """Counters of one status packet, as sampled when the packet starts."""
+    read: int                   # index into StreamModel.status_reads
+    decisions: int
+    framing: int
+    config: int
+    nosig: int
+
+
 # STREAM MODEL
 IDLE = "idle"
 BLOCK = "block"
@@ -420,6 +434,11 @@ class StreamModel:
     Writes change the table and thresholds when they enter the configuration queue. Every stage is in order, so
     this gives the same decisions as applying them when they leave it. Beats wait in the FIFO only while the result
     port is held (hold_results), because then full block buffers and waiting writes stop the parser.
+
+    framing_errors, config_errors, nosig_count and decision_count count from the core reset without limit. The
+    counters dict holds the three event counters as the status packet reports them: events since the previous
+    packet, saturating at COUNTER_MAX. A status packet starts when its read leaves the queue, and status_packets
+    records what each one carries.
     """
 
     def __init__(self, table=None):
@@ -431,6 +450,8 @@ class StreamModel:
         self.config_errors = 0
         self.nosig_count = 0
         self.decision_count = 0
+        self.counters = dict(framing=0, config=0, nosig=0)
+        self.status_packets = []
         self.state = IDLE
         self.results_held = False
         self._release_on_stall = False
@@ -442,7 +463,7 @@ class StreamModel:
         self._clear_core()
 
     def _clear_core(self):
-        self._queue = deque()       # (opcode, blocks accepted before it, table row and old word)
+        self._queue = deque()       # (opcode, blocks accepted before it, table row and old word or read index)
         self._accepted = 0
         self._scored = 0            # blocks whose scoring has made its table reads
         self._parked = 0            # complete blocks holding a buffer until scoring starts
@@ -459,11 +480,14 @@ class StreamModel:
         self._release_on_stall = False
         self._settle()
 
+    def input_empty(self):
+        return not self._fifo and self._held is None
+
     # RESETS
     def core_reset(self):
         # queued table writes are lost, and the table keeps what it had
-        for _, _, undo in reversed(self._queue):
-            if undo is not None:
+        for opcode, _, undo in reversed(self._queue):
+            if opcode == OP_TABLE:
                 self.table[undo[0]] = undo[1]
         self._clear_core()
         self.thr = [THR_DEFAULT] * ORDERS
@@ -471,12 +495,13 @@ class StreamModel:
         self.config_errors = 0
         self.nosig_count = 0
         self.decision_count = 0
+        self.counters = dict.fromkeys(self.counters, 0)
         self._drop_input()
 
     def eq_reset(self):
         # Only a block that has reached a buffer is counted. Beats in the FIFO, a header among them, go uncounted.
         if self.state == BLOCK:
-            self.framing_errors += 1
+            self._framing_error()
         self._drop_input()
 
     def _drop_input(self):
@@ -489,6 +514,25 @@ class StreamModel:
         self._header = None
         self._symbols = []
         self._command = None
+
+    # EVENT COUNTERS
+    def _count(self, name, events=1):
+        self.counters[name] = min(self.counters[name] + events, COUNTER_MAX)
+
+    def _framing_error(self):
+        self.framing_errors += 1
+        self._count("framing")
+
+    def _start_status(self, read):
+        self.status_packets.append(StatusPacket(read, self.decision_count & DECISION_MASK, **self.counters))
+        self.counters = dict.fromkeys(self.counters, 0)
+
+    def repeat_decision(self, times):
+        """Count the last decision again, times more, for a block that is offered again unchanged."""
+        self.decision_count += times
+        if self.decisions[-1].nosig:
+            self.nosig_count += times
+            self._count("nosig", times)
 
     # SETTLING
     def _settle(self):
@@ -518,11 +562,12 @@ class StreamModel:
     def _unqueue(self):
         moved = False
         while self._queue:
-            opcode, seq, _ = self._queue[0]
+            opcode, seq, read = self._queue[0]
             if opcode == OP_STATUS:
                 if self._results or self._port_busy:
                     break
                 self._port_busy = self.results_held
+                self._start_status(read)
             elif self._scored < seq:
                 break
             self._queue.popleft()
@@ -552,18 +597,20 @@ class StreamModel:
             self._held = (opcode, address, data)
 
     def _enqueue(self, opcode, address, data):
-        undo = None
+        detail = None
         if opcode == OP_TABLE:
-            undo = (address, self.table[address])
+            detail = (address, self.table[address])
             self.table[address] = data
         elif opcode == OP_THRESHOLD:
             self.thr[address] = data
         else:
+            detail = len(self.status_reads)
             self.status_reads.append((address, self.table[address]))
-        self._queue.append((opcode, self._accepted, undo))
+        self._queue.append((opcode, self._accepted, detail))
 
     def _config_error(self, tlast):
         self.config_errors += 1
+        self._count("config")
         self._command = None
         self.state = IDLE if tlast else CONFIG_DISCARD
 
@@ -602,6 +649,7 @@ class StreamModel:
         self.decision_count += 1
         if decision.nosig:
             self.nosig_count += 1
+            self._count("nosig")
         self._accepted += 1
         self._parked += 1
         self._drop_partial()
@@ -612,10 +660,10 @@ class StreamModel:
         if count == BLOCK_SYMBOLS and tlast:
             self._finish_block()
         elif tlast:
-            self.framing_errors += 1
+            self._framing_error()
             self._drop_partial()
         elif count == BLOCK_SYMBOLS:
-            self.framing_errors += 1
+            self._framing_error()
             self._drop_partial()
             self.state = BLOCK_DISCARD
 
@@ -641,7 +689,7 @@ class StreamModel:
         # block without tlast the framing error was already counted, so it is not counted again.
         if self.state in (BLOCK, BLOCK_DISCARD) and tuser:
             if self.state == BLOCK:
-                self.framing_errors += 1
+                self._framing_error()
             self._drop_partial()
         if self.state == BLOCK:
             self._symbol_beat(tlast, tdata)
@@ -654,7 +702,7 @@ class StreamModel:
         if tuser:
             self._command_beat(tlast, tdata)
         elif tlast:
-            self.framing_errors += 1
+            self._framing_error()
         else:
             self._header = (tdata & 0xFFFF, (tdata >> 16) & 0xFF)
             self._symbols = []
@@ -845,6 +893,7 @@ def _selftest():
 
     # STREAM MODEL
     check("stream model", _stream_selftest(table))
+    check("status packet counters", _counter_selftest(table))
 
     passed = sum(results)
     print(f"{passed} passed, {len(results) - passed} failed")
@@ -973,6 +1022,67 @@ def _stream_selftest(table):
         held.beat(*item)
     held.eq_reset()
     expect("framing errors after a reset in mid-block", held.framing_errors, 1)
+
+    for problem in problems:
+        print(f"  {problem}")
+    return not problems
+
+
+
+def _counter_selftest(table):
+    rng = random.Random(77)
+    block, v = make_block(2, 24, rng)
+    zeros = [(0, 0)] * BLOCK_SYMBOLS
+    framing = (0, 1, header_word(0, 0x51))
+    config = (1, 1, 0)
+    problems = []
+
+    def expect(name, got, wanted):
+        if got != wanted:
+            problems.append(f"{name}: got {got}, expected {wanted}")
+
+    def feed(stream, beats):
+        for item in beats:
+            stream.beat(*item)
+
+    def read(stream):
+        feed(stream, status_read_beats(9))
+        packet = stream.status_packets[-1]
+        return packet.decisions, packet.framing, packet.config, packet.nosig
+
+    # counts since the previous packet, decision counter from the core reset
+    stream = StreamModel(table)
+    feed(stream, block_beats(block, v, 1) + block_beats(zeros, 0, 2) + [framing] * 3 + [config] * 2)
+    expect("first packet", read(stream), (2, 3, 2, 1))
+    expect("read with no event since the previous one", read(stream), (2, 0, 0, 0))
+    feed(stream, [framing, config] + block_beats(block, v, 3))
+    expect("packet after events", read(stream), (3, 1, 1, 0))
+
+    # saturation, then a count from the saturated packet on
+    feed(stream, [framing, config] * (COUNTER_MAX + 2) + block_beats(zeros, 0, 4))
+    stream.repeat_decision(COUNTER_MAX + 1)
+    decisions = 4 + COUNTER_MAX + 1
+    expect("saturated packet", read(stream), (decisions, COUNTER_MAX, COUNTER_MAX, COUNTER_MAX))
+    feed(stream, [framing] * 2 + [config])
+    expect("packet after a saturated one", read(stream), (decisions, 2, 1, 0))
+    expect("totals from the core reset", (stream.framing_errors, stream.config_errors, stream.nosig_count),
+           (COUNTER_MAX + 8, COUNTER_MAX + 6, COUNTER_MAX + 3))
+
+    # a read behind the held result port is sampled when its packet starts
+    held = StreamModel(table)
+    held.hold_results()
+    feed(held, block_beats(block, v, 5) + status_read_beats(9) + [framing] * 2)
+    expect("no packet while the port is held", held.status_packets, [])
+    held.release_results()
+    expect("read behind the held port", held.status_packets[-1].framing, 2)
+
+    # eq_rst_n alone keeps the counters and counts the partial block, core_rst_n clears them
+    feed(stream, [framing] + block_beats(block, v, 6)[:100])
+    stream.eq_reset()
+    expect("packet after an equalizer reset", read(stream), (decisions, 2, 0, 0))
+    feed(stream, [framing, config] + block_beats(zeros, 0, 7))
+    stream.core_reset()
+    expect("packet after a core reset", read(stream), (0, 0, 0, 0))
 
     for problem in problems:
         print(f"  {problem}")

@@ -334,6 +334,18 @@ module amc_config (
   logic [15:0] nosig_count;
   logic [31:0] stat_row;
 
+  // EVENT COUNTERS
+  function automatic logic [15:0] event_count(input logic [15:0] count, input logic event_in,
+                                              input logic restart);
+    if (restart) begin
+      return {15'd0, event_in};
+    end
+    if (&count) begin
+      return count;
+    end
+    return count + {15'd0, event_in};
+  endfunction
+
   // The counters take a pushed decision one cycle late, and the decision counter's upper half takes
   // the lower half's wrap one more cycle later, because the push comes from the scoring control across
   // the die. No status packet starts within three cycles of a push, since the new decision goes first.
@@ -353,7 +365,9 @@ module amc_config (
     end
   end
 
-  assign regs_load = !rst_n | thr_write | push_late | low_wrap | framing_err | cfg_err | own_rvalid;
+  // The event counters restart on the edge at which a status packet's beat 0 becomes valid, so that
+  // edge opens the gate even when nothing else does.
+  assign regs_load = !rst_n | thr_write | push_late | low_wrap | framing_err | cfg_err | own_rvalid | stat_take;
 
   amc_clock_gate u_cg_regs (
     .clk       (clk),
@@ -381,9 +395,9 @@ module amc_config (
       if (low_wrap) begin
         decision_count[31:16] <= decision_count[31:16] + 16'd1;
       end
-      framing_count  <= framing_count + {15'd0, framing_err};
-      cfg_err_count  <= cfg_err_count + {15'd0, cfg_err};
-      nosig_count    <= nosig_count + {15'd0, nosig_late};
+      framing_count  <= event_count(framing_count, framing_err, stat_take);
+      cfg_err_count  <= event_count(cfg_err_count, cfg_err, stat_take);
+      nosig_count    <= event_count(nosig_count, nosig_late, stat_take);
     end
     if (own_rvalid) begin
       stat_row <= tbl_rdata;

@@ -221,8 +221,10 @@ foreach net [$block getNets] {
 }
 
 # SCAN
-# Every flop is a scan flop. Once stitched, a chain is at most 700 flops long.
+# Every flop is a scan flop. Once stitched, a chain is at most 700 flops long. Spare flops stay out
+# of the chains.
 set flops 0
+set spare_flops 0
 set scan_flops {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -230,13 +232,15 @@ foreach inst [$block getInsts] {
     continue
   }
   incr flops
-  if {[$master findMTerm SCD] ne "NULL"} {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  } elseif {[$master findMTerm SCD] ne "NULL"} {
     lappend scan_flops $inst
   }
 }
-puts "flops $flops, scan flops [llength $scan_flops]"
-if {$flops == 0 || [llength $scan_flops] != $flops} {
-  fail "[expr {$flops - [llength $scan_flops]}] of $flops flops are not scan flops"
+puts "flops $flops, scan flops [llength $scan_flops], spare flops $spare_flops (out of the chains)"
+if {$flops == 0 || [llength $scan_flops] + $spare_flops != $flops} {
+  fail "[expr {$flops - $spare_flops - [llength $scan_flops]}] of $flops flops are not scan flops"
 }
 # A chain is traced from its scan_in port through buffers and flops to the scan_out port of the
 # same index. It holds one clock domain and does not end on a synchronizer's first stage.

@@ -35,6 +35,7 @@ foreach command {get_cells get_pins get_ports get_nets get_clocks get_lib_cells}
 # ENDPOINTS
 # Every register input and output port needs a required time, every input port a delay and every
 # register a clock. Scan inputs of flops that the chains do not reach yet float, and are not counted.
+# Spare flops have their clock tied, so they are counted apart.
 close [file tempfile report]
 check_setup -verbose -no_input_delay -no_output_delay -no_clock -unconstrained_endpoints -loops > $report
 set stream [open $report]
@@ -43,6 +44,7 @@ close $stream
 file delete $report
 set problems 0
 set floating 0
+set spares 0
 foreach line $lines {
   if {![regexp {^\s+(\S+)$} $line -> name]} {
     if {[string trim $line] ne ""} {
@@ -55,12 +57,16 @@ foreach line $lines {
     incr floating
     continue
   }
+  if {$inst ne "NULL" && [string match spare_* [$inst getName]]} {
+    incr spares
+    continue
+  }
   incr problems
   if {$problems <= 20} {
     puts "  $name"
   }
 }
-puts "timing: $floating unconnected scan inputs left out"
+puts "timing: $floating unconnected scan inputs and $spares spare flop pins left out"
 if {$problems} {
   fail "timing: $problems unconstrained endpoints, ports without delay or unclocked registers"
 }

@@ -35,7 +35,7 @@ if {[catch {open $limits} stream]} {
 }
 
 # COUNT BY KIND
-set kinds {macro filler decap tap antenna buffer inverter clock_buffer delay tie logic}
+set kinds {macro filler decap tap antenna buffer inverter clock_buffer delay tie logic spare spare_tie}
 foreach kind $kinds {
   set count($kind) 0
 }
@@ -62,7 +62,11 @@ foreach inst [$block getInsts] {
     lappend other_cells $name
     continue
   }
-  if {[string match sg13g2_decap_* $name]} {
+  if {[string match spare_*_tie_* [$inst getName]]} {
+    set kind spare_tie
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
+  } elseif {[string match sg13g2_decap_* $name]} {
     set kind decap
   } elseif {$type eq "CORE_SPACER" || [string match sg13g2_fill_* $name]} {
     set kind filler
@@ -99,6 +103,7 @@ set sized [expr {$count(logic) + $count(inverter)}]
 puts [format "standard cells %d, of them logic %d (%.2f of the planned %d)" $cells $count(logic) \
   [expr {double($count(logic)) / $planned}] $planned]
 puts [format "logic and inverters %d against the size bar of %.0f" $sized $size_bar]
+puts [format "spare cells %d and their tie cells %d, apart from the counts above" $count(spare) $count(spare_tie)]
 
 if {$unplaced} {
   fail "$unplaced instances are not placed"

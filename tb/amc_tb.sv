@@ -6,7 +6,8 @@ module amc_tb;
   localparam int IN_DEPTH  = 1 << 17;
   localparam int EXP_DEPTH = 3 * 1024;
   localparam int CTL_DEPTH = 4096;
-  localparam int ST_DEPTH  = 4 * 2048;
+  localparam int ST_WORDS  = 6;          // words per status packet
+  localparam int ST_DEPTH  = ST_WORDS * 2048;
 
   // DIRECTIVES
   localparam logic [7:0] OP_DRAIN       = 8'h01;
@@ -18,6 +19,7 @@ module amc_tb;
   localparam logic [7:0] OP_OUT_RELEASE = 8'h22;
   localparam logic [7:0] OP_OUT_WAIT    = 8'h23;
   localparam logic [7:0] OP_OUT_RANDOM  = 8'h24;
+  localparam logic [7:0] OP_OUT_TIMED   = 8'h25;
   localparam logic [7:0] OP_BUSY_START  = 8'h30;
   localparam logic [7:0] OP_BUSY_END    = 8'h31;
   localparam logic [7:0] OP_IDLE_WINDOW = 8'h32;
@@ -34,6 +36,7 @@ module amc_tb;
   localparam int  DRAIN_SETTLE        = 64;
   localparam int  ERROR_LIMIT         = 40;
   localparam int  MAX_DECISION_CYCLES = 2400;
+  localparam longint COUNT_MAX        = 65535;
 
   // CLOCKS AND RESETS
   real  core_period = 7.3;
@@ -90,6 +93,7 @@ module amc_tb;
 
   // CASE FILES
   string       test_name;
+  string       case_dir = "tests/cases";
   logic [35:0] in_mem  [IN_DEPTH];
   logic [63:0] exp_mem [EXP_DEPTH];
   logic [63:0] ctl_mem [CTL_DEPTH];
@@ -240,6 +244,17 @@ module amc_tb;
     join_none
   endtask
 
+  // The release lands DRIVE_DELAY after a core_clk edge, so its edge does not race the ready process.
+  task automatic out_timed(int cycles);
+    fork
+      begin
+        repeat (cycles) @(posedge core_clk);
+        #(DRIVE_DELAY);
+        out_hold = 1'b0;
+      end
+    join_none
+  endtask
+
   task automatic out_wait(int beats, bit cut);
     realtime start = $realtime;
     do begin
@@ -304,10 +319,22 @@ module amc_tb;
   longint      decisions_seen = 0;
   int          latency_blocks = 0;
   int          cut_packets = 0;
+  logic        decision_nosig = 1'b0;
+
+  // STATUS COUNTERS
+  // Each packet is held to its own window from the case. Where the window leaves room for an error that may meet
+  // the sampling edge, an error the packet does not report is owed by the next packet, which has no room of its own.
+  // A saturated count stands for the exact count given by the case. The decision and no-signal counters must also
+  // match the decision packets seen on the port.
+  string   counter_names [3] = '{"framing errors", "configuration errors", "no-signal blocks"};
+  longint  edge_owed [2]     = '{0, 0};
+  longint  decisions_since_reset = 0;
+  longint  nosig_since_status    = 0;
 
   task automatic check_decision_beat(logic [63:0] data, logic last);
     logic [63:0] expected;
     logic [7:0]  tag;
+    if (out_pos == 0) decision_nosig = data[21];
     if (dec_ptr >= exp_count) begin
       report($sformatf("unexpected decision beat %0d: %016h", out_pos, data));
     end else begin
@@ -327,6 +354,8 @@ module amc_tb;
     if (out_pos == 2 || last === 1'b1) begin
       out_pos = 0;
       decisions_seen++;
+      decisions_since_reset++;
+      if (decision_nosig) nosig_since_status++;
       if (dec_ptr < exp_count && repeats[dec_ptr] > 0) repeats[dec_ptr]--;
       else dec_ptr++;
     end else begin
@@ -334,25 +363,51 @@ module amc_tb;
     end
   endtask
 
-  task automatic check_status(logic [63:0] beat0, logic [63:0] beat1);
-    logic [63:0] low   = st_mem[4 * st_ptr];
-    logic [63:0] high  = st_mem[4 * st_ptr + 1];
-    logic [63:0] row_a = st_mem[4 * st_ptr + 2];
-    logic [63:0] row_b = st_mem[4 * st_ptr + 3];
-    string where = $sformatf("status %0d", st_ptr);
+  function automatic longint clip(longint value);
+    return (value < 0) ? 0 : (value > COUNT_MAX) ? COUNT_MAX : value;
+  endfunction
 
-    if (beat0[31:0] < low[31:0] || beat0[31:0] > high[31:0])
-      report($sformatf("%s: decision counter %0d outside %0d..%0d", where, beat0[31:0], low[31:0], high[31:0]));
-    if (beat0[47:32] < low[47:32] || beat0[47:32] > high[47:32])
-      report($sformatf("%s: framing errors %0d outside %0d..%0d", where, beat0[47:32], low[47:32], high[47:32]));
-    if (beat0[63:48] < low[63:48] || beat0[63:48] > high[63:48])
-      report($sformatf("%s: configuration errors %0d outside %0d..%0d", where, beat0[63:48], low[63:48], high[63:48]));
-    if (beat1[31:0] !== row_a[31:0] && beat1[31:0] !== row_b[31:0])
-      report($sformatf("%s: table row %08h, expected %08h or %08h", where, beat1[31:0], row_a[31:0], row_b[31:0]));
-    if (beat1[47:32] < row_a[47:32] || beat1[47:32] > row_b[47:32])
-      report($sformatf("%s: no-signal counter %0d outside %0d..%0d", where, beat1[47:32], row_a[47:32], row_b[47:32]));
-    if (beat1[50:48] > row_b[50:48])
-      report($sformatf("%s: %0d packets queued behind, at most %0d possible", where, beat1[50:48], row_b[50:48]));
+  function automatic string expected_text(longint low, longint high);
+    if (low == high) return $sformatf("%0d", clip(low));
+    return $sformatf("%0d..%0d", clip(low), clip(high));
+  endfunction
+
+  task automatic check_count(string where, int index, logic [15:0] count, logic [63:0] window);
+    longint low  = longint'(window[31:0]) + edge_owed[index];
+    longint high = longint'(window[63:32]) + edge_owed[index];
+    longint seen = longint'(count);
+    if (count == 16'hFFFF && low >= COUNT_MAX) seen = low;
+    if (seen < low || seen > high) begin
+      report($sformatf("%s: %s %0d, expected %s", where, counter_names[index], count, expected_text(low, high)));
+      seen = (seen < low) ? low : high;
+    end
+    edge_owed[index] = high - seen;
+  endtask
+
+  task automatic check_status(logic [63:0] beat0, logic [63:0] beat1);
+    logic [63:0] words [ST_WORDS];
+    longint      nosig_expected = (nosig_since_status > COUNT_MAX) ? COUNT_MAX : nosig_since_status;
+    string       where = $sformatf("status %0d", st_ptr);
+    foreach (words[k]) words[k] = st_mem[ST_WORDS * st_ptr + k];
+
+    if (beat0[31:0] < words[0][31:0] || beat0[31:0] > words[0][63:32])
+      report($sformatf("%s: decision counter %0d outside %0d..%0d", where, beat0[31:0], words[0][31:0], words[0][63:32]));
+    if (beat0[31:0] !== decisions_since_reset[31:0])
+      report($sformatf("%s: decision counter %0d, but %0d decisions were sent since the core reset", where, beat0[31:0],
+                       decisions_since_reset));
+    check_count(where, 0, beat0[47:32], words[1]);
+    check_count(where, 1, beat0[63:48], words[2]);
+    if (beat1[47:32] < clip(words[3][31:0]) || beat1[47:32] > clip(words[3][63:32]))
+      report($sformatf("%s: %s %0d, expected %s", where, counter_names[2], beat1[47:32],
+                       expected_text(words[3][31:0], words[3][63:32])));
+    if (beat1[47:32] != nosig_expected)
+      report($sformatf("%s: no-signal counter %0d, but %0d no-signal decisions were sent since the previous status packet",
+                       where, beat1[47:32], nosig_since_status));
+    nosig_since_status = 0;
+    if (beat1[31:0] !== words[4][31:0] && beat1[31:0] !== words[4][63:32])
+      report($sformatf("%s: table row %08h, expected %08h or %08h", where, beat1[31:0], words[4][31:0], words[4][63:32]));
+    if (beat1[50:48] > words[5][2:0])
+      report($sformatf("%s: %0d packets queued behind, at most %0d possible", where, beat1[50:48], words[5][2:0]));
   endtask
 
   task automatic check_status_beat(logic [63:0] data, logic last);
@@ -408,6 +463,9 @@ module amc_tb;
     else
       dec_ptr = dec_target;
     for (int k = 0; k < dec_target; k++) repeats[k] = 0;
+    foreach (edge_owed[k]) edge_owed[k] = 0;
+    decisions_since_reset = 0;
+    nosig_since_status    = 0;
     if (st_ptr > st_target)
       report($sformatf("%0d status packets before the core reset, at most %0d expected", st_ptr, st_target));
     else
@@ -543,7 +601,7 @@ module amc_tb;
   endfunction
 
   task automatic load_case();
-    string base = {"tests/cases/", test_name};
+    string base = {case_dir, "/", test_name};
     string suffix [4] = '{".in.hex", ".exp.hex", ".ctl.hex", ".st.hex"};
     foreach (suffix[k]) begin
       if (!file_exists({base, suffix[k]})) begin
@@ -568,8 +626,8 @@ module amc_tb;
     ctl_count = 0;
     while (ctl_count < CTL_DEPTH && ctl_mem[ctl_count] !== '1) ctl_count++;
     st_count = 0;
-    while (4 * st_count < ST_DEPTH && st_mem[4 * st_count] !== '1) st_count++;
-    if (in_count == IN_DEPTH || 3 * exp_count == EXP_DEPTH || ctl_count == CTL_DEPTH || 4 * st_count == ST_DEPTH) begin
+    while (ST_WORDS * st_count < ST_DEPTH && st_mem[ST_WORDS * st_count] !== '1) st_count++;
+    if (in_count == IN_DEPTH || 3 * exp_count == EXP_DEPTH || ctl_count == CTL_DEPTH || ST_WORDS * st_count == ST_DEPTH) begin
       report("case file too long or without its end marker");
       finish_run();
     end
@@ -592,6 +650,7 @@ module amc_tb;
       OP_OUT_RELEASE: out_hold = 1'b0;
       OP_OUT_WAIT:    out_wait(arg0, arg1 != 0);
       OP_OUT_RANDOM:  out_random_pct = arg0;
+      OP_OUT_TIMED:   out_timed(arg0);
       OP_BUSY_START:  busy_start = $realtime;
       OP_BUSY_END:    busy_end = $realtime;
       OP_STALL_COUNT: stall_count = (arg0 != 0);
@@ -639,6 +698,7 @@ module amc_tb;
     logic [7:0] op;
     int         arg0;
     int         arg1;
+    void'($value$plusargs("cases=%s", case_dir));
     if (!$value$plusargs("test=%s", test_name)) begin
       report("no +test=NAME given");
       finish_run();

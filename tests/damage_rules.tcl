@@ -198,6 +198,40 @@ switch $::env(AMC_DAMAGE) {
     $diode setLocation $x $y
     puts "damage: [$diode getName] moved to ([um $x], [um $y]), abutting [$neighbour getName]"
   }
+  spare-track {
+    # A patch of a spare tie net on the reserved track nearest its tie cell
+    set net [$block findNet spare_45_tie_0]
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
+      error "spare_45_tie_0 is missing or not routed"
+    }
+    lassign [[$block findInst spare_45_tie_0] getLocation] x y
+    set y [reserved_track $y]
+    set encoder [odb::dbWireEncoder]
+    $encoder append [$net getWire]
+    $encoder newPath $metal5 ROUTED
+    $encoder addPoint $x $y
+    $encoder addRect -200 -100 200 100
+    $encoder end
+    puts "damage: patch of [$net getName] at ([um $x], [um $y]) on a reserved track"
+  }
+  spare-padding {
+    # An antenna diode moves against the east edge of a spare flop, inside its padding
+    set flop [$block findInst spare_45_flop_0]
+    set diode ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL" && [string match ANTENNA_* [$inst getName]]} {
+        set diode $inst
+        break
+      }
+    }
+    if {$flop eq "NULL" || $diode eq ""} {
+      error "no spare flop in cluster 45 or no antenna diode"
+    }
+    set box [$flop getBBox]
+    $diode setOrient [$flop getOrient]
+    $diode setLocation [$box xMax] [$box yMin]
+    puts "damage: [$diode getName] moved to ([um [$box xMax]], [um [$box yMin]]), abutting [$flop getName]"
+  }
   default {
     error "unknown damage $::env(AMC_DAMAGE)"
   }

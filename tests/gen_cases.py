@@ -32,6 +32,7 @@ OUT_HOLD = 0x21
 OUT_RELEASE = 0x22
 OUT_WAIT = 0x23     # beats let through once a decision is valid, cut flag
 OUT_RANDOM = 0x24   # percent of core_clk cycles with m_axis_tready low
+OUT_TIMED = 0x25    # core_clk cycles until m_axis_tready is released, while the stream goes on
 BUSY_START = 0x30
 BUSY_END = 0x31
 IDLE_WINDOW = 0x32  # us
@@ -44,8 +45,9 @@ EQ_PERIOD_PS = 8928
 FIFO_POINTER_WRAP = 32
 MIN_RESET_CYCLES = 16
 RESET_CYCLES = 20
-DECISION_MASK = 0xFFFFFFFF
-COUNTER_MASK = 0xFFFF
+SETTLE_CYCLES = 16
+DECISION_MASK = model.DECISION_MASK
+COUNTER_MAX = model.COUNTER_MAX
 COUNTER_WRAP = 1 << 16
 
 
@@ -75,6 +77,9 @@ class Case:
         self.fifo_pointer = 0
         self.uncertain_rows = {}
         self.reads_noted = 0
+        self.packets_noted = 0
+        self.epoch = 0
+        self.settled = (0, 0)
 
     # BEATS
     def beat(self, tuser, tlast, data, feed=True):
@@ -86,14 +91,15 @@ class Case:
         self.note_status_reads()
 
     def directive(self, op, arg0=0, arg1=0):
-        self.directives.append((len(self.beats), op, arg0 & 0xFFFF, arg1 & 0xFFFF))
+        assert 0 <= arg0 <= 0xFFFF and 0 <= arg1 <= 0xFFFF, "directive arguments are 16 bits"
+        self.directives.append((len(self.beats), op, arg0, arg1))
 
         # result port as the model sees it once the design has settled
         if op == OUT_HOLD:
             self.stream.hold_results()
         elif op == OUT_STALL:
             self.stream.hold_results(until_stall=True)
-        elif op == OUT_RELEASE:
+        elif op in (OUT_RELEASE, OUT_TIMED):
             self.stream.release_results()
         elif op == OUT_WAIT:
             assert arg0 < 2, "the model keeps a held packet on the port until it is released"
@@ -140,12 +146,9 @@ class Case:
 
     def repeat_block(self, symbols, v, times):
         tag = self.send_block(symbols, v)
-        decision = self.stream.decisions[-1]
         self.directive(SAME, len(self.stream.decisions) - 1, times - 1)
         self.directive(REPEAT, model.BLOCK_SYMBOLS + 1, times - 1)
-        self.stream.decision_count += times - 1
-        if decision.nosig:
-            self.stream.nosig_count += times - 1
+        self.stream.repeat_decision(times - 1)
         return tag
 
     def decision_for(self, order, snr_db, table, thr, scale=1.0):
@@ -182,11 +185,18 @@ class Case:
                 "config": self.stream.config_errors,
                 "segment": self.segment,
                 "packet": self.segment.packets,
+                "epoch": self.epoch,
+                "floor": (0, 0),
             }
             self.segment.packets += 1
             self.segment.reads.append(entry)
             self.status.append(entry)
         self.reads_noted = len(self.stream.status_reads)
+
+        # A packet that the model starts only after a settle point cannot have been sampled before it.
+        for packet in self.stream.status_packets[self.packets_noted:]:
+            self.status[packet.read]["floor"] = self.settled
+        self.packets_noted = len(self.stream.status_packets)
 
     # SYNCHRONIZATION
     def close_segment(self):
@@ -197,9 +207,26 @@ class Case:
         assert not self.stream.results_held, "a drain needs the result port released"
         self.directive(DRAIN, len(self.stream.decisions), len(self.stream.status_reads))
         self.close_segment()
+        self.settled = (self.stream.framing_errors, self.stream.config_errors)
+        self.mark_sampled(self.status)
 
     def idle(self, cycles):
         self.directive(IDLE, cycles)
+
+    def settle(self, extra=0):
+        """Idle until every beat sent so far has been counted. Only valid while no block waits for a buffer."""
+        assert self.stream.input_empty(), "beats still wait in the input FIFO"
+        self.idle(SETTLE_CYCLES + extra)
+        self.settled = (self.stream.framing_errors, self.stream.config_errors)
+
+        # Without a decision since the last drain nothing can hold a started packet back, so it has been sampled by
+        # now. A decision in scoring could still take the port first.
+        if self.stream.decision_count == self.segment.start[0]:
+            self.mark_sampled([self.status[packet.read] for packet in self.stream.status_packets])
+
+    def mark_sampled(self, entries):
+        for entry in entries:
+            entry.setdefault("sampled", (self.stream.framing_errors, self.stream.config_errors))
 
     def reset(self, op, cycles=RESET_CYCLES, phase_ps=2000, extra=None):
         """Pulse a reset after the beats sent so far. With extra beats, the stream keeps running into the pulse."""
@@ -216,8 +243,11 @@ class Case:
             self.stream.eq_reset()
         else:
             self.segment.close(self.stream)
+            self.mark_sampled(self.status)
             self.stream.core_reset()
             self.segment = Segment(self.stream)
+            self.epoch += 1
+            self.settled = (0, 0)
             self.directive(FLUSH, len(self.stream.decisions), len(self.stream.status_reads))
         self.fifo_pointer = 0
 
@@ -227,25 +257,55 @@ class Case:
                 for _ in range(count)]
 
     # OUTPUT
+    # Six words per status read. The first holds the bounds {high, low} of the decision counter. The next three hold
+    # the window {high, low} of the framing, configuration and no-signal counts of this packet alone. The fifth holds
+    # the two acceptable table words and the sixth the most packets that can be queued behind.
     def status_words(self, entry):
-        # Four words per status read. The first two bound the beat 0 counters from below and above. The last
-        # two hold the acceptable table words and bound the no-signal counter, and the fourth also carries the
-        # most packets that can still be queued behind the read.
         segment = entry["segment"]
         assert segment.end is not None, "every status read must be followed by a drain or a reset"
-        # The counters wrap, and the testbench compares each with its bounds, which must not straddle a wrap.
         decisions = [count & DECISION_MASK for count in (segment.start[0], segment.end[0])]
-        nosig = [count & COUNTER_MASK for count in (segment.start[1], segment.end[1])]
-        framing = [count & COUNTER_MASK for count in (entry["framing"], segment.end[2])]
-        config = [count & COUNTER_MASK for count in (entry["config"], segment.end[3])]
-        for low, high in (decisions, nosig, framing, config):
-            assert low <= high, "a counter wraps between a status read and its bound"
+        assert decisions[0] <= decisions[1], "the decision counter wraps between a status read and its bound"
+        words = [decisions[1] << 32 | decisions[0]]
+        words += [high << 32 | low for low, high in entry["windows"]]
         behind = min(3, segment.packets - entry["packet"] - 1)
-        low = config[0] << 48 | framing[0] << 32 | decisions[0]
-        high = config[1] << 48 | framing[1] << 32 | decisions[1]
-        row_a = nosig[0] << 32 | entry["row"]
-        row_b = behind << 48 | nosig[1] << 32 | entry["alternative"]
-        return [low, high, row_a, row_b]
+        words += [entry["alternative"] << 32 | entry["row"], behind]
+        return words
+
+    # An error is placed in a packet when it is counted after the previous packet was sampled (a drain, or a settle
+    # with no decision since the drain) and before this packet's read, or before a settle that its packet started
+    # after. Any other error may meet the sampling edge. Such an error must be the only one in its packet, and the
+    # packet before must have none on its own edge, so that the next packet, which owes what this one does not
+    # report, is exact. A double count or a lost error then fails the packet where it happens.
+    def event_windows(self):
+        epochs = {}
+        for entry in self.status:
+            epochs.setdefault(entry["epoch"], []).append(entry)
+        for entries in epochs.values():
+            for counter in range(2):
+                name = ("framing", "config")[counter]
+                low = [max(entry[name], entry["floor"][counter]) for entry in entries]
+                high = [entry["sampled"][counter] for entry in entries]
+                for index in range(1, len(entries)):
+                    low[index] = max(low[index], low[index - 1])
+                for index in reversed(range(len(entries) - 1)):
+                    high[index] = min(high[index], high[index + 1])
+                sampled, edge = 0, 0
+                for entry, first, last in zip(entries, low, high):
+                    own, meets = first - sampled, last - first
+                    assert own >= 0 and meets >= 0, "an error may meet more than one sampling edge"
+                    assert meets <= 1 and not (meets and (own or edge)), "an error on a sampling edge is not isolated"
+                    if own + edge >= COUNTER_MAX or own + meets >= COUNTER_MAX:
+                        assert not (meets or edge), "a packet that may saturate needs an exact count"
+                    entry.setdefault("windows", [None] * 3)[counter] = (own, own + meets)
+                    sampled, edge = last, meets
+
+            # The testbench holds each no-signal count to the decisions seen on the port, so this window is only
+            # as tight as the drains around the packet.
+            previous = (0, 0)
+            for entry in entries:
+                start, end = entry["segment"].start[1], entry["segment"].end[1]
+                entry["windows"][2] = (max(0, start - previous[1]), end - previous[0])
+                previous = (start, end)
 
     def files(self):
         assert not self.uncertain_rows
@@ -256,6 +316,7 @@ class Case:
             expected += [f"{word:016X}" for word in decision.beats()]
         control = [BANNER] + [f"{index << 40 | op << 32 | arg0 << 16 | arg1:016X}"
                               for index, op, arg0, arg1 in self.directives]
+        self.event_windows()
         status = [BANNER]
         for entry in self.status:
             status += [f"{word:016X}" for word in self.status_words(entry)]
@@ -872,12 +933,12 @@ def case_counter_wrap():
     stream = case.stream
     case.block(2, 22)
 
-    # both error counters up to the last value before the wrap, then each wraps on its own
-    case.repeat([FRAMING_BEAT, CONFIG_BEAT], COUNTER_WRAP - 1)
+    # both error counters up to 0xFFFF, then each counts again from the read
+    case.repeat([FRAMING_BEAT, CONFIG_BEAT], COUNTER_MAX)
     case.drain()
     case.status_read(3)
     case.drain()
-    assert (stream.framing_errors, stream.config_errors) == (COUNTER_WRAP - 1, COUNTER_WRAP - 1)
+    assert (stream.framing_errors, stream.config_errors) == (COUNTER_MAX, COUNTER_MAX)
     case.beat(*FRAMING_BEAT)
     case.status_read(4)
     case.drain()
@@ -885,11 +946,167 @@ def case_counter_wrap():
     case.status_read(5)
     case.drain()
 
+    # more events than a counter holds between two reads, then a few more
+    case.repeat([FRAMING_BEAT, CONFIG_BEAT], COUNTER_MAX)
+    for beat in (FRAMING_BEAT, CONFIG_BEAT, FRAMING_BEAT):
+        case.beat(*beat)
+    case.drain()
+    case.status_read(8)
+    case.drain()
+    saturated = stream.status_packets[-1]
+    assert (saturated.framing, saturated.config) == (COUNTER_MAX, COUNTER_MAX)
+    assert (stream.framing_errors, stream.config_errors) == (2 * COUNTER_MAX + 3, 2 * COUNTER_MAX + 2)
+    for beat in (CONFIG_BEAT, FRAMING_BEAT, CONFIG_BEAT):
+        case.beat(*beat)
+    case.drain()
+    case.status_read(9)
+    case.drain()
+    assert (stream.status_packets[-1].framing, stream.status_packets[-1].config) == (1, 2)
+
     case.block(4, 34)
     case.beat(*FRAMING_BEAT)
     case.drain()
     case.status_read(6)
     case.drain()
+    assert (stream.status_packets[-1].framing, stream.status_packets[-1].config) == (1, 0)
+    return case
+
+
+# A packet's sampling edge is the edge at which its beat 0 becomes valid. Read A is parked on the held result port
+# and read B waits behind it, so B's edge follows the release by a fixed number of cycles. The error beat is offered
+# as the release is timed, and the sweep of delays moves B's edge across the edge at which the error is counted.
+# Each delay is run at five phases, one eq_clk cycle of idle apart, because the error crosses from eq_clk and its
+# edge moves by one cycle with the phase of the two clocks. B may report the error or leave it to the next A.
+SWEEP_DELAYS = range(5)
+SWEEP_PHASES = range(5)
+
+
+def case_status_counters():
+    case = started("status_counters", 1313)
+    stream = case.stream
+
+    def counts():
+        packet = stream.status_packets[-1]
+        return packet.decisions, packet.framing, packet.config, packet.nosig
+
+    # counts since the previous packet, and a read with nothing between restarts all the same
+    case.block(1, 16)
+    case.drain()
+    case.status_read(20)
+    case.drain()
+    for beat in [FRAMING_BEAT] * 3 + [CONFIG_BEAT] * 2:
+        case.beat(*beat)
+    case.send_block([(0, 0)] * model.BLOCK_SYMBOLS, 0)
+    case.block(3, 28)
+    case.drain()
+    case.status_read(21)
+    case.drain()
+    assert counts() == (3, 3, 2, 1)
+    case.status_read(22)
+    case.drain()
+    assert counts() == (3, 0, 0, 0)
+
+    # back-to-back reads in the configuration queue, with and without an event between them
+    case.beat(*FRAMING_BEAT)
+    case.beat(*CONFIG_BEAT)
+    case.status_read(23)
+    case.status_read(24)
+    case.drain()
+    case.beat(*FRAMING_BEAT)
+    case.status_read(25)
+    case.beat(*CONFIG_BEAT)
+    case.status_read(26)
+    case.drain()
+    case.status_read(27)
+    case.drain()
+    assert counts() == (3, 0, 0, 0)
+
+    # a read behind a decision parked on the held port counts the events up to its release
+    case.directive(OUT_HOLD)
+    case.block(2, 22)
+    case.directive(OUT_WAIT, 0, 0)
+    case.status_read(28)
+    case.settle()
+    for beat in [FRAMING_BEAT] * 4 + [CONFIG_BEAT] * 3:
+        case.beat(*beat)
+    case.settle()
+    case.directive(OUT_RELEASE)
+    case.drain()
+    assert counts() == (4, 4, 3, 0)
+    case.status_read(29)
+    case.drain()
+
+    # the decision counter goes on across reads
+    case.block(0, 12)
+    case.block(4, 34)
+    case.drain()
+    case.status_read(30)
+    case.status_read(31)
+    case.drain()
+    assert counts() == (6, 0, 0, 0)
+
+    # core reset between two reads
+    case.beat(*FRAMING_BEAT)
+    case.status_read(32)
+    case.drain()
+    for beat in [FRAMING_BEAT] * 3 + [CONFIG_BEAT]:
+        case.beat(*beat)
+    case.block(5, 40)
+    case.drain()
+    case.reset(RESET_CORE, phase_ps=3600)
+    case.beat(*FRAMING_BEAT)
+    case.block(1, 18)
+    case.drain()
+    case.status_read(33)
+    case.drain()
+    assert counts() == (1, 1, 0, 0)
+
+    # eq_rst_n alone in mid-block keeps the counters and counts the partial block
+    case.beat(*CONFIG_BEAT)
+    case.block(3, 30, count=600)
+    case.idle(16)
+    case.reset(RESET_EQ, cycles=MIN_RESET_CYCLES, phase_ps=5200)
+    case.status_read(34)
+    case.drain()
+    assert counts() == (1, 1, 1, 0)
+
+    # Errors of each kind in one stretch between drains, a packet each and clear of every sampling edge. Each
+    # packet must report its own, because a double count in one and a lost error in another would cancel in a sum.
+    symbols, v = model.make_block(3, 28, case.rng)
+    case.send_block(symbols, v, count=model.BLOCK_SYMBOLS + 1, last=False)
+    case.beat(0, 1, model.symbol_word(3, -3))
+    case.status_read(35)
+    case.settle()
+    case.block(2, 22, count=900)
+    case.status_read(36)
+    case.settle()
+    case.block(1, 18, count=1000, last=True)
+    case.beat(*CONFIG_BEAT)
+    case.status_read(37)
+    case.settle()
+    case.beat(*FRAMING_BEAT)
+    case.beat(*CONFIG_BEAT)
+    case.status_read(38)
+    case.drain()
+    reported = [(packet.framing, packet.config) for packet in stream.status_packets[-4:]]
+    assert reported == [(1, 0), (1, 0), (1, 1), (1, 1)]
+
+    # error beats swept across the sampling edge of a read behind a parked one
+    before = (stream.framing_errors, stream.config_errors)
+    for beat in (FRAMING_BEAT, CONFIG_BEAT):
+        for delay in SWEEP_DELAYS:
+            for phase in SWEEP_PHASES:
+                case.directive(OUT_HOLD)
+                case.status_read(40)
+                case.status_read(41)
+                case.settle(phase)
+                case.directive(OUT_TIMED, delay)
+                case.beat(*beat)
+                case.drain()
+    case.status_read(42)
+    case.drain()
+    points = len(SWEEP_DELAYS) * len(SWEEP_PHASES)
+    assert (stream.framing_errors, stream.config_errors) == tuple(count + points for count in before)
     return case
 
 
@@ -930,6 +1147,41 @@ def case_decision_wrap():
     case.status_read(10)
     case.drain()
     assert (stream.decision_count, stream.nosig_count) == (COUNTER_WRAP + 2, COUNTER_WRAP)
+    return case
+
+
+# Like decision_wrap, this case runs for about two hours, so it is left out of the short runs.
+def case_nosig_saturation():
+    case = started("nosig_saturation", 1414)
+    stream = case.stream
+    zeros = [(0, 0)] * model.BLOCK_SYMBOLS
+    case.block(2, 22)
+    case.send_block(zeros, 0)
+    case.drain()
+    case.status_read(11)
+    case.drain()
+    case.send_block(zeros, 0)
+    case.drain()
+    case.status_read(12)
+    case.drain()
+    assert stream.status_packets[-1].nosig == 1
+
+    # more no-signal blocks than the counter holds between two reads, then a few more
+    case.repeat_block(zeros, 0, COUNTER_MAX + 1)
+    case.send_block(zeros, 0)
+    case.drain()
+    case.status_read(13)
+    case.drain()
+    assert stream.status_packets[-1].nosig == COUNTER_MAX and stream.nosig_count == COUNTER_MAX + 4
+    for _ in range(3):
+        case.send_block(zeros, 0)
+    case.block(4, 34)
+    case.drain()
+    case.status_read(14)
+    case.drain()
+    case.status_read(15)
+    case.drain()
+    assert stream.status_packets[-2].nosig == 3 and stream.status_packets[-1].nosig == 0
     return case
 
 
@@ -1027,7 +1279,8 @@ def case_moment_steps():
 
 
 CASES = [case_workload, case_resets, case_reset_sweep, case_reset_table, case_reset_eq, case_errors, case_ordering,
-         case_classify, case_thresholds, case_counter_wrap, case_decision_wrap, case_moment_steps]
+         case_classify, case_thresholds, case_counter_wrap, case_decision_wrap, case_moment_steps, case_status_counters,
+         case_nosig_saturation]
 
 
 def main():
