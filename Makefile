@@ -303,9 +303,9 @@ count: synth
 # The test command of the repository: the model's self-test, the committed cases, the sign-off
 # tool's function checks on the RTL, the four-state check on the RTL, the flow through global
 # placement with its checks, and the sign-off tool's early timing checks on the placed database.
-.PHONY: test model-test cases-check function x-check-rtl early-ci
+.PHONY: test model-test cases-check function mutant-cancel x-check-rtl early-ci
 
-test: model-test cases-check function x-check-rtl early-ci
+test: model-test cases-check function mutant-cancel x-check-rtl early-ci
 
 model-test:
 	python3 model/amc_model.py --selftest
@@ -315,6 +315,10 @@ cases-check:
 
 function:
 	signoff run signoff/amc.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff-function
+
+# A framing error counted twice in one status packet and lost in another must fail the bench.
+mutant-cancel:
+	python3 tests/mutant_cancel.py -j 4 build/mutant-cancel
 
 x-check-rtl:
 	python3 scripts/x_check.py

@@ -230,6 +230,10 @@ not done again on the routed trunks: with the trunks held, no trunk buffer can b
 again, and the skew left after routing lies within the leaf nets of the larger branches (route-8), which route with the signal
 nets.
 
+The timing repair after the tree repairs setup by sizing, pin swaps and buffer removal only, and hold after it, as the repair
+after placement does. With buffering allowed it strung 45 rebuffer cells (5.5 ns) on one lane net of run spares-2, which left
+the tree stage at -1.19 ns and global routing's repair stuck at -0.84 ns. Without it that run's tree stage read -0.455 ns.
+
 Timing repair at global routing clones registers next to their loads and leaves each clone on its original's leaf net, so a
 register can end far from its leaf buffer (route-10: 860 um, 154 ps of clock slew at the typical corner). Before its repairs the
 ECO stage therefore moves every register more than 100 um from its leaf buffer to the nearest leaf net of the same branch with

@@ -268,7 +268,11 @@ estimate_parasitics -placement
 amc_apply_clock_rule
 
 # REPAIR
-repair_timing_helper
+# Setup is repaired by sizing, pin swaps and buffer removal alone, and hold after it. With buffering
+# allowed, the repair strung 45 rebuffer cells on one lane net in run spares-2, 5.5 ns of delay
+# that left the tree stage at -1.19 ns and global routing stuck at -0.84 ns.
+repair_timing_helper -setup -sequence unbuffer,sizeup,swap
+repair_timing_helper -hold
 detailed_placement
 source $::env(AMC_FLOW)/trunk_place.tcl
 source $::env(AMC_FLOW)/supplies.tcl
