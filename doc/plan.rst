@@ -625,8 +625,9 @@ here: a gate on a register's D input, an inverted select or enable, and an extra
 Every input is tied low through sg13g2_tielo cells, eight inputs to a tie cell at most (the fanout limit), so a cluster's 24
 inputs take three tie cells. Outputs are left open. Tied low, every spare gate has a defined output and the flop is held in
 reset with its clock low, so the spares do not switch and cost only leakage. Cells are named
-``spare_<cluster>_<kind>_<index>`` and the ties ``spare_<cluster>_tie_<index>`` (the tie nets take the tie cells' names), so
-that every script can tell them apart.
+``spare_<cluster>_<kind>_<index>``, the ties ``spare_<cluster>_tie_<index>`` and the tie nets
+``spare_<cluster>_tie_<index>_net``, so that every script can tell them apart. A tie net must not share its tie cell's name,
+since the extraction's node names (net:index) then read as pins of the cell (run spares-2: STA-1652 on every tie net).
 
 The spare gates, the tie cells and the tie nets are ``dont_touch``, so that no repair step buffers, sizes, rewires or removes
 them. The flops are not, since a ``dont_touch`` flop stops the clock tree builder. The flop's clock, scan enable, scan input,

@@ -130,7 +130,8 @@ for {set row 0} {$row < $rows} {incr row} {
 }
 
 # CELLS
-# Every input is tied low. A tie cell drives at most the fanout limit, and the tie nets and the
+# A tie net must not take its tie cell's name, since a SPEF node name (net:index) would then read as
+# a pin of that cell. Every input is tied low. A tie cell drives at most the fanout limit, and the tie nets and the
 # spare gates are dont_touch, so that no repair step buffers, sizes or removes them. The flops are
 # left free, since a dont_touch flop stops the clock tree builder.
 set cluster 0
@@ -170,7 +171,7 @@ foreach place $places {
     $tie setLocation [dict get $cursor upper] $y
     $tie setPlacementStatus PLACED
     dict set cursor upper [expr {[dict get $cursor upper] + [$tie_master getWidth]}]
-    set net [odb::dbNet_create $block ${name}_tie_$index]
+    set net [odb::dbNet_create $block ${name}_tie_${index}_net]
     [$tie findITerm $tie_pin] connect $net
     foreach iterm [lrange $inputs [expr {$index * $tie_fanout}] [expr {($index + 1) * $tie_fanout - 1}]] {
       $iterm connect $net

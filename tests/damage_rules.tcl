@@ -200,9 +200,9 @@ switch $::env(AMC_DAMAGE) {
   }
   spare-track {
     # A patch of a spare tie net on the reserved track nearest its tie cell
-    set net [$block findNet spare_45_tie_0]
+    set net [$block findNet spare_45_tie_0_net]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "spare_45_tie_0 is missing or not routed"
+      error "spare_45_tie_0_net is missing or not routed"
     }
     lassign [[$block findInst spare_45_tie_0] getLocation] x y
     set y [reserved_track $y]
