@@ -281,6 +281,39 @@ unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 set_case_analysis 0 [get_ports scan_mode]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# REBUFFER CHAINS
+# The setup repair can string new buffers one behind another on a side path, which legalization
+# then spreads apart (spares-2: 32 rebuffer cells in a row, -0.96 ns once routed against +0.08 ns
+# estimated). Every new rebuffer cell that drives a new rebuffer cell alone is removed with it, and
+# setup is repaired again without buffering. remove_buffers strips every buffer when given no name.
+set chained [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $masters $name] || ![string match rebuffer* $name] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [[$iterm getInst] getName]
+    }
+  }
+  if {[llength $loads] == 1 && ![dict exists $masters [lindex $loads 0]] && [string match rebuffer* [lindex $loads 0]]} {
+    dict set chained $name 1
+    dict set chained [lindex $loads 0] 1
+  }
+}
+utl::report "ECO: [dict size $chained] chained rebuffer cells removed"
+if {[dict size $chained]} {
+  remove_buffers {*}[dict keys $chained]
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence unbuffer,sizeup,swap
+}
+
 # WEAK DRIVERS
 # The timing repair cannot size a cell that has no larger size, and it times a net that it has split
 # against the net's whole extracted load (route-4: a nand4_1 drove a 0.19 pF clock-gate enable with
@@ -296,7 +329,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max 
   }
 }
 if {[amc_buffer_drivers $block $weak]} {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence unbuffer,sizeup,swap
 }
 repair_timing -hold -hold_margin $hold_margin
 report_worst_slack -max
