@@ -241,8 +241,9 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - On the sampling edge each counter takes the event of that edge as its first count, so the event goes to the next
        packet only (specification, event counters).
      - Bench run ``test=status_counters``: a sweep puts framing and configuration errors before, on and after the sampling
-       edge, and the bench holds the sum of each counter over all packets to the model's total. It fails on release 1.1's
-       RTL (run status-bench-1).
+       edge. It fails on release 1.1's RTL (run status-bench-1). Since release 1.3 the bench holds each packet to its own
+       window, in which an error on the edge goes to exactly one of two packets, so a double count and a lost error
+       cannot cancel (status-bench-2, ``make mutant-cancel``).
    * - S2
      - A status read when no event and no other register opens the counters' clock gate leaves the counters unrestarted.
      - serious

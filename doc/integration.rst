@@ -13,6 +13,26 @@ positions must be
 taken from ``amc.lef`` of the hand-off, never from this note. Figures that rest on the typical-only power analysis, and so on
 the kit's typical SRAM model, are marked as estimates.
 
+Release 1.3
+===========
+
+Release 1.3 will be a new build from the RTL. Its function is release 1.2's, now in the RTL, and the block carries spare cells
+for a later metal-only change. It is not signed off yet, so its views are not delivered, and release 1.2's views stand. What
+changes for the chip:
+
+- ``amc.lef``: the outline and all 136 pins, with their shapes and layers, are compared with release 1.2's by ``make
+  lef-pins`` (``tests/cases/amc_lef_pins.txt`` holds release 1.2's pins and outline), which must find no difference. It has not yet run on a release 1.3 database.
+- ``amc_spares.txt`` lists every spare cell and tie cell: instance, cell, lower-left corner and centre in um, orientation,
+  and whether the cell is free. It is written from the final database by ``scripts/spare_list.tcl`` (``make spare-list``).
+  The list is meant for the next metal-only change: pick the free spare of the kind needed nearest the logic to be changed,
+  take its inputs off its tie net and route the change on the metal layers alone. Every row site lies within 150 um of a
+  spare of each kind. The spare gates, tie cells and tie nets are ``dont_touch`` in the database.
+- A spare flop (sg13g2_sdfrbpq_1) is held in reset with its clock, data and scan pins tied low. A change that uses one
+  moves its clock pin onto a leaf net of the wanted register's branch that drives fewer than eight loads, and its reset
+  onto a reset buffer of the domain with a free load. Its scan pins stay tied, so the new bit is not scanned.
+- The netlists ``amc.v`` and ``amc_pg.v`` hold the spares and their ties (91 clusters, 1,001 spare cells, 273 tie cells).
+  The timing views are rebuilt from the new database.
+
 Release 1.2
 ===========
 

@@ -517,6 +517,12 @@ sign-off extraction 0.345 pF. The pass then:
 The stage runs two passes. Nets that a pass changes keep their old extracted load until they are extracted again, and their new
 wires are not seen at all, so the second pass repairs with the extraction of the first pass's routed database.
 
+The setup repair of step 1 can string new buffers one behind another on a side branch, which legalization then spreads apart.
+On release 1.3's netlist the first pass put 74 of its 88 buffers in such chains, one of them 32 long, and estimated +0.08 ns,
+but the routed result read -0.96 ns (run eco-9). Every new rebuffer cell that drives a new rebuffer cell alone is therefore
+removed with it, and setup is repaired again by sizing, pin swaps and buffer removal alone (+0.04 ns estimated on the same
+database).
+
 The detailed router moves whatever it touches: given a routed database, it also reroutes neighbours and clock trunks, whatever
 their wire type, and it reads the trunks' tapered pin stubs back at the rule's full width (on route-3's unchanged database its
 first pass found 99 spacing violations on trunk nets alone, and the rerouting left 55 clock nets open). Until route-4 the ECO

@@ -48,3 +48,7 @@ eco-status-3,fa628d7,status counters ECO with sign-off run on amc_status (develo
 status-bench-1,fa628d7,status counter cases: fail on release 1.1's RTL; pass on the patched RTL (16 of 16; long no-signal saturation run passes),2,,,,,,,,,status-bench-1.rst
 route-12,b453459,make signoff from a clean checkout in one piece: release 1.1's flow then the status counters ECO; sign-off on amc_status SIGNOFF PASS (29 checks); own checks pass; rules 1 to 3 clean; idle 11.18%; release 1.2,2,127009,65439,0.028,0,0.032,0,0,2944728,route-12.rst
 release-3,b453459,signoff run --release on route-12's database (SIGNOFF PASS; release true; 31 checks with the lock beside; record 21 of 21),2,,,0.028,0,0.032,,0,2944728,release-3.rst
+status-bench-2,09c8591,bench judges each status packet on its own window: a mutant that double counts and loses a framing error in one stretch passes the old sum check and fails the new one; bench 16 of 16; mutants 28 of 30 and 20 of 20,2,,,,,,,,,status-bench-2.rst
+spares-1,09c8591,spare stage on route-12's placed database (development): 91 clusters; 1001 spares and 273 ties; farthest row site 136.2 um against 150; six faults and a removed cluster fail the check,2,,,,,,,,,spares-1.rst
+spares-2,1257aca,spare stage through the flow with the counters in the RTL (development): stops on unclocked spare flops; the clock report; a rebuffer chain after the tree; tie net names; then the ECO stage's own rebuffer chain (-0.957 ns),2,,65439,-0.199,-0.631,0.007,0,,2944728,spares-2.rst
+eco-9,1257aca,setup repair variants of the ECO stage on spares-2's base (estimates before routing): chains removed and repaired without buffering +0.04 ns,2,,,0.04,,0.03,,,,eco-9.rst

@@ -4,25 +4,76 @@ Fretwork-AMC is the automatic modulation classifier of a microwave backhaul test
 and Q) in blocks of 2,048 on an AXI4-Stream input clocked by the equalizer, forms fourth- and sixth-order cumulants to keep the
 two most likely square QAM orders (QPSK to 4096-QAM), scores the block's likelihood under each of them in two scoring lanes, and
 sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result port. It is one flat level, `amc`, on IHP SG13G2
-at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks.
+at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks. From release 1.3 on it
+carries 91 clusters of spare cells for metal-only changes.
 
-![Routed amc, run route-12 (release 1.2) after the status counters' ECO](doc/amc_routed.png)
+![Routed amc, run route-13 (release 1.3), with the spare clusters](doc/amc_routed.png)
 
 ## Releases
 
-| Release | Commit, tag | Build and sign-off | Verdict |
+| Release | Commit | Build and sign-off | Verdict |
 |---|---|---|---|
-| 1.2 | b453459, `v1.2` | route-12, release-3 (development runs eco-status-1 to eco-status-3) | SIGNOFF PASS amc_status, 29 checks (`lock` passes in the working tree); release bars 31 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
-| 1.1 | f6a2f2a, `v1.1` | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
-| 1.0 | 43b5a00, `v1.0` | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
+| 1.3 | not yet released (main) | candidate route-13 (development runs spares-1, spares-2, eco-9, status-bench-2) | not signed off: the candidate's sign-off run had not run when this was written; release 1.2 stays the delivered design |
+| 1.2 | b453459 | route-12, release-3 (development runs eco-status-1 to eco-status-3) | SIGNOFF PASS amc_status, 29 checks (`lock` passes in the working tree); release bars 31 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
+| 1.1 | f6a2f2a | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
+| 1.0 | 43b5a00 | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
 
-Each release builds from its tag with `make signoff`. The records of a release's runs (`runs/`) and its `runs/signoff.csv`
-are committed after its tag; the tag holds the files that were built. `make signoff` delivers release 1.2's design, the
-status counters' ECO on release 1.1's final database; release 1.1 and 1.0 build from their tags.
+Each release builds from its commit: check the commit out and run `make signoff`. Tags `v1.0` to `v1.2` were set on these
+commits, but tags do not travel with the landed repository, so the commit is the reference. The records of a release's runs
+(`runs/`) and its `runs/signoff.csv` are committed after the release's commit. `make signoff` on main builds the release 1.3
+candidate; until it is signed off, release 1.2 (b453459) is the delivered design.
+
+## Release 1.3
+
+Release 1.3 is the respin: one build from the RTL with release 1.2's function in it and spare cells placed in the base flow.
+It is not signed off yet, and release 1.2 stays the delivered design.
+
+The candidate route-13 built its base database in one piece from a clean checkout of 1257aca. Its ECO stage was then run
+again in the same work area at 9eb216e, whose only change is the ECO stage's rebuffer-chain removal (run eco-9), and the
+sign-off run on `signoff/amc.toml`, the own checks and the hand-off follow it there. When this was written its ECO stage was still running, so no sign-off figure of release 1.3 exists yet. A build of the final
+commit in one piece from a clean checkout, the sign-off run on it and `signoff run --release` are open.
+
+What changes:
+
+- The status counters of release 1.2 are in the RTL (`rtl/amc_config.sv`), with the model, the bench and the cases. The ECO
+  path of release 1.2 (`eco/`, `signoff/amc_status*.toml`, the `status` targets) has left main; `signoff/amc.toml` is the
+  delivered configuration again, and CI runs its lock, design, bench, coverage and mutant checks.
+- The bench judges every status packet on its own window, so a double count and a lost event in one stretch can no longer
+  cancel. A mutant that does both passes the old sum check and fails the new one (`make mutant-cancel`, in CI; run
+  status-bench-2). Mutants on the RTL: 28 of 30 and 20 of 20, the two survivors of release 1.1 (`make prove-mutants`).
+- 91 clusters of spare cells on a 13 x 7 grid (`flow/spares.tcl`, after global placement): per cluster two nand2, two nor2,
+  two inverters, an a21o, a mux2, an xor2, a buf_2 and one sdfrbpq_1, with three tie cells. That is 1,001 spare cells and
+  273 tie cells (1.5% of the logic cells without the ties). Inputs are tied low, outputs open, and the gates, ties and tie
+  nets are `dont_touch`. The spare flops are in no chain and no tree. The plan derives the mix, the grid and the radius of
+  150 um (`doc/plan.rst`, Spare cells), and the review rows SP1 to SP5 give the failing cases.
+- The spare check (`scripts/check_spares.tcl`, `scripts/check_spares.py`) runs in CI on the placed database and in `make
+  own-checks` on the final one. It reports the spares by kind and the largest distance from any row site to the nearest spare
+  of each kind (136.2 um on the placed database of CI and spares-1, against 150 um). Its six faults and a removed cluster each
+  fail it (`make spares-test`, in CI). Rules 2 and 3 fail on a spare flop's lost padding and on a tie net's patch on a
+  reserved track (damaged copies of route-13's base database, `runs/route-13.rst`).
+- The size check reports logic cells without the spares, and the spares apart. Idle and busy power include the spares'
+  leakage, since they are in the netlist.
+- The hand-off gains `amc_spares.txt` (`make spare-list`) and the LEF's pins and outline are compared with release 1.2's
+  (`make lef-pins`, part of `make handoff-check`).
+- Flow: the repair after the tree and the ECO stage no longer leave chains of rebuffer cells (runs spares-2 and eco-9).
+
+Figures measured so far, against release 1.2:
+
+| Figure | Release 1.2 (route-12) | Release 1.3 candidate | Run |
+|---|---|---|---|
+| Logic cells and inverters, placed | 64,969 (release 1.1's RTL) | 65,439, with 1,001 spare cells and 273 tie cells counted apart | spares-2, route-13 |
+| Farthest row site from a spare of each kind | | 136.2 um (nand2) against 150 um, every kind at 129.5 um or more | CI, spares-1 |
+| Placed utilization | 0.598 | 0.603 | spares-2 |
+| Global routing: overflow, wire length, setup (flow report) | 0, 5,170,226 um, +0.300 ns | 0, 5,238,216 um, -0.016 ns | spares-2, route-13 |
+| Decap cells | 18,430 cells, 580.1 pF | 18,220 cells, 576.2 pF (the spares cost 3.9 pF) | spares-2 |
+| Base database: setup, hold (flow report) | -0.581 ns, +0.027 ns | -0.199 ns, +0.007 ns | spares-2, route-13 |
+| ECO stage, first pass before routing | +0.110 ns, 0 buffers | +0.04 ns after 74 chained rebuffer cells removed | route-13, eco-9 |
+| Rules 2 and 3 on damaged copies | | fail on a spare flop's padding and on a tie net's patch on a reserved track | route-13 |
+| Sign-off, own checks on the final database, idle power, clock skew, `make signoff` time | see Release 1.2 | not run yet | |
 
 ## Release 1.2
 
-Release 1.2 is commit b453459 (tag `v1.2`). It was cloned afresh and built by `make signoff NUM_CORES=8` in one piece with
+Release 1.2 is commit b453459. It was cloned afresh and built by `make signoff NUM_CORES=8` in one piece with
 an empty HOME (run route-12, 4 h 4 min), which ended with status 0. Its sign-off run on the ECO's configuration ended
 **SIGNOFF PASS amc_status: 29 passed** (`lock` is not applicable in a clone without the locked limits beside it, and passes
 in the working tree). The release bars then passed on the same database (release-3: SIGNOFF PASS, 31 checks with the locked
@@ -36,7 +87,8 @@ becomes valid, with the event of that edge as its first count. The decision coun
 outcome table and how release 1.1 differs (`doc/interface.rst`, status packet, event counters). For the chip, the hand-off
 views change only in function: the LEF is byte for byte release 1.1's (`doc/integration.rst`, Release 1.2).
 
-The change is made as an ECO on release 1.1's final database, whose RTL, scripts and constraints stay as they are:
+At b453459 the change is made as an ECO on release 1.1's final database, whose RTL, scripts and constraints stay as they are.
+Release 1.3 takes the change into the RTL and no longer carries these files:
 
 - `eco/status_counters.patch` carries the RTL change, the model, the bench and the generated cases. `make eco-src` applies it
   to a copy under `build/eco/src`, which is synthesized for the equivalence check (`make status-synth`) and whose bench runs
@@ -49,9 +101,8 @@ The change is made as an ECO on release 1.1's final database, whose RTL, scripts
 - `signoff/amc_status.toml` is the ECO's sign-off configuration: the same locked limits, a `[frozen]` table against release
   1.1's final database, and the targets derived in the plan (section "Status counters ECO").
 
-`make signoff` builds release 1.1's database, the ECO on it, and runs the command on the ECO's configuration and the own
-checks on its database. It no longer runs release 1.1's own configuration, whose database comes out unchanged (route-12's
-release 1.1 DEF is byte for byte route-11's; `make signoff-base` runs that configuration).
+At b453459, `make signoff` builds release 1.1's database, the ECO on it, and runs the command on the ECO's configuration and
+the own checks on its database (route-12's release 1.1 DEF is byte for byte route-11's).
 
 | Figure | Release 1.1 (route-11) | Release 1.2 (route-12) |
 |---|---|---|
@@ -76,7 +127,7 @@ area; route-12's ECO gave the same figures as eco-status-3.
 
 ## Release 1.1
 
-Release 1.1 is commit f6a2f2a (tag `v1.1`). It was cloned afresh and built by `make signoff NUM_CORES=8` in one piece with
+Release 1.1 is commit f6a2f2a. It was cloned afresh and built by `make signoff NUM_CORES=8` in one piece with
 an empty HOME (run route-11, 4 h 8 min), which ended with status 0. Its sign-off run signoff-11 ended **SIGNOFF PASS amc: 28
 passed** (`lock` is not applicable in a clone without the locked limits beside it, and passes in the working tree). The release bars then passed on the same database (release-2:
 SIGNOFF PASS, 30 checks with the locked limits beside the checkout, release true, the record within 2% of signoff-11).
@@ -110,7 +161,7 @@ The first candidate, route-10 at commit 0ffd27a, failed sign-off on that one clo
 
 ## Release 1.0
 
-Release 1.0 is commit 43b5a00 (tag `v1.0`), built in one piece from a clean checkout as run route-8 (3 h 39 min). Its
+Release 1.0 is commit 43b5a00, built in one piece from a clean checkout as run route-8 (3 h 39 min). Its
 sign-off run signoff-8 ended SIGNOFF PASS with 29 checks, and the release bars passed on the same database (release-1, 30
 checks, release true). Two of the project's own targets were listed misses, each after three attempts: rule 1 (337 of 495
 trunks off Metal4 and Metal5) and the clock skew (0.543 ns against 0.3 ns). Its figures are in `runs/route-8.rst` and
@@ -118,9 +169,10 @@ trunks off Metal4 and Metal5) and the clock skew (0.543 ns against 0.3 ns). Its 
 
 ## Targets and results
 
-Figures come from the runs named (records in `runs/`). Run route-12 is `make signoff` at commit b453459 from a clean
-checkout (release 1.2), and its sign-off run on `signoff/amc_status.toml` wrote the figures in `runs/signoff.csv`; release-3
-is the release bars on the same database. Release 1.1's figures (route-11, signoff-11) are in `runs/route-11.rst`, release
+The figures below are those of the delivered design, release 1.2, and come from the runs named (records in `runs/`). Run
+route-12 is `make signoff` at commit b453459 from a clean checkout, and its sign-off run on b453459's `signoff/amc_status.toml`
+wrote the figures in `runs/signoff.csv`; release-3 is the release bars on the same database. The release 1.3 candidate's
+figures so far are in the section Release 1.3. The bench, coverage and mutant rows also hold on main (CI). Release 1.1's figures (route-11, signoff-11) are in `runs/route-11.rst`, release
 1.0's (route-8, signoff-8) in `runs/route-8.rst`.
 
 | Target | Limit | Measured | Run |
@@ -161,8 +213,14 @@ is the release bars on the same database. Release 1.1's figures (route-11, signo
 
 The RTL was frozen at commit 4642a40 with twelve scan chains. The outline that 52% starting utilization at 2:1 fixes is a core
 of 2,426.88 x 1,213.38 um and a die of 2,447.04 x 1,236.06 um (3,024,688 um²), which the locked limits now hold as a goal.
-Since then one change went in, for a reason from a report: the moment unit's 12-bit squares and its sixth-order reduction are
-split over two stages (route-1 missed setup there by 0.84 ns), at the same latency.
+Since then two changes went in, each for a reason from a report or a run:
+
+- The moment unit's 12-bit squares and its sixth-order reduction are split over two stages (route-1 missed setup there by
+  0.84 ns), at the same latency.
+- The configuration unit's framing error, configuration error and no-signal counters count the events since the previous
+  status packet and saturate at 0xFFFF (release 1.3, `rtl/amc_config.sv`). The specification's event counters changed in
+  release 1.2, and the bench's status counter cases fail on the frozen RTL (run status-bench-1). Release 1.2 made the same
+  change as an ECO on release 1.1's database.
 
 
 ## What is closed and what is open
@@ -189,12 +247,19 @@ Closed:
   fixed shapes (`flow/eco_route.tcl`, `flow/eco_wiring.tcl`), then antenna, rule 2 and open rounds. The base flow's
   routing now leaves antenna repair to these rounds.
 - Hand-off views by `make handoff` and their read-back check `make handoff-check`. Power reports by `make power-reports`.
-- Release 1.2, the status counters' ECO: specification (event counters), model, bench and cases in
-  `eco/status_counters.patch` (run status-bench-1), the ECO script `eco/status_counters.tcl`, the configuration
-  `signoff/amc_status.toml` with its `[frozen]` table and targets, review rows S1 to S4, the development runs eco-status-1
-  to eco-status-3, and the release build route-12 with its release bars release-3.
+- Release 1.2, the status counters' ECO at b453459 (patch, ECO script, configuration with its `[frozen]` table), review rows
+  S1 to S4, the development runs eco-status-1 to eco-status-3, and the release build route-12 with its release bars
+  release-3.
+- Release 1.3's source: the status counters in the RTL, model, bench and cases; the bench's per-packet check of the event
+  counters with the mutant that it catches (status-bench-2, `make mutant-cancel`); the spare-cell stage, its plan section,
+  its own check with six faults and the removed-cluster case (CI), the spare list and the LEF pin comparison in the hand-off,
+  review rows SP1 to SP5; the tree stage's and the ECO stage's setup repair without rebuffer chains (spares-2, eco-9).
 
 Open (listed in `signoff/pending`):
+
+- Release 1.3 is not signed off. The candidate route-13's ECO stage, sign-off run, own checks and hand-off on its final
+  database had not ended when this was written, and the one-piece build of the final commit from a clean checkout and the
+  release bars (`signoff run --release`) have not been run. Release 1.2 stays the delivered design.
 
 - Clock skew: 0.387 ns between `core_clk` registers on route-12's final database (release 1.2; 0.385 ns on release 1.1's)
   against the plan's 0.3 ns (0.280 ns at the tree stage). The ECO leaves the clock tree as it was. The spread after routing
@@ -204,14 +269,20 @@ Open (listed in `signoff/pending`):
 
 Also noted:
 
-- The ECO script places its cells up to 121 um from their targets (median 14 um, eco-status-3 and route-12), since it takes only spans
-  that fillers cover; timing was met before routing with 1.06 ns on the clock gate's enable, the slowest new path.
-- The ECO script repeats the open check of `flow/eco.tcl` (the `duplicates` tool names the pair), because release 1.1's
-  flow scripts stay as they are.
-- The bench's exactly-once check of the event counters compares sums between exact reads, so a double count and a lost
-  event in the same stretch would cancel (run status-bench-1). The no-signal saturation case runs only outside CI and
-  outside the sign-off bench (`make status-bench-long`, 78 minutes in status-bench-1). A no-signal event on the sampling edge is not tested, since
-  it cannot happen.
+- Release 1.2's ECO script (at b453459) placed its cells up to 121 um from their targets (median 14 um), since it took only
+  spans that fillers cover. Release 1.3 no longer needs it.
+- Each status packet's framing and configuration counts are held to their own window, exact except for an error that may
+  meet the sampling edge. Such an error is the only one in its packet, and the next packet must report it if this one did
+  not (run status-bench-2). The two long cases (`decision_wrap`, `nosig_saturation`), whose windows changed with the new
+  check, and the gate-level bench were not run again on the new cases. The no-signal saturation case runs only outside CI
+  (`make status-bench-long`, 78 minutes in status-bench-1). A no-signal event on the sampling edge is not tested, since it
+  cannot happen.
+- `tests/mutant_cancel.py` needs the Verilator that PATH gives (5.046); with Debian's 5.032 in `/usr/bin` its clean copy
+  fails at the first decision (status-bench-2).
+- The spares' radius covers delay, not slack: a fix on a path with less than about 0.5 ns of setup slack needs a nearer
+  cluster (plan, Spare cells). The spare flops are not scanned.
+- The ECO stage's first pass left two antenna nets after its five rounds in spares-2 (none in route-12); whether the second
+  pass and sign-off's antenna check clear them on the candidate is not yet known.
 - The base flow's routing stage now skips its own post-route antenna repair, which the ECO stage's rounds do (route-11: 134,
   13, 3 and 1 nets in the first pass, 7 in the second, none left).
 - The far-register step's threshold (100 um) is not tuned: it moved 133 registers in route-11, where one pin failed in
@@ -228,16 +299,16 @@ The block is flat, so there is no hierarchy to time flat.
 ## Use
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
-cases, the sign-off tool's lock, design, bench, coverage and mutant checks, the same for release 1.2's patched copy (self-test,
-cases, lock, design and bench on `signoff/amc_status.toml`), the four-state check on the RTL, the flow
-through global placement (scan chains stitched) with the project's checks, and the sign-off tool's early run on the placed
-database. With an empty HOME it passed on clean checkouts of f6a2f2a (release 1.1) in 14 minutes, of de91c69 (with
-release 1.2's patched copy) in 12 minutes 23 seconds, of 529aadc (release 1.2's files and route-12's record) in 13
-minutes 22 seconds, and of 764c1f9 (release-3's record) in 13 minutes 47 seconds; later commits change only documents.
+cases, the sign-off tool's lock, design, bench, coverage and mutant checks on `signoff/amc.toml`, the bench against the
+mutant that double counts and loses a framing error in one stretch (`make mutant-cancel`), the four-state check on the RTL,
+the flow through global placement (scan chains stitched, spares placed) with the project's checks, the spare check and its
+faults, and the sign-off tool's early run on the placed database. With an empty HOME it passed on clean checkouts of 09c8591
+(release 1.3's source, 14 minutes 36 seconds), 1257aca (15 minutes 28 seconds, `make mutant-cancel` added) and 9eb216e (12
+minutes 24 seconds); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1f9.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
 `signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's and 1.2's ended with status 0). The sign-off run's verdict is in
-`build/signoff/amc_status/report.json` (release 1.1's: `build/signoff/amc/report.json`) and on the last line of its output.
+`build/signoff/amc/report.json` and on the last line of its output.
 
 | Command | Result |
 |---|---|
@@ -245,16 +316,15 @@ minutes 22 seconds, and of 764c1f9 (release-3's record) in 13 minutes 47 seconds
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow`, with the rule, floorplan, flow and size checks |
 | `make final` | clock tree, global and detailed routing, fill and the base flow's GDS |
 | `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS; `ECO_TRUNKS=0` leaves out the trunk routing call (on by default, see Open) |
-| `make eco-src`, `make status-synth` | the patched copy of the source in `build/eco/src`, and its synthesis (flow variant `status_synth`) |
-| `make status` | release 1.2's ECO on release 1.1's final database (flow variant `status`) and its final views and GDS |
-| `make function-status` | the patched model's self-test and cases, and the command's lock, design and bench on the ECO's configuration (part of `make test`) |
-| `make signoff-base` | the command on release 1.1's configuration (`signoff/amc.toml`) |
-| `make status-bench-long` | the no-signal counter's saturation case of the patched bench (about 70 minutes) |
-| `make signoff` | everything from a clean work area to the ECO's GDS, the sign-off run on `signoff/amc_status.toml` with `--record`, the own checks, the hand-off views, the power reports and the final clock report (hours, outside CI) |
+| `make status-bench-long` | the no-signal counter's saturation case of the bench (about 70 minutes) |
+| `make spares`, `make spares-test` | the spare check on the final database, and the check's six faults and the spread without the central cluster on the placed database (in CI) |
+| `make spare-list`, `make lef-pins` | the hand-off's spare list (`build/handoff/amc_spares.txt`), and the LEF's pins and outline against release 1.2's |
+| `make mutant-cancel` | a framing error counted twice in one status packet and lost in another must fail the bench (in CI) |
+| `make signoff` | everything from a clean work area to the ECO stage's GDS, the sign-off run on `signoff/amc.toml` with `--record`, the own checks, the hand-off views and spare list, the power reports and the final clock report (hours, outside CI) |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their read-back check |
 | `make clock-final` | the clock tree's per-clock and per-branch report on the final database with the sign-off extraction (`build/handoff/clock_branches.txt`) |
 | `make power-reports` | busy and idle power by group in `build/power` |
-| `make own-checks` | rules on routed wires, floorplan, size, scan shift, four-state check, current density, idle power (each a target of its own) |
+| `make own-checks` | rules on routed wires, floorplan, size, spares, scan shift, four-state check, current density, idle power (each a target of its own) |
 | `make count` | synthesis with two and three lanes and both cell counts |
 | `python3 tests/gen_cases.py` | regenerates the testbench's cases from the model |
 | `python3 model/retention.py` | the retention study of the review |
@@ -279,7 +349,6 @@ the work folder (default `build/flow`), and the sign-off takes it as `-D work=..
 | `tb/`, `tests/` | top-level testbench, case generator and generated cases |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | ORFS configuration and Tcl hooks |
-| `scripts/` | floorplan, rule, flow, size, current-density and idle-power checks, scan shift and four-state simulations |
-| `eco/` | release 1.2's patch, ECO script and the patched copy's design file writer |
+| `scripts/` | floorplan, rule, flow, size, spare, current-density and idle-power checks, scan shift and four-state simulations, hand-off writers |
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `runs/` | run table and run records |
