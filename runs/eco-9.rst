@@ -54,5 +54,7 @@ Each variant ran the first pass's script on spares-2's base database up to its t
      - 14 kept, 74 removed
      - +0.04 ns
 
-The last variant is now in ``flow/eco.tcl``. Only its estimate before routing was seen here. The routed result is
-route-13's, whose ECO stage ran again on its own base database at commit 9eb216e.
+The last variant is now in ``flow/eco.tcl``. Only its estimate before routing was seen here. Routed in route-13, whose ECO
+stage ran again on its own base database at commit 9eb216e, the first pass read -0.188 ns with the sign-off extraction at
+the second pass's start (-0.957 ns with the chains), and the second pass repaired that to +0.105 ns before its routing.
+Its sign-off was not reached.

@@ -23,7 +23,9 @@ Stages
    synthesis to global routing              20:24 to 20:51   (spares-2 and CI ran beside it)
    routing stage (decaps, trunks, signal)   20:51 to 21:36
    fill, finish, base GDS                   21:36 to 21:41
-   ECO stage, again at 9eb216e              22:27 to ...     (still running when this record was written)
+   ECO stage, again at 9eb216e              22:27 to ...     first pass 22:27 to about 23:55 (with its start's
+                                                             extraction), second pass from about 23:55, still running
+                                                             when this record was written
 
 Damaged copies of the base database
 -----------------------------------
@@ -53,5 +55,24 @@ ECO stage at 9eb216e
    ECO: 18307 cells new or resized, 383 nets to route again
    ECO round 1: 113 antenna nets, 0 cells beside padded cells, 0 open nets (), 1 routing violations left
 
-The first pass's figures before routing equal eco-9's last variant. Not run when this record was written: the rest of the
-ECO stage, the sign-off run, the own checks, the hand-off and spare list, the power reports and the final clock report.
+   ECO round 2: 13 antenna nets ... ECO round 5: 2 antenna nets, 0 open nets, 0 routing violations left
+   [WARNING FLW-0935] ECO: 2 antenna nets left after 5 rounds (eco_antennas.txt)
+
+   second pass, on the first pass's routed database with its sign-off extraction:
+   ECO: 2 registers far from their leaf buffer moved to a nearer leaf net
+          0* | ... |   -0.188 | ... | u_mom.acc_tag\[5\]$_DFF_P_/D
+   ECO: 0 chained rebuffer cells removed
+       final | ... |    0.105 | ... | u_mom.acc_q4_high\[20\]$_SDFF_PP0
+   [INFO RSZ-0040] Inserted 1 buffers.
+   [INFO RSZ-0051] Resized 2 instances: 2 up, 0 up match, 0 down, 0 VT
+   worst slack max 0.11
+   worst slack min 0.03
+
+The first pass's figures before routing equal eco-9's last variant. With the chains removed, the routed first pass reads
+-0.188 ns at the second pass's start, against -0.957 ns in spares-2 with the chains, and the worst endpoint has moved from
+the lane adder to the moment unit. The second pass then repaired it to +0.105 ns before its own routing, as in route-12
+(+0.072 and +0.102 ns). The first pass left two antenna nets after its five rounds, for the second pass's rounds.
+
+Not run when this record was written: the rest of the second pass, the sign-off run, the own checks, the hand-off and spare
+list, the power reports and the final clock report. The run ends with the session, so these figures stand unchecked by
+sign-off.

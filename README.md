@@ -7,7 +7,7 @@ sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result p
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks. From release 1.3 on it
 carries 91 clusters of spare cells for metal-only changes.
 
-![Routed amc, run route-13 (release 1.3), with the spare clusters](doc/amc_routed.png)
+![Routed amc, run route-12 (release 1.2, the delivered design) after the status counters' ECO](doc/amc_routed.png)
 
 ## Releases
 
@@ -30,7 +30,9 @@ It is not signed off yet, and release 1.2 stays the delivered design.
 
 The candidate route-13 built its base database in one piece from a clean checkout of 1257aca. Its ECO stage was then run
 again in the same work area at 9eb216e, whose only change is the ECO stage's rebuffer-chain removal (run eco-9), and the
-sign-off run on `signoff/amc.toml`, the own checks and the hand-off follow it there. When this was written its ECO stage was still running, so no sign-off figure of release 1.3 exists yet. A build of the final
+sign-off run on `signoff/amc.toml`, the own checks and the hand-off follow it there. Its first ECO pass, with the chains removed, left the routed database at -0.188 ns with the sign-off extraction (against
+-0.957 ns with the chains, eco-9), and the second pass repaired that to +0.105 ns before its routing. The second pass was
+still running when this was written, so no sign-off figure of release 1.3 exists yet. A build of the final
 commit in one piece from a clean checkout, the sign-off run on it and `signoff run --release` are open.
 
 What changes:
@@ -68,6 +70,7 @@ Figures measured so far, against release 1.2:
 | Decap cells | 18,430 cells, 580.1 pF | 18,220 cells, 576.2 pF (the spares cost 3.9 pF) | spares-2 |
 | Base database: setup, hold (flow report) | -0.581 ns, +0.027 ns | -0.199 ns, +0.007 ns | spares-2, route-13 |
 | ECO stage, first pass before routing | +0.110 ns, 0 buffers | +0.04 ns after 74 chained rebuffer cells removed | route-13, eco-9 |
+| ECO stage, second pass: start (routed, sign-off extraction), before its routing | +0.072 ns, +0.102 ns | -0.188 ns, +0.105 ns | route-13 |
 | Rules 2 and 3 on damaged copies | | fail on a spare flop's padding and on a tie net's patch on a reserved track | route-13 |
 | Sign-off, own checks on the final database, idle power, clock skew, `make signoff` time | see Release 1.2 | not run yet | |
 
