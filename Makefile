@@ -180,7 +180,7 @@ ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/amc/eco
 
 .PHONY: eco
 
-ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_wiring.tcl eco_route.tcl eco_opens.tcl spef_opens.py rules.tcl route.tcl extraction.tcl clock_report.tcl)
+ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_diodes.tcl eco_wiring.tcl eco_route.tcl eco_opens.tcl spef_opens.py rules.tcl route.tcl extraction.tcl clock_report.tcl)
 
 # The first pass's trunk routing through pin windows (rule 1) is on by default: on route-8's base
 # (run trunk-2) it took rule 1 from 337 to 70 trunks, and the stage's database passed routing,

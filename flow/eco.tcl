@@ -8,6 +8,7 @@
 set ::amc_eco_dir [file dirname [file normalize [info script]]]
 source [file join $::amc_eco_dir .. scripts flow_env.tcl]
 source [file join $::amc_eco_dir eco_wiring.tcl]
+source [file join $::amc_eco_dir eco_diodes.tcl]
 read_db $::env(AMC_ECO_IN)/6_final.odb
 read_sdc $::env(AMC_ECO_IN)/6_final.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -272,6 +273,17 @@ foreach line [split $electrical "\n"] {
   }
 }
 amc_buffer_drivers $block $drivers
+
+# The nets of those drivers that are SRAM pins keep their driver, and a far diode on them moves beside
+# its gate (eco_diodes.tcl).
+set macro_nets {}
+foreach driver $drivers {
+  set iterm [sta::sta_to_db_pin $driver]
+  if {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock] && [$iterm getNet] ne "NULL"} {
+    lappend macro_nets [$iterm getNet]
+  }
+}
+utl::report "ECO: [amc_near_diodes $block [lsort -unique $macro_nets]] far diodes moved beside their gates"
 
 # REPAIR
 # scan_mode is held by case analysis in both modes, so repair would leave its net unbuffered. It is
