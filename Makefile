@@ -53,7 +53,7 @@ $(STAMPS)/place: $(addprefix $(INPUTS)/flow/,rules.tcl supplies.tcl)
 	rm -f $(RESULTS)/3_1_place_gp_skip_io.odb
 	touch $@
 
-$(STAMPS)/stitch: $(addprefix $(INPUTS)/flow/,global_place.tcl stitch.tcl spares.tcl)
+$(STAMPS)/stitch: $(addprefix $(INPUTS)/flow/,pre_global_place.tcl io_pins.tcl global_place.tcl stitch.tcl spares.tcl)
 	rm -f $(RESULTS)/3_3_place_gp.odb
 	touch $@
 
@@ -114,6 +114,27 @@ flow-ci: floorplan $(STAMPS)/place $(STAMPS)/stitch $(VARS)
 	$(call CHECK,check_size,$(RESULTS)/3_3_place_gp.odb)
 	$(call SPARE_CHECK,$(RESULTS)/3_3_place_gp.odb,placed)
 	$(MAKE) --no-print-directory spares-test SPARES_DB=$(RESULTS)/3_3_place_gp.odb
+	$(call CHECK,check_pins,$(RESULTS)/3_3_place_gp.odb,AMC_PINS=$(PINS))
+	$(MAKE) --no-print-directory pins-test
+
+# PINS
+# Release 1.2's signal pins are placed before global placement (flow/pre_global_place.tcl) from
+# flow/io_pins.tcl, which scripts/io_pins.py writes from the summary of release 1.2's LEF. The pin
+# check compares a database with that summary; it must fail on the I/O placer's own pins of the
+# previous step, which this netlist places elsewhere (run route-13: 128 of 198 shapes moved).
+PINS := $(ROOT)/tests/cases/amc_lef_pins.txt
+
+.PHONY: io-pins pins-test
+io-pins:
+	python3 scripts/io_pins.py tests/cases/amc_lef_pins.txt flow/io_pins.tcl
+
+pins-test: $(VARS)
+	python3 scripts/io_pins.py tests/cases/amc_lef_pins.txt build/io_pins.tcl
+	cmp build/io_pins.tcl flow/io_pins.tcl
+	if ($(call CHECK,check_pins,$(RESULTS)/3_2_place_iop.odb,AMC_PINS=$(PINS))) > build/pins_test.log 2>&1; then \
+	  echo "FAIL: the pin check passes on the I/O placer's pins"; exit 1; fi
+	grep -q '^FAIL: pin ' build/pins_test.log
+	@echo "pins-test: the pin check fails on the I/O placer's pins ($$(grep -c '^FAIL: pin ' build/pins_test.log) pins)"
 
 # SPARE CELLS
 # The spare check reads the clusters from the database and measures their spread in Python. The
@@ -227,7 +248,7 @@ IDLE_CONFIG    := signoff/amc_idle.toml
 FINAL_DB       := $(ECO)/6_final.odb
 FINAL_NET      := $(WORK)/6_eco.v
 
-.PHONY: signoff signoff-run own-checks rules-routed floorplan-routed size spares scan-shift x-check current idle-power
+.PHONY: signoff signoff-run own-checks rules-routed floorplan-routed size spares pins scan-shift x-check current idle-power
 
 # The hand-off views pick the sign-off run's SPEF files by name when make reads its rules, so they
 # are built by a make of their own once the sign-off run has written them (route-3 stopped there).
@@ -245,7 +266,7 @@ signoff-run:
 # The checks that read the sign-off run's outputs follow it.
 # Each check is a target of its own, so that one that fails does not keep the next from running
 # under make -k (route-6: the floorplan check followed the failing rule check in one target).
-own-checks: rules-routed floorplan-routed size spares scan-shift x-check current idle-power
+own-checks: rules-routed floorplan-routed size spares pins scan-shift x-check current idle-power
 
 rules-routed: $(VARS)
 	$(call CHECK,check_rules,$(FINAL_DB))
@@ -258,6 +279,9 @@ size: $(VARS)
 
 spares: $(VARS)
 	$(call SPARE_CHECK,$(FINAL_DB),final)
+
+pins: $(VARS)
+	$(call CHECK,check_pins,$(FINAL_DB),AMC_PINS=$(PINS))
 
 scan-shift:
 	python3 scripts/scan_shift.py $(FINAL_NET) $(REPORTS)/scan_chains.txt

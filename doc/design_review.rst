@@ -233,6 +233,25 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - The ECO stage moves every register more than 100 um from its leaf buffer to the nearest leaf net of the same branch
        with a free load and a nearer buffer, before its repairs.
      - Sign-off clocks on eco-8 and route-11 (release 1.1): 133.3 ps, 0 of 7,919 pins over.
+   * - P4
+     - A diode that stands for an SRAM output's diffusion beside a gate is legalized far from it where the registers in front
+       of a pin edge stand packed, and the router's way to it takes the SRAM pin over its capacitance limit (route-13:
+       ``u_cfg.u_table.u_macro/A_DOUT[27]`` at 147 fF against 64 fF at the slow corner), which no repair can size.
+     - serious
+     - On every net that an SRAM pin drives over a limit, the ECO stage moves each diode more than 20 um from its gate to
+       the free place nearest the gate (``flow/eco_diodes.tcl``; plan, Closure on the routed database).
+     - Sign-off ``electrical`` on route-13's final database fails on two pins; on its base the ECO step moves the four far
+       diodes of such nets to 8 to 11 um of their gates. Sign-off on a database that the step made: route-14 (open until it
+       has run). The far diodes on nets within their limits stay (237 of 408 beyond 30 um), listed as a weakness.
+   * - P5
+     - A respin's I/O placer places the signal pins for the new netlist, so the hand-off LEF's pins move although the chip
+       was laid out to release 1.2's (route-13: 128 of 198 pin shapes moved).
+     - serious
+     - Every signal pin but the clocks is placed where release 1.2's LEF has it before global placement
+       (``flow/pre_global_place.tcl``, ``flow/io_pins.tcl``).
+     - ``scripts/check_pins.tcl`` in CI on the placed database and in ``make own-checks``; it fails on the I/O placer's own pins
+       (``make pins-test``) and on route-13's placed database (128 pins). ``make lef-pins`` on the hand-off LEF failed on
+       route-13 (256 differences) and must pass on release 1.3's.
 
    * - S1
      - An event on the very edge at which a status packet samples the counters is lost or reported twice when the counters

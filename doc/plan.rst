@@ -292,6 +292,15 @@ band. Pruning, decision and the table sit at the east end, next to the result pi
 the placer to 60% density at the pin rows. Every macro keeps a 10 um halo on all four sides, and rows are cut to it, so no rail
 and none of its via stacks stand in front of a pin edge. Both clock pins are on Metal5, so the clock root obeys rule 1 from the pin.
 
+The signal pins are part of the hand-off and stay where release 1.2 has them. Up to release 1.2 the flow's I/O placer chose
+them for the netlist at hand, within the edge ranges that ``flow/floorplan.tcl`` sets; for release 1.3's netlist it placed 128
+of the 198 pin shapes elsewhere (run route-13, found by ``make lef-pins``). From release 1.3 the I/O placer still runs, and
+``flow/pre_global_place.tcl`` then moves every signal pin but the clocks to its shape in release 1.2's LEF before global
+placement, from ``flow/io_pins.tcl``, which ``scripts/io_pins.py`` writes from the LEF's pin summary
+(``tests/cases/amc_lef_pins.txt``). The I/O placer cannot be left out that way: it stops on a design whose pins are all
+placed. ``scripts/check_pins.tcl`` compares a database's signal pins with the summary, in CI on the placed database and in
+``make own-checks`` on the final one, and it fails on the I/O placer's own pins of the step before (``make pins-test``).
+
 Power grid
 ==========
 
@@ -522,6 +531,18 @@ On release 1.3's netlist the first pass put 74 of its 88 buffers in such chains,
 but the routed result read -0.96 ns (run eco-9). Every new rebuffer cell that drives a new rebuffer cell alone is therefore
 removed with it, and setup is repaired again by sizing, pin swaps and buffer removal alone (+0.04 ns estimated on the same
 database).
+
+Every gate that an SRAM output drives has a diode beside it (``flow/route.tcl``), which stands for the SRAM's driver diffusion
+that the abstract leaves out. The diodes are legalized before global routing, and in front of an SRAM's pin edge the registers
+stand packed with their padding: route-13's base database placed 237 of its 408 such diodes more than 30 um from their gate,
+and the router reached two of the table SRAM's by detours that left ``A_DOUT[27]`` and ``A_DOUT[29]`` at 147 and 109 fF
+against their limit of 64 fF (sign-off's electrical check). An SRAM output cannot be sized or buffered by the repair, so on
+each net that an SRAM pin drives over a slew or capacitance limit, the ECO stage moves a diode that stands more than 20 um
+from the nearest gate of its net to the free place nearest that gate, within 60 um (``flow/eco_diodes.tcl``). Fillers are out
+at that point, a decap that the diode covers is removed, a place keeps one site to a padded neighbour, and the partial
+blockages in front of the pin edges count as free, since no free site was left within 60 um of the table registers above
+them. On route-13's base the four diodes of such nets move from 33 to 110 um to 8 to 11 um of their gates. The other far
+diodes stay where the base flow put them.
 
 The detailed router moves whatever it touches: given a routed database, it also reroutes neighbours and clock trunks, whatever
 their wire type, and it reads the trunks' tapered pin stubs back at the rule's full width (on route-3's unchanged database its
