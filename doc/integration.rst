@@ -21,7 +21,10 @@ for a later metal-only change. It is not signed off yet, so its views are not de
 changes for the chip:
 
 - ``amc.lef``: the outline and all 136 pins, with their shapes and layers, are compared with release 1.2's by ``make
-  lef-pins`` (``tests/cases/amc_lef_pins.txt`` holds release 1.2's pins and outline), which must find no difference. It has not yet run on a release 1.3 database.
+  lef-pins`` (``tests/cases/amc_lef_pins.txt`` holds release 1.2's pins and outline), which must find no difference. On the
+  first candidate (route-13) it found 128 of the 198 pin shapes moved, since the flow's I/O placer had placed the signal pins
+  for the new netlist; from 78b05ae the flow places every signal pin where release 1.2's LEF has it, and the pin check holds
+  the placed and the final database to that. It has not yet run on a database built so.
 - ``amc_spares.txt`` lists every spare cell and tie cell: instance, cell, lower-left corner and centre in um, orientation,
   and whether the cell is free. It is written from the final database by ``scripts/spare_list.tcl`` (``make spare-list``).
   The list is meant for the next metal-only change: pick the free spare of the kind needed nearest the logic to be changed,

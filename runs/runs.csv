@@ -52,4 +52,4 @@ status-bench-2,09c8591,bench judges each status packet on its own window: a muta
 spares-1,09c8591,spare stage on route-12's placed database (development): 91 clusters; 1001 spares and 273 ties; farthest row site 136.2 um against 150; six faults and a removed cluster fail the check,2,,,,,,,,,spares-1.rst
 spares-2,1257aca,spare stage through the flow with the counters in the RTL (development): stops on unclocked spare flops; the clock report; a rebuffer chain after the tree; tie net names; then the ECO stage's own rebuffer chain (-0.957 ns),2,,65439,-0.199,-0.631,0.007,0,,2944728,spares-2.rst
 eco-9,1257aca,setup repair variants of the ECO stage on spares-2's base (estimates before routing): chains removed and repaired without buffering +0.04 ns,2,,,0.04,,0.03,,,,eco-9.rst
-route-13,9eb216e,release 1.3 candidate (not signed off): base from a clean checkout of 1257aca in one piece; ECO stage again at 9eb216e; second pass start -0.188 ns and +0.105 ns before its routing; sign-off not run when recorded,2,,65439,-0.188,,0.03,0,,2944728,route-13.rst
+route-13,9eb216e,release 1.3 candidate: base from a clean checkout of 1257aca in one piece; ECO stage again at 9eb216e; SIGNOFF FAIL on electrical only (two table SRAM outputs at 147 and 109 fF against 64: far diodes); LEF pins moved (128 of 198); no release,2,87719,65439,0.092,0.000,0.031,0,0,2944728,route-13.rst

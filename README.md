@@ -13,7 +13,7 @@ carries 91 clusters of spare cells for metal-only changes.
 
 | Release | Commit | Build and sign-off | Verdict |
 |---|---|---|---|
-| 1.3 | not yet released (main) | candidate route-13 (development runs spares-1, spares-2, eco-9, status-bench-2) | not signed off: the candidate's sign-off run had not run when this was written; release 1.2 stays the delivered design |
+| 1.3 | not yet released (main) | candidates route-13 (SIGNOFF FAIL on electrical, LEF pins moved), route-14 and route-15 (running); development runs spares-1, spares-2, eco-9, status-bench-2 | not signed off; release 1.2 stays the delivered design |
 | 1.2 | b453459 | route-12, release-3 (development runs eco-status-1 to eco-status-3) | SIGNOFF PASS amc_status, 29 checks (`lock` passes in the working tree); release bars 31 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.1 | f6a2f2a | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.0 | 43b5a00 | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
@@ -25,24 +25,43 @@ candidate; until it is signed off, release 1.2 (b453459) is the delivered design
 
 ## Release 1.3
 
-Release 1.3 is the respin: one build from the RTL with release 1.2's function in it and spare cells placed in the base flow.
-It is not signed off yet, and release 1.2 stays the delivered design.
+Release 1.3 is the respin: one build from the RTL with release 1.2's function in it, spare cells placed in the base flow,
+and the hand-off LEF's pins and outline unchanged from release 1.2's. It is not signed off yet, and release 1.2 stays the
+delivered design.
 
-The candidate route-13 built its base database in one piece from a clean checkout of 1257aca. Its ECO stage was then run
-again in the same work area at 9eb216e, whose only change is the ECO stage's rebuffer-chain removal (run eco-9), and the
-sign-off run on `signoff/amc.toml`, the own checks and the hand-off follow it there. Its first ECO pass, with the chains removed, left the routed database at -0.188 ns with the sign-off extraction (against
--0.957 ns with the chains, eco-9), and the second pass repaired that to +0.105 ns before its routing. The second pass was
-still running when this was written, so no sign-off figure of release 1.3 exists yet. A build of the final
-commit in one piece from a clean checkout, the sign-off run on it and `signoff run --release` are open.
+Its first candidate, route-13 (base built in one piece from a clean checkout of 1257aca, ECO stage again at 9eb216e), was
+signed off in full and is no release (`runs/route-13.rst`):
 
-What changes:
+- **SIGNOFF FAIL amc: 27 passed; failed: electrical.** Two data outputs of the table SRAM drove 147 and 109 fF against their
+  limit of 64 fF. Each net's diode, which `flow/route.tcl` puts beside every gate that an SRAM output drives, had been
+  legalized 81 and 110 um from its gate in the packed rows in front of the pin edge, and the router reached it by a detour.
+  The ECO stage now moves such diodes beside their gates on every net that an SRAM pin drives over a limit
+  (`flow/eco_diodes.tcl`, 7c6c5f7; plan, Closure on the routed database; review row P4).
+- **The LEF's pins moved.** The I/O placer had placed 128 of the 198 pin shapes elsewhere for the new netlist, which `make
+  lef-pins` found. From 78b05ae every signal pin but the clocks is placed where release 1.2's LEF has it, before global
+  placement (`flow/pre_global_place.tcl`; plan, Floorplan; review row P5). The pin check compares the database with release
+  1.2's pins in CI on the placed database and in `make own-checks` on the final one, and fails on the I/O placer's own pins
+  (`make pins-test`, in CI).
+- Everything else passed on its final database: the other 27 sign-off checks, drc among them, setup +0.092 ns and hold
+  +0.031 ns, rules 1 to 3 clean (0 of 461 trunks, 0 pairs of 9,540 padded cells, 0 shapes), idle power 10.92% of busy, the
+  spares within 143.2 um of every row site (against 150), scan shift, four-state and current density. The register skew
+  read 0.439 ns (`make clock-final`), against release 1.2's 0.387 ns.
+
+The pinned pins change the base database, so release 1.3 needs a new build in one piece, from a clean checkout of 78b05ae or
+later: route-15, started from a clean clone of 78b05ae (`make signoff NUM_CORES=8` with an empty HOME, then `signoff run
+--release`), was still running when this was written. Run route-14 takes route-13's base (the same flow and inputs: its
+base DEF equals route-13's byte for byte) through the ECO stage at 7c6c5f7, to show the diode step at sign-off; it is no
+release candidate, since its pins are route-13's.
+
+What changes against release 1.2:
 
 - The status counters of release 1.2 are in the RTL (`rtl/amc_config.sv`), with the model, the bench and the cases. The ECO
   path of release 1.2 (`eco/`, `signoff/amc_status*.toml`, the `status` targets) has left main; `signoff/amc.toml` is the
   delivered configuration again, and CI runs its lock, design, bench, coverage and mutant checks.
 - The bench judges every status packet on its own window, so a double count and a lost event in one stretch can no longer
   cancel. A mutant that does both passes the old sum check and fails the new one (`make mutant-cancel`, in CI; run
-  status-bench-2). Mutants on the RTL: 28 of 30 and 20 of 20, the two survivors of release 1.1 (`make prove-mutants`).
+  status-bench-2). Mutants on the RTL: 28 of 30 and 20 of 20, the two survivors of release 1.1 (`make prove-mutants`). The long
+  case `decision_wrap` passed on the new bench (`make bench-long`, 5,877 s, this build's work area).
 - 91 clusters of spare cells on a 13 x 7 grid (`flow/spares.tcl`, after global placement): per cluster two nand2, two nor2,
   two inverters, an a21o, a mux2, an xor2, a buf_2 and one sdfrbpq_1, with three tie cells. That is 1,001 spare cells and
   273 tie cells (1.5% of the logic cells without the ties). Inputs are tied low, outputs open, and the gates, ties and tie
@@ -50,29 +69,35 @@ What changes:
   150 um (`doc/plan.rst`, Spare cells), and the review rows SP1 to SP5 give the failing cases.
 - The spare check (`scripts/check_spares.tcl`, `scripts/check_spares.py`) runs in CI on the placed database and in `make
   own-checks` on the final one. It reports the spares by kind and the largest distance from any row site to the nearest spare
-  of each kind (136.2 um on the placed database of CI and spares-1, against 150 um). Its six faults and a removed cluster each
-  fail it (`make spares-test`, in CI). Rules 2 and 3 fail on a spare flop's lost padding and on a tie net's patch on a
-  reserved track (damaged copies of route-13's base database, `runs/route-13.rst`).
+  of each kind (136.2 um on the placed database of spares-1, 143.2 um on route-13's final database, against 150 um). Its six
+  faults and a removed cluster each fail it (`make spares-test`, in CI). Rules 2 and 3 fail on a spare flop's lost padding
+  and on a tie net's patch on a reserved track (damaged copies of route-13's base database, `runs/route-13.rst`).
 - The size check reports logic cells without the spares, and the spares apart. Idle and busy power include the spares'
   leakage, since they are in the netlist.
-- The hand-off gains `amc_spares.txt` (`make spare-list`) and the LEF's pins and outline are compared with release 1.2's
+- The hand-off gains `amc_spares.txt` (`make spare-list`), and the LEF's pins and outline are compared with release 1.2's
   (`make lef-pins`, part of `make handoff-check`).
-- Flow: the repair after the tree and the ECO stage no longer leave chains of rebuffer cells (runs spares-2 and eco-9).
+- Flow: signal pins at release 1.2's places; far SRAM diodes moved in the ECO stage; the repair after the tree and the ECO
+  stage no longer leave chains of rebuffer cells (runs spares-2 and eco-9).
 
 Figures measured so far, against release 1.2:
 
-| Figure | Release 1.2 (route-12) | Release 1.3 candidate | Run |
+| Figure | Release 1.2 (route-12) | Release 1.3 candidates | Run |
 |---|---|---|---|
 | Logic cells and inverters, placed | 64,969 (release 1.1's RTL) | 65,439, with 1,001 spare cells and 273 tie cells counted apart | spares-2, route-13 |
-| Farthest row site from a spare of each kind | | 136.2 um (nand2) against 150 um, every kind at 129.5 um or more | CI, spares-1 |
+| Farthest row site from a spare of each kind | | 136.2 um placed, 143.2 um final (mux2), against 150 um | spares-1, route-13 |
 | Placed utilization | 0.598 | 0.603 | spares-2 |
 | Global routing: overflow, wire length, setup (flow report) | 0, 5,170,226 um, +0.300 ns | 0, 5,238,216 um, -0.016 ns | spares-2, route-13 |
 | Decap cells | 18,430 cells, 580.1 pF | 18,220 cells, 576.2 pF (the spares cost 3.9 pF) | spares-2 |
 | Base database: setup, hold (flow report) | -0.581 ns, +0.027 ns | -0.199 ns, +0.007 ns | spares-2, route-13 |
-| ECO stage, first pass before routing | +0.110 ns, 0 buffers | +0.04 ns after 74 chained rebuffer cells removed | route-13, eco-9 |
 | ECO stage, second pass: start (routed, sign-off extraction), before its routing | +0.072 ns, +0.102 ns | -0.188 ns, +0.105 ns | route-13 |
-| Rules 2 and 3 on damaged copies | | fail on a spare flop's padding and on a tie net's patch on a reserved track | route-13 |
-| Sign-off, own checks on the final database, idle power, clock skew, `make signoff` time | see Release 1.2 | not run yet | |
+| Sign-off verdict | SIGNOFF PASS amc_status, 29 passed | SIGNOFF FAIL amc, 27 passed, electrical failed (two SRAM outputs over their capacitance limit) | route-13 |
+| Setup `func` slow, hold fast (sign-off) | +0.028 ns, +0.032 ns | +0.092 ns, +0.031 ns | route-13 |
+| Busy power (workload), idle against busy | 83.09 mW, 11.18% | 82.37 mW, 10.92% | route-13 |
+| Rules 1 to 3 on the final database | 0 of 495, 0 pairs, 0 shapes | 0 of 461, 0 pairs (9,540 padded cells), 0 shapes | route-13 |
+| Register skew, `core_clk` (`make clock-final`) | 0.387 ns | 0.439 ns | route-13 |
+| Routed wire length, drc violations | 3,898,320 um, 0 | 3,935,162 um, 0 | route-13 |
+| LEF pins and outline against release 1.2's | equal (byte for byte) | 256 differences (128 pin shapes moved), outline equal | route-13 |
+| `make signoff` time | 4 h 4 min | not measured (route-13 ran in three starts) | |
 
 ## Release 1.2
 
@@ -260,9 +285,12 @@ Closed:
 
 Open (listed in `signoff/pending`):
 
-- Release 1.3 is not signed off. The candidate route-13's ECO stage, sign-off run, own checks and hand-off on its final
-  database had not ended when this was written, and the one-piece build of the final commit from a clean checkout and the
-  release bars (`signoff run --release`) have not been run. Release 1.2 stays the delivered design.
+- Release 1.3 is not signed off. Its candidate route-13 failed sign-off on two SRAM outputs' capacitance, and its LEF's pins
+  had moved; both causes are fixed in the source (7c6c5f7, 78b05ae), and the build in one piece of 78b05ae (route-15) and
+  its release bars had not ended when this was written. Release 1.2 stays the delivered design.
+- The base flow still legalizes most diodes of SRAM output nets far from their gates (route-13: 237 of 408 beyond 30 um).
+  The ECO stage moves them only on nets over a slew or capacitance limit; the others are in limits at sign-off but carry the
+  extra wire.
 
 - Clock skew: 0.387 ns between `core_clk` registers on route-12's final database (release 1.2; 0.385 ns on release 1.1's)
   against the plan's 0.3 ns (0.280 ns at the tree stage). The ECO leaves the clock tree as it was. The spread after routing
@@ -276,16 +304,17 @@ Also noted:
   spans that fillers cover. Release 1.3 no longer needs it.
 - Each status packet's framing and configuration counts are held to their own window, exact except for an error that may
   meet the sampling edge. Such an error is the only one in its packet, and the next packet must report it if this one did
-  not (run status-bench-2). The two long cases (`decision_wrap`, `nosig_saturation`), whose windows changed with the new
-  check, and the gate-level bench were not run again on the new cases. The no-signal saturation case runs only outside CI
+  not (run status-bench-2). Of the two long cases, whose windows changed with the new check, `decision_wrap` passed on the
+  new bench (`make bench-long`, 5,877 s) and `nosig_saturation` had not ended when this was written; the gate-level bench
+  passed on route-13's netlists (`gatesim`, 24 items). The no-signal saturation case runs only outside CI
   (`make status-bench-long`, 78 minutes in status-bench-1). A no-signal event on the sampling edge is not tested, since it
   cannot happen.
 - `tests/mutant_cancel.py` needs the Verilator that PATH gives (5.046); with Debian's 5.032 in `/usr/bin` its clean copy
   fails at the first decision (status-bench-2).
 - The spares' radius covers delay, not slack: a fix on a path with less than about 0.5 ns of setup slack needs a nearer
   cluster (plan, Spare cells). The spare flops are not scanned.
-- The ECO stage's first pass left two antenna nets after its five rounds in spares-2 (none in route-12); whether the second
-  pass and sign-off's antenna check clear them on the candidate is not yet known.
+- The ECO stage's first pass left two antenna nets after its five rounds in spares-2 and route-13 (none in route-12); in
+  route-13 the second pass's rounds cleared them, and sign-off's antenna check passed.
 - The base flow's routing stage now skips its own post-route antenna repair, which the ECO stage's rounds do (route-11: 134,
   13, 3 and 1 nets in the first pass, 7 in the second, none left).
 - The far-register step's threshold (100 um) is not tuned: it moved 133 registers in route-11, where one pin failed in
@@ -304,8 +333,8 @@ The block is flat, so there is no hierarchy to time flat.
 The test command is `make test`, which CI runs through `.ci/run`. It runs the model's self-test, the check of the committed
 cases, the sign-off tool's lock, design, bench, coverage and mutant checks on `signoff/amc.toml`, the bench against the
 mutant that double counts and loses a framing error in one stretch (`make mutant-cancel`), the four-state check on the RTL,
-the flow through global placement (scan chains stitched, spares placed) with the project's checks, the spare check and its
-faults, and the sign-off tool's early run on the placed database. With an empty HOME it passed on clean checkouts of 09c8591
+the flow through global placement (scan chains stitched, spares placed, signal pins at release 1.2's places) with the
+project's checks, the spare check and its faults, the pin check and its failing case, and the sign-off tool's early run on the placed database. With an empty HOME it passed on clean checkouts of 09c8591
 (release 1.3's source, 14 minutes 36 seconds), 1257aca (15 minutes 28 seconds, `make mutant-cancel` added) and 9eb216e (12
 minutes 24 seconds); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1f9.
 
@@ -322,12 +351,13 @@ minutes 24 seconds); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aad
 | `make status-bench-long` | the no-signal counter's saturation case of the bench (about 70 minutes) |
 | `make spares`, `make spares-test` | the spare check on the final database, and the check's six faults and the spread without the central cluster on the placed database (in CI) |
 | `make spare-list`, `make lef-pins` | the hand-off's spare list (`build/handoff/amc_spares.txt`), and the LEF's pins and outline against release 1.2's |
+| `make pins`, `make pins-test`, `make io-pins` | the signal pins of the final database against release 1.2's; the pin check failing on the I/O placer's own pins (in CI); `flow/io_pins.tcl` written again from `tests/cases/amc_lef_pins.txt` |
 | `make mutant-cancel` | a framing error counted twice in one status packet and lost in another must fail the bench (in CI) |
 | `make signoff` | everything from a clean work area to the ECO stage's GDS, the sign-off run on `signoff/amc.toml` with `--record`, the own checks, the hand-off views and spare list, the power reports and the final clock report (hours, outside CI) |
 | `make handoff`, `make handoff-check` | the hand-off views in `build/handoff` and their read-back check |
 | `make clock-final` | the clock tree's per-clock and per-branch report on the final database with the sign-off extraction (`build/handoff/clock_branches.txt`) |
 | `make power-reports` | busy and idle power by group in `build/power` |
-| `make own-checks` | rules on routed wires, floorplan, size, spares, scan shift, four-state check, current density, idle power (each a target of its own) |
+| `make own-checks` | rules on routed wires, floorplan, size, spares, signal pins, scan shift, four-state check, current density, idle power (each a target of its own) |
 | `make count` | synthesis with two and three lanes and both cell counts |
 | `python3 tests/gen_cases.py` | regenerates the testbench's cases from the model |
 | `python3 model/retention.py` | the retention study of the review |
