@@ -241,8 +241,9 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
      - On every net that an SRAM pin drives over a limit, the ECO stage moves each diode more than 20 um from its gate to
        the free place nearest the gate (``flow/eco_diodes.tcl``; plan, Closure on the routed database).
      - Sign-off ``electrical`` on route-13's final database fails on two pins; on its base the ECO step moves the four far
-       diodes of such nets to 8 to 11 um of their gates. Sign-off on a database that the step made: route-14 (open until it
-       has run). The far diodes on nets within their limits stay (237 of 408 beyond 30 um), listed as a weakness.
+       diodes of such nets to 8 to 11 um of their gates, and sign-off ``electrical`` passes on the database that the
+       step made (route-14, first pass, 19 of 19 items). The far diodes on nets within their limits stay (237 of 408
+       beyond 30 um), listed as a weakness.
    * - P5
      - A respin's I/O placer places the signal pins for the new netlist, so the hand-off LEF's pins move although the chip
        was laid out to release 1.2's (route-13: 128 of 198 pin shapes moved).

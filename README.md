@@ -13,7 +13,7 @@ carries 91 clusters of spare cells for metal-only changes.
 
 | Release | Commit | Build and sign-off | Verdict |
 |---|---|---|---|
-| 1.3 | not yet released (main) | candidates route-13 (SIGNOFF FAIL on electrical, LEF pins moved), route-14 and route-15 (running); development runs spares-1, spares-2, eco-9, status-bench-2 | not signed off; release 1.2 stays the delivered design |
+| 1.3 | not yet released (main) | candidates route-13 (SIGNOFF FAIL on electrical, LEF pins moved), route-14 (the diode step: electrical passes), route-15 (running); development runs spares-1, spares-2, eco-9, status-bench-2 | not signed off; release 1.2 stays the delivered design |
 | 1.2 | b453459 | route-12, release-3 (development runs eco-status-1 to eco-status-3) | SIGNOFF PASS amc_status, 29 checks (`lock` passes in the working tree); release bars 31 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.1 | f6a2f2a | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.0 | 43b5a00 | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
@@ -49,9 +49,11 @@ signed off in full and is no release (`runs/route-13.rst`):
 
 The pinned pins change the base database, so release 1.3 needs a new build in one piece, from a clean checkout of 78b05ae or
 later: route-15, started from a clean clone of 78b05ae (`make signoff NUM_CORES=8` with an empty HOME, then `signoff run
---release`), was still running when this was written. Run route-14 takes route-13's base (the same flow and inputs: its
-base DEF equals route-13's byte for byte) through the ECO stage at 7c6c5f7, to show the diode step at sign-off; it is no
-release candidate, since its pins are route-13's.
+--release`), was still running when this was written. Run route-14 took route-13's base (the same flow and inputs: its
+base DEF equals route-13's byte for byte) through the ECO stage's first pass at 7c6c5f7: the step moved the four far diodes
+of such nets to 8 to 11 um of their gates, and sign-off's electrical check then passed, 19 of 19 items, on that pass's
+database (`runs/route-14.rst`). Its second pass and full sign-off were not run, since its pins are route-13's and it cannot
+be released.
 
 What changes against release 1.2:
 
