@@ -62,8 +62,8 @@ What changes against release 1.2:
   delivered configuration again, and CI runs its lock, design, bench, coverage and mutant checks.
 - The bench judges every status packet on its own window, so a double count and a lost event in one stretch can no longer
   cancel. A mutant that does both passes the old sum check and fails the new one (`make mutant-cancel`, in CI; run
-  status-bench-2). Mutants on the RTL: 28 of 30 and 20 of 20, the two survivors of release 1.1 (`make prove-mutants`). The long
-  case `decision_wrap` passed on the new bench (`make bench-long`, 5,877 s, this build's work area).
+  status-bench-2). Mutants on the RTL: 28 of 30 and 20 of 20, the two survivors of release 1.1 (`make prove-mutants`). Both long
+  cases pass on the new bench (`make bench-long`, `make status-bench-long`; run status-bench-3).
 - 91 clusters of spare cells on a 13 x 7 grid (`flow/spares.tcl`, after global placement): per cluster two nand2, two nor2,
   two inverters, an a21o, a mux2, an xor2, a buf_2 and one sdfrbpq_1, with three tie cells. That is 1,001 spare cells and
   273 tie cells (1.5% of the logic cells without the ties). Inputs are tied low, outputs open, and the gates, ties and tie
@@ -306,9 +306,9 @@ Also noted:
   spans that fillers cover. Release 1.3 no longer needs it.
 - Each status packet's framing and configuration counts are held to their own window, exact except for an error that may
   meet the sampling edge. Such an error is the only one in its packet, and the next packet must report it if this one did
-  not (run status-bench-2). Of the two long cases, whose windows changed with the new check, `decision_wrap` passed on the
-  new bench (`make bench-long`, 5,877 s) and `nosig_saturation` had not ended when this was written; the gate-level bench
-  passed on route-13's netlists (`gatesim`, 24 items). The no-signal saturation case runs only outside CI
+  not (run status-bench-2). The two long cases, whose windows changed with the new check, pass on the new bench
+  (`decision_wrap` 5,877 s, `nosig_saturation` 6,082 s, run status-bench-3), and the gate-level bench passed on route-13's
+  netlists (`gatesim`, 24 items). The no-signal saturation case runs only outside CI
   (`make status-bench-long`, 78 minutes in status-bench-1). A no-signal event on the sampling edge is not tested, since it
   cannot happen.
 - `tests/mutant_cancel.py` needs the Verilator that PATH gives (5.046); with Debian's 5.032 in `/usr/bin` its clean copy
