@@ -1,0 +1,60 @@
+route-15: release 1.3 candidate with release 1.2's pins, built from a clean checkout of 78b05ae
+==============================================================================================
+
+``/var/cache/amc/release13.sh 78b05ae route-15`` (not committed): main cloned afresh into an empty folder at 02:28 UTC,
+``make signoff NUM_CORES=8`` with an empty HOME, then ``signoff run signoff/amc.toml --release`` with the locked limits
+beside the checkout. 78b05ae places every signal pin but the clocks where release 1.2's LEF has it
+(``flow/pre_global_place.tcl``) and carries the ECO stage's far-diode step (7c6c5f7). Route-14's ECO first pass and
+route-14's sign-off check ran beside it until 03:37, and two long bench cases until 03:41.
+
+Stages
+------
+
+.. code-block:: text
+
+   synthesis to global placement            02:28 to 02:39
+   resize, detailed placement, clock tree   02:39 to 02:53
+   global routing with its repair           02:53 to 03:22   (the repair took 1,067 s, against 417 s in route-13)
+   routing stage (decaps, trunks, signal)   03:22 to 04:10
+   fill, finish, base GDS and reports       04:10 to 04:16
+   ECO stage                                from 04:16
+
+Base database against route-13's
+--------------------------------
+
+.. code-block:: text
+
+                                              route-13 (1257aca)      route-15 (78b05ae)
+   pins placed at release 1.2's places        no (128 shapes moved)   136 of 136 (3_3_place_gp.log: "Pins: 136 pins placed")
+   pin check on the placed database           (not in the flow)       134 of 134 signal pins equal (CI at 78b05ae, dev run)
+   setup after the tree's repair (flow)       -0.435 ns               -0.281 ns
+   global routing: overflow, wire length      0, 5,238,216 um         0, 5,350,111 um
+   setup at global routing, func (flow)       see route-13            -0.258 ns, hold +0.191 ns
+   decap cells                                18,220, 576.2 pF        17,774, 560.2 pF
+   base 6_final: setup func slow, hold fast   -0.199 ns, +0.007 ns    -0.807 ns (tns -2.07), -0.090 ns
+   (flow report with the flow's extraction)
+
+The base database misses setup by more than route-13's: its worst endpoint is the enable of the register file's clock gate
+(``u_cfg.u_cg_regs.u_cell/GATE``), reached from the input ``m_axis_tready``, the same endpoint that route-14's first pass
+left at -0.032 ns. The fast corner's hold miss (-0.090 ns) is for the ECO stage's hold repair.
+
+ECO stage, first pass (from the log, before routing)
+----------------------------------------------------
+
+.. code-block:: text
+
+   ECO: 184 registers far from their leaf buffer moved to a nearer leaf net
+   ECO: 13 drivers buffered
+   ECO: amc_sram_diode_393 moved from 104.0 um to 11.4 um of wire21644/A
+   ECO: amc_sram_diode_2278 moved from 141.3 um to 4.2 um of u_cfg.tbl_rdata\[31\]$_DFF_P_/D
+   ECO: 2 far diodes moved beside their gates
+          0* | ... |   -1.109 | ... |     49 | u_cfg.u_cg_regs.u_cell/GATE     (sign-off extraction)
+       final | ... |   -0.892 | ... |      2 | u_cfg.u_cg_regs.u_cell/GATE
+   ECO: 9 chained rebuffer cells removed
+   ECO: 1 drivers buffered
+   worst slack max 0.10
+   worst slack min 0.03
+   ECO: 17905 cells new or resized, 459 nets to route again
+
+The setup repair alone left the clock gate's enable at -0.89 ns; the weak-driver step then buffered the one output on that
+path with more than 1 ns of slew, and the estimate reached +0.10 ns before routing.
