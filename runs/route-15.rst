@@ -58,3 +58,17 @@ ECO stage, first pass (from the log, before routing)
 
 The setup repair alone left the clock gate's enable at -0.89 ns; the weak-driver step then buffered the one output on that
 path with more than 1 ns of slew, and the estimate reached +0.10 ns before routing.
+
+Pins on the base database
+-------------------------
+
+Read at 04:35 on the base ``6_final.odb``, ahead of the hand-off: ``write_abstract_lef -bloat_occupied_layers`` (as
+``scripts/handoff_views.tcl`` writes the abstract, without the hand-off's post-processing by ``scripts/handoff_lef.py``),
+then ``scripts/lef_pins.py`` against release 1.2's summary, and the pin check on the database:
+
+.. code-block:: text
+
+   lef_pins: 198 pin shapes against tests/cases/amc_lef_pins.txt, 0 differences
+   check_pins: 134 signal pins against 134 in tests/cases/amc_lef_pins.txt, 0 differ
+
+The hand-off's own ``make lef-pins`` on the final LEF has not run yet.
