@@ -49,7 +49,9 @@ signed off in full and is no release (`runs/route-13.rst`):
 
 The pinned pins change the base database, so release 1.3 needs a new build in one piece, from a clean checkout of 78b05ae or
 later: route-15, started from a clean clone of 78b05ae (`make signoff NUM_CORES=8` with an empty HOME, then `signoff run
---release`), was still running when this was written. Run route-14 took route-13's base (the same flow and inputs: its
+--release`), built its base database in one piece (02:28 to 04:16, global routing with 0 overflow, base setup -0.807 ns and
+hold -0.090 ns before the ECO stage), whose abstract LEF has release 1.2's 198 pin shapes and outline with 0 differences. Its
+ECO stage was running when this was written (`runs/route-15.rst`). Run route-14 took route-13's base (the same flow and inputs: its
 base DEF equals route-13's byte for byte) through the ECO stage's first pass at 7c6c5f7: the step moved the four far diodes
 of such nets to 8 to 11 um of their gates, and sign-off's electrical check then passed, 19 of 19 items, on that pass's
 database (`runs/route-14.rst`). Its second pass and full sign-off were not run, since its pins are route-13's and it cannot
@@ -337,8 +339,9 @@ cases, the sign-off tool's lock, design, bench, coverage and mutant checks on `s
 mutant that double counts and loses a framing error in one stretch (`make mutant-cancel`), the four-state check on the RTL,
 the flow through global placement (scan chains stitched, spares placed, signal pins at release 1.2's places) with the
 project's checks, the spare check and its faults, the pin check and its failing case, and the sign-off tool's early run on the placed database. With an empty HOME it passed on clean checkouts of 09c8591
-(release 1.3's source, 14 minutes 36 seconds), 1257aca (15 minutes 28 seconds, `make mutant-cancel` added) and 9eb216e (12
-minutes 24 seconds); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1f9.
+(release 1.3's source, 14 minutes 36 seconds), 1257aca (15 minutes 28 seconds, `make mutant-cancel` added), 9eb216e (12
+minutes 24 seconds), 78b05ae (18 minutes 20 seconds, the pin check added; niced beside a build) and 8fb092b (13 minutes 45
+seconds); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1f9.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
 `signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's and 1.2's ended with status 0). The sign-off run's verdict is in
