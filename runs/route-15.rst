@@ -17,7 +17,8 @@ Stages
    global routing with its repair           02:53 to 03:22   (the repair took 1,067 s, against 417 s in route-13)
    routing stage (decaps, trunks, signal)   03:22 to 04:10
    fill, finish, base GDS and reports       04:10 to 04:16
-   ECO stage                                from 04:16
+   ECO stage, first pass (with extraction)  04:16 to about 05:40
+   ECO stage, second pass                   from about 05:42, running when the session ended
 
 Base database against route-13's
 --------------------------------
@@ -72,3 +73,43 @@ then ``scripts/lef_pins.py`` against release 1.2's summary, and the pin check on
    check_pins: 134 signal pins against 134 in tests/cases/amc_lef_pins.txt, 0 differ
 
 The hand-off's own ``make lef-pins`` on the final LEF has not run yet.
+
+ECO stage, first pass after routing
+-----------------------------------
+
+.. code-block:: text
+
+   ECO round 1: 104 antenna nets, 0 cells beside padded cells, 0 open nets (), 5 routing violations left
+   ECO round 2: 9 antenna nets ... ECO round 3: 1 antenna nets
+   ECO round 4: 0 antenna nets, 0 cells beside padded cells, 0 open nets (), 0 routing violations left
+   ECO: 0 routing violations, 0 nets without wires
+
+``signoff run signoff/amc.toml --only parasitics,electrical,slack -D variant=eco1 -j 4`` on the first pass's routed
+database (05:42 to 05:47, beside the second pass):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst fanout24711/X 314.5 fF (at most 300),
+              place20516/X 302.5 fF (at most 300)          (the same in shift)
+   FAIL  slack        29 of 30 items passed
+   figures: setup_slack_ns=-0.20206 hold_slack_ns=0.02931
+
+No SRAM pin is over its limit. The two misses are buffer outputs, which the second pass buffers (its electrical step), and
+the setup miss is for the second pass's repair:
+
+.. code-block:: text
+
+   second pass, on the first pass's routed database with its sign-off extraction:
+   ECO: 1 registers far from their leaf buffer moved to a nearer leaf net
+   ECO: 2 drivers buffered
+   ECO: 0 far diodes moved beside their gates
+          0* | ... |   -0.180 | ... |     13 | u_dec.status_beat1\[1\]$_DFFE_PP_/D
+       final | ... |    0.102 | ... |      0 | u_score.lane\[0\].u_lane.position_low2\[1\]\[18\]$_DFF_P_/D
+   ECO: 0 chained rebuffer cells removed
+   hold repair: +0.029 ns to +0.030 ns (estimate)
+
+Not run when the session ended: the second pass's routing and rounds, the final report and GDS, the sign-off run, the own
+checks, the hand-off with ``make lef-pins``, and the release bars. The work area stays in the cache, and
+``/var/cache/amc/release15b.sh`` (not committed) resumes it: ``make eco`` redoes only what is missing, then the same steps
+as ``make signoff`` after the ECO stage, and ``signoff run --release``.

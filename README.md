@@ -51,7 +51,10 @@ The pinned pins change the base database, so release 1.3 needs a new build in on
 later: route-15, started from a clean clone of 78b05ae (`make signoff NUM_CORES=8` with an empty HOME, then `signoff run
 --release`), built its base database in one piece (02:28 to 04:16, global routing with 0 overflow, base setup -0.807 ns and
 hold -0.090 ns before the ECO stage), whose abstract LEF has release 1.2's 198 pin shapes and outline with 0 differences. Its
-ECO stage was running when this was written (`runs/route-15.rst`). Run route-14 took route-13's base (the same flow and inputs: its
+ECO stage's first pass routed clean (0 violations, 0 antenna nets after four rounds) and read -0.202 ns of setup at
+sign-off, with two buffer outputs 3 and 15 fF over their 300 fF limit and no SRAM pin over; the second pass buffers those
+drivers and estimated +0.102 ns before its routing, which was running when the session ended (`runs/route-15.rst`). Its
+sign-off, own checks, hand-off and release bars are not run yet. Run route-14 took route-13's base (the same flow and inputs: its
 base DEF equals route-13's byte for byte) through the ECO stage's first pass at 7c6c5f7: the step moved the four far diodes
 of such nets to 8 to 11 um of their gates, and sign-off's electrical check then passed, 19 of 19 items, on that pass's
 database (`runs/route-14.rst`). Its second pass and full sign-off were not run, since its pins are route-13's and it cannot
