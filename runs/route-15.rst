@@ -109,7 +109,22 @@ the setup miss is for the second pass's repair:
    ECO: 0 chained rebuffer cells removed
    hold repair: +0.029 ns to +0.030 ns (estimate)
 
-Not run when the session ended: the second pass's routing and rounds, the final report and GDS, the sign-off run, the own
-checks, the hand-off with ``make lef-pins``, and the release bars. The work area stays in the cache, and
-``/var/cache/amc/release15b.sh`` (not committed) resumes it: ``make eco`` redoes only what is missing, then the same steps
-as ``make signoff`` after the ECO stage, and ``signoff run --release``.
+The second pass routed clean (three rounds, 0 antenna nets, 0 routing violations) by 06:01, and the flow wrote the ECO
+variant's ``6_final.odb``. ``signoff run signoff/amc.toml --only parasitics,electrical,slack -j 4`` on it (06:01 to 06:05):
+
+.. code-block:: text
+
+   FAIL  electrical   17 of 19 items passed
+         fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout24787/X 323.6 fF (at most 300)   (also shift)
+   FAIL  slack        29 of 30 items passed
+         fail setup/func/slow_1p08V_125C: -0.46449 ns (at least 0), u_parser.word_q[1]$_DFF_P_/Q to
+              u_mom.magnitude_s[1]$_DFF_P_/D; 13 of 16442 endpoints miss, by 3.529 ns in all
+   figures: setup_slack_ns=-0.46449 hold_slack_ns=0.030417
+
+The second pass left the final database worse than its estimate (+0.102 ns): a fanout buffer that it made drives 323.6 fF,
+and 13 endpoints miss setup by up to 0.464 ns. The route-4 case that the plan names for the two passes recurs: a pass times
+the nets it changes on placement estimates, and here no pass follows to repair them with their extraction. The cause of the
+0.46 ns path (wire or buffer) was not read before the session ended. Route-15 is no release as it stands; the build was
+stopped at 06:06 in its sign-off run.
+
+Not run: the full sign-off, the own checks, the hand-off with ``make lef-pins``, and the release bars.

@@ -13,7 +13,7 @@ carries 91 clusters of spare cells for metal-only changes.
 
 | Release | Commit | Build and sign-off | Verdict |
 |---|---|---|---|
-| 1.3 | not yet released (main) | candidates route-13 (SIGNOFF FAIL on electrical, LEF pins moved), route-14 (the diode step: electrical passes), route-15 (running); development runs spares-1, spares-2, eco-9, status-bench-2 | not signed off; release 1.2 stays the delivered design |
+| 1.3 | not yet released (main) | candidates route-13 (SIGNOFF FAIL on electrical, LEF pins moved), route-14 (the diode step: electrical passes), route-15 (pins equal to release 1.2's; ECO stage left -0.464 ns); development runs spares-1, spares-2, eco-9, status-bench-2 | not signed off; release 1.2 stays the delivered design |
 | 1.2 | b453459 | route-12, release-3 (development runs eco-status-1 to eco-status-3) | SIGNOFF PASS amc_status, 29 checks (`lock` passes in the working tree); release bars 31 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.1 | f6a2f2a | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.0 | 43b5a00 | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
@@ -52,9 +52,10 @@ later: route-15, started from a clean clone of 78b05ae (`make signoff NUM_CORES=
 --release`), built its base database in one piece (02:28 to 04:16, global routing with 0 overflow, base setup -0.807 ns and
 hold -0.090 ns before the ECO stage), whose abstract LEF has release 1.2's 198 pin shapes and outline with 0 differences. Its
 ECO stage's first pass routed clean (0 violations, 0 antenna nets after four rounds) and read -0.202 ns of setup at
-sign-off, with two buffer outputs 3 and 15 fF over their 300 fF limit and no SRAM pin over; the second pass buffers those
-drivers and estimated +0.102 ns before its routing, which was running when the session ended (`runs/route-15.rst`). Its
-sign-off, own checks, hand-off and release bars are not run yet. Run route-14 took route-13's base (the same flow and inputs: its
+sign-off, with two buffer outputs 3 and 15 fF over their 300 fF limit and no SRAM pin over; the second pass buffered those
+drivers and estimated +0.102 ns, but once routed the final database read -0.464 ns (13 endpoints, `u_parser` to `u_mom`) and
+one new fanout buffer at 323.6 fF against 300 (sign-off's slack and electrical checks alone, `runs/route-15.rst`). Route-15
+is no release as it stands; its full sign-off, own checks, hand-off and release bars were not run. Run route-14 took route-13's base (the same flow and inputs: its
 base DEF equals route-13's byte for byte) through the ECO stage's first pass at 7c6c5f7: the step moved the four far diodes
 of such nets to 8 to 11 um of their gates, and sign-off's electrical check then passed, 19 of 19 items, on that pass's
 database (`runs/route-14.rst`). Its second pass and full sign-off were not run, since its pins are route-13's and it cannot
@@ -293,8 +294,9 @@ Closed:
 Open (listed in `signoff/pending`):
 
 - Release 1.3 is not signed off. Its candidate route-13 failed sign-off on two SRAM outputs' capacitance, and its LEF's pins
-  had moved; both causes are fixed in the source (7c6c5f7, 78b05ae), and the build in one piece of 78b05ae (route-15) and
-  its release bars had not ended when this was written. Release 1.2 stays the delivered design.
+  had moved; both causes are fixed in the source (7c6c5f7, 78b05ae). The build in one piece of 78b05ae (route-15) has
+  release 1.2's pins, but its ECO stage's second pass left -0.464 ns of setup and one fanout buffer at 323.6 fF on the final
+  database; the ECO stage needs a further repair of what its last pass changed. Release 1.2 stays the delivered design.
 - The base flow still legalizes most diodes of SRAM output nets far from their gates (route-13: 237 of 408 beyond 30 um).
   The ECO stage moves them only on nets over a slew or capacitance limit; the others are in limits at sign-off but carry the
   extra wire.
