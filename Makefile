@@ -191,12 +191,17 @@ final: route $(STAMPS)/finish
 
 # ECO
 # The last repairs run on the routed database as a stage of their own, in the flow variant eco,
-# which then writes the final views and the GDS. It runs twice: nets that a pass changes are timed
-# without wires until they are extracted again, so the second pass repairs with the extraction of
-# the first pass's routed database (on route-4 the first pass left a clock-gate enable at -0.35 ns
-# behind a 0.18 pF net that its own buffers had already split).
+# which then writes the final views and the GDS. Nets that a pass changes are timed on placement
+# estimates until they are extracted again, so each pass repairs with the extraction of the one
+# before (on route-4 the first pass left a clock-gate enable at -0.35 ns behind a 0.18 pF net that
+# its own buffers had already split). The third and fourth passes first check their input with its
+# extraction and pass it on unchanged when it is clean (route-15's second pass, the last then, left
+# -0.464 ns and a 323.6 fF buffer output where it had estimated +0.102 ns); the fourth is skipped
+# when the third found its input clean.
 ECO         := $(WORK)/results/ihp-sg13g2/amc/eco
 ECO1        := $(WORK)/results/ihp-sg13g2/amc/eco1
+ECO2        := $(WORK)/results/ihp-sg13g2/amc/eco2
+ECO3        := $(WORK)/results/ihp-sg13g2/amc/eco3
 ECO_LOGS    := $(WORK)/logs/ihp-sg13g2/amc/eco
 
 .PHONY: eco
@@ -210,7 +215,8 @@ ECO_INPUTS  := $(addprefix $(INPUTS)/flow/,eco.tcl eco_diodes.tcl eco_wiring.tcl
 ECO_TRUNKS ?= 1
 
 # One pass: $(1) input folder (6_final.odb and .sdc), $(2) its sign-off variant, $(3) output folder,
-# $(4) 1 where the pass routes the trunks that break rule 1 again, else 0. The extraction's folder
+# $(4) 1 where the pass routes the trunks that break rule 1 again, else 0, $(5) 1 where the pass
+# first checks its input and passes it on when it is clean, else 0. The extraction's folder
 # is emptied first: the sign-off command refuses a folder that holds files it did not write, and
 # the test below then passed on an older database's SPEF files (run route-7's first try).
 define ECO_PASS
@@ -219,19 +225,44 @@ define ECO_PASS
 	signoff run signoff/amc.toml --only parasitics -D variant=$(2) $(WORK_VAR) -j $(NUM_CORES) \
 	  --out build/signoff/$(2) || true
 	test -f build/signoff/$(2)/parasitics/slow_1p08V_125C.spef -a -f build/signoff/$(2)/parasitics/fast_1p32V_m40C.spef
-	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(1) AMC_ECO_OUT=$(3) AMC_ECO_REPORTS=$(3)/reports AMC_ECO_TRUNKS=$(4) \
+	rm -f $(3)/reports/eco_check.txt
+	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_IN=$(1) AMC_ECO_OUT=$(3) AMC_ECO_REPORTS=$(3)/reports AMC_ECO_TRUNKS=$(4) AMC_ECO_CHECK=$(5) \
 	  AMC_ECO_SPEF=$(ROOT)/build/signoff/$(2)/parasitics \
 	  AMC_FLOW=$(INPUTS)/flow openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/eco.tcl \
 	  </dev/null > $(ECO_LOGS)/6_0_eco_$(2).log 2>&1
 endef
 
 $(ECO1)/6_final.odb: $(RESULTS)/6_final.odb $(ECO_INPUTS)
-	$(call ECO_PASS,$(RESULTS),base,$(ECO1),$(ECO_TRUNKS))
+	$(call ECO_PASS,$(RESULTS),base,$(ECO1),$(ECO_TRUNKS),0)
 	cp $(ECO1)/6_1_fill.sdc $(ECO1)/6_final.sdc
 	mv $(ECO1)/6_1_fill.odb $@
 
-$(ECO)/6_1_fill.odb: $(ECO1)/6_final.odb $(ECO_INPUTS)
-	$(call ECO_PASS,$(ECO1),eco1,$(ECO),0)
+$(ECO2)/6_final.odb: $(ECO1)/6_final.odb $(ECO_INPUTS)
+	$(call ECO_PASS,$(ECO1),eco1,$(ECO2),0,0)
+	cp $(ECO2)/6_1_fill.sdc $(ECO2)/6_final.sdc
+	mv $(ECO2)/6_1_fill.odb $@
+
+$(ECO3)/6_final.odb: $(ECO2)/6_final.odb $(ECO_INPUTS)
+	$(call ECO_PASS,$(ECO2),eco2,$(ECO3),0,1)
+	cp $(ECO3)/6_1_fill.sdc $(ECO3)/6_final.sdc
+	mv $(ECO3)/6_1_fill.odb $@
+
+# The fourth pass: where the third found its input clean, the third's output is that input and
+# needs no second check.
+$(ECO)/6_1_fill.odb: $(ECO3)/6_final.odb $(ECO_INPUTS)
+	mkdir -p $(ECO) $(ECO)/reports
+	rm -f $(ECO)/reports/eco_check.txt
+	if grep -q ': converged$$' $(ECO3)/reports/eco_check.txt; then \
+	  cp $(ECO3)/6_final.odb $@ && cp $(ECO3)/6_final.sdc $(ECO)/6_1_fill.sdc && \
+	  cp $(ECO3)/route_leftover.txt $(ECO)/route_leftover.txt && \
+	  echo "ECO check: the third pass found its input clean" > $(ECO)/reports/eco_check.txt; \
+	else \
+	  $(MAKE) --no-print-directory eco-last-pass; \
+	fi
+
+.PHONY: eco-last-pass
+eco-last-pass:
+	$(call ECO_PASS,$(ECO3),eco3,$(ECO),0,1)
 
 eco: final $(ECO)/6_1_fill.odb
 	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc

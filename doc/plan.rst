@@ -523,8 +523,15 @@ sign-off extraction 0.345 pF. The pass then:
    router left after them (sign-off's routing and drc checks judge it), and writes its database, from which the flow writes the final
    views and the GDS.
 
-The stage runs two passes. Nets that a pass changes keep their old extracted load until they are extracted again, and their new
-wires are not seen at all, so the second pass repairs with the extraction of the first pass's routed database.
+The stage runs up to four passes. Nets that a pass changes keep their old extracted load until they are extracted again, and
+their new wires are not seen at all, so each pass repairs with the extraction of the routed database that the one before wrote.
+Two passes were the rule until route-15, whose second pass estimated +0.102 ns and whose final database then read -0.464 ns
+(13 endpoints) and a new fanout buffer output at 323.6 fF, against 300 fF, at sign-off. The third and fourth passes therefore
+first read their input with its extraction: where setup is met with 0.03 ns and hold with 0.005 ns (the pass read setup 22 ps
+better than sign-off on route-15's first pass), no output misses a slew or capacitance limit and the router left no violation,
+the pass changes nothing and hands its input on (``reports/eco_check.txt`` of each pass); otherwise it repairs as above. The
+fourth pass is left out when the third found its input clean. A fourth pass that repairs is not read again by the stage: the
+sign-off judges it.
 
 The setup repair of step 1 can string new buffers one behind another on a side branch, which legalization then spreads apart.
 On release 1.3's netlist the first pass put 74 of its 88 buffers in such chains, one of them 32 long, and estimated +0.08 ns,

@@ -32,6 +32,44 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(AMC_ECO_REPORTS)
 
+# CONVERGENCE
+# A pass times the nets that it changes on placement estimates, and only the next pass sees them
+# extracted (route-15: the second pass estimated +0.102 ns, and sign-off read -0.464 ns and a new
+# fanout buffer at 323.6 fF on its routed database). A pass with AMC_ECO_CHECK set to 1 first reads
+# its input with the sign-off extraction: where setup and hold are met with the floors below and no
+# output misses its slew or capacitance limit, it changes nothing, and its output is its input.
+# The floors allow for this session reading setup 22 ps better than sign-off (route-15, first pass).
+set setup_floor 0.03
+set hold_floor 0.005
+if {[info exists ::env(AMC_ECO_CHECK)] && $::env(AMC_ECO_CHECK)} {
+  set input_setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set input_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set input_slew [sta::max_slew_violation_count]
+  set input_cap [sta::max_capacitance_violation_count]
+  set leftover 0
+  if {[file exists $::env(AMC_ECO_IN)/route_leftover.txt]} {
+    set stream [open $::env(AMC_ECO_IN)/route_leftover.txt]
+    set leftover [llength [split [string trim [read $stream]]]]
+    close $stream
+  }
+  set verdict [expr {$input_setup >= $setup_floor && $input_hold >= $hold_floor && $input_slew == 0
+                     && $input_cap == 0 && $leftover == 0 ? "converged" : "repair"}]
+  set summary [format "ECO check: setup %.3f ns, hold %.3f ns, %d slew and %d capacitance misses,\
+    %d nets left by the router: %s" $input_setup $input_hold $input_slew $input_cap $leftover $verdict]
+  utl::report $summary
+  set stream [open $reports/eco_check.txt w]
+  puts $stream $summary
+  close $stream
+  if {$verdict eq "converged"} {
+    file copy -force $::env(AMC_ECO_IN)/6_final.odb $::env(AMC_ECO_OUT)/6_1_fill.odb
+    file copy -force $::env(AMC_ECO_IN)/6_final.sdc $::env(AMC_ECO_OUT)/6_1_fill.sdc
+    if {[file exists $::env(AMC_ECO_IN)/route_leftover.txt]} {
+      file copy -force $::env(AMC_ECO_IN)/route_leftover.txt $::env(AMC_ECO_OUT)/route_leftover.txt
+    }
+    exit 0
+  }
+}
+
 # Margins: nets that the repair changes are timed on placement estimates until they are extracted
 # again, so setup keeps 0.1 ns in hand; hold keeps 0.03 ns (signoff-3 read +0.017 ns at fast).
 set setup_margin 0.1

@@ -278,7 +278,7 @@ Closed:
 - Decoupling capacitance: 580 pF of decap cells placed before detailed routing (`flow/decap.tcl`, run decap-1).
 - Constraints for `func` and `shift`; in `shift` the reset inputs are timed as shift data. The flow reports both modes
   after every stage.
-- ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff`): two passes of repair with the sign-off extraction, only new
+- ECO stage (`flow/eco.tcl`, `make eco`, run by `make signoff`): up to four passes of repair with the sign-off extraction (the third and fourth first check their input and hand it on when it is clean), only new
   and resized cells moved, only changed nets rerouted, in a routing session of their own in which every other net is held as
   fixed shapes (`flow/eco_route.tcl`, `flow/eco_wiring.tcl`), then antenna, rule 2 and open rounds. The base flow's
   routing now leaves antenna repair to these rounds.
