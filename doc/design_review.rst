@@ -128,7 +128,8 @@ so and the item is listed in ``signoff/pending`` or ``tb/pending``.
        applied a complete write held in the parser by a full configuration queue. The interface and the RTL drop both, uncounted.
      - minor
      - The model keeps the input FIFO, the packet held in the parser and the configuration and result queues behind a held
-       result port. The interface counts the partial block once its header has reached a block buffer.
+       result port. The interface counts a partial block of which 16 or more beats after the header were accepted before
+       ``eq_rst_n`` fell, and leaves one with fewer open.
      - Bench run ``test=reset_eq`` (minimum-length equalizer resets with a header in the FIFO, a write held in the parser, a
        block in progress and a write in the first cycle after release, each followed by status reads), model self-test.
    * - R1

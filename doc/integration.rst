@@ -180,8 +180,9 @@ network needs no timing against either clock.
      - What it does alone
    * - ``eq_rst_n``
      - west, Metal3
-     - Stops and clears the input FIFO and the parser. ``s_axis_tready`` falls, and the FIFO contents, a partial block and a
-       partial configuration packet are lost. Full block buffers are still classified, queued configuration is still applied,
+     - Stops and clears the input FIFO and the parser. ``s_axis_tready`` falls, and the FIFO contents, a partial block, a
+       partial configuration packet and a complete configuration packet that waits in the parser because the queue is full are
+       lost. Full block buffers are still classified, queued configuration is still applied,
        and the counters and thresholds are kept.
    * - ``core_rst_n``
      - east, Metal3
@@ -191,7 +192,8 @@ network needs no timing against either clock.
 
 With both asserted the outcome is that of ``core_rst_n``. ``s_axis_tready`` rises only once both sides of the FIFO are out of
 reset. Because the table has no reset value, the chip's start-up sequence must write table rows 0 to 209 once after power-up.
-Thresholds other than the default must be written again after every core reset.
+Thresholds other than the default must be written again after every core reset. A configuration packet sent shortly before an
+``eq_rst_n`` may be lost, so it must be sent again after that reset.
 
 Modes, test pins and scan
 =========================
@@ -219,7 +221,8 @@ same while it shifts.
 
 Every flop of the block is a scan flop (7,919 in route-11). The chains are stitched by location after placement, so their lengths
 move a little with every build. No chain mixes clocks or ends on a synchronizer's first stage, and each holds at most 700 flops.
-``scan_en`` and ``scan_mode`` reach both domains and are timed against both clocks in ``shift``.
+``scan_en`` and ``scan_mode`` reach both domains. Sign-off holds them constant in both modes, so their delay to the registers is
+not timed.
 
 Note the following for test integration:
 
@@ -293,8 +296,9 @@ East side. The capture block sits across a channel, so the channel wire and any 
 The result outputs are valid at the pins within 3.65 ns of the mean ``core_clk`` arrival, and the wire, repeaters and the
 capture register's setup must fit in the other 3.65 ns. Each output is sized for 25 fF, so a channel wire heavier than that
 needs a repeater next to the pin. ``m_axis_tready`` must reach its pin within 3.65 ns of the mean arrival, driven at the pin at
-least as strongly as an ``sg13g2_buf_4``. Because ``core_clk`` reaches the block's registers 3.5 to 4.0 ns after its pin, the
-capture block's clock must be balanced to that delay, or the difference is lost from the 3.65 ns.
+least as strongly as an ``sg13g2_buf_4``. Because ``core_clk`` reaches the block's registers after its pin by
+the insertion delay that Clocks gives, the capture block's clock must be balanced to that delay, or the difference is lost from
+the 3.65 ns.
 
 Supplies
 ========

@@ -23,7 +23,7 @@ Ports
      - in
      - 1
      -
-     - equalizer clock, 112 MHz
+     - equalizer clock, up to 112 MHz
    * - ``eq_rst_n``
      - in
      - 1
@@ -85,9 +85,10 @@ lowers ``m_axis_tvalid`` or changes ``m_axis_tdata`` while a beat waits for ``m_
 packet ``m_axis_tvalid`` stays high from the first beat to the last, and the next packet can start on the edge at which the last
 beat transfers, with no idle cycle between them.
 
-``eq_clk`` and ``core_clk`` are asynchronous to each other. ``s_axis_tready`` comes from a flop and does not depend on
-``s_axis_tvalid``. It falls when the input FIFO of 16 beats is full, and rises again once a freed entry has been seen through the
-read pointer's synchronizer, a few ``eq_clk`` cycles after the core has taken a beat.
+``eq_clk`` and ``core_clk`` are asynchronous to each other. ``eq_clk`` may run at any frequency up to 112 MHz.
+``s_axis_tready`` comes from a flop and does not depend on ``s_axis_tvalid``. It falls when the input FIFO of 16 beats is full,
+and rises again once a freed entry has been seen through the read pointer's synchronizer, within four ``eq_clk`` cycles of the
+``core_clk`` edge at which the core takes a beat.
 
 In functional use ``scan_en`` and ``scan_mode`` are held low. ``scan_mode`` high opens every clock gate and bypasses the reset
 synchronizers, so each reset input acts directly on the next edge of each clock. ``scan_en`` high shifts the chains. The chains
@@ -168,8 +169,9 @@ each component is then:
      - 55.432
      - 1746.1
 
-The amplitude tolerance is ±0.5%. A 2% error already moves 35 dB blocks of 1024-QAM to 4096-QAM, because the level scale comes
-only from the table.
+The amplitude tolerance is ±0.5%. A 2% error already moves 35 dB blocks of 1024-QAM to 4096-QAM even
+where pruning keeps 1024-QAM, because the level scale comes only from the table. Even at nominal amplitude the transmitted order of 64- to 4096-QAM is not
+always kept (see Pruning).
 
 Configuration packets
 ---------------------
@@ -256,7 +258,7 @@ Ordering of configuration
   stream, until one has left.
 - A table or threshold write applies to every block whose header follows it on the stream and to no block before it. It leaves
   the queue once every earlier accepted block has made all its table reads and threshold comparisons.
-- A block's first table read waits until every write ahead of its header has been applied.
+- Pruning of a block, with or without signal, starts only once every write ahead of its header has been applied.
 - A status read reads its table row as soon as it reaches the head of the queue, so it sees every write ahead of it and none
   behind it. It leaves the queue when its status packet starts (see Ordering of results). Every valid status read gets exactly
   one status packet, in stream order. A second read waits in the queue behind the first.
@@ -324,6 +326,10 @@ For each order ``k`` from 0 to 5 the distance is
 with the references read from the table as signed 16-bit values. Order A is the ``k`` of the smallest ``d``, and order B the ``k``
 of the smallest ``d`` among the others. Ties go to the lower order code. Order B is retained when ``min(d[B], 2^32 - 1) <= thr[B]``.
 
+With 2,048 symbols pruning keeps the transmitted order of 64- to 4096-QAM in only about 55 to 75% of blocks (design review,
+Retention of the true order), and the block is then reported as another order. QPSK and 16-QAM are kept in at least 99.7% of
+blocks.
+
 Scoring
 -------
 
@@ -346,7 +352,8 @@ The log-sum uses ``ms(a, b) = min(a, b) - F[min(|a - b| >> 6, 15)]`` with the co
 
    F = 162 134 110 89 72 58 46 37 29 23 18 14 11 9 7 0
 
-which is ``ln(1 + exp(-x))`` in units of 1/256, taken at the middle of each quarter-nat step. The component's value is
+which is ``ln(1 + exp(-x))`` in units of 1/256, taken at the middle of each quarter-nat step, except the last entry, which covers
+3.75 nats and more and is 0. The component's value is
 ``lam = ms(ms(m[0], m[1]), ms(m[2], m[3]))`` for ``L >= 4`` and ``lam = ms(m[0], m[1])`` for QPSK, whose entries 2 and 3 are not
 used. The symbol's score is ``-(lam_I + lam_Q) - lnM[order]`` with
 
@@ -475,9 +482,12 @@ if an event is counted on that edge, else 0. An event is therefore reported in e
    * - core reset
      - all three counters cleared; the next packet counts from the reset
    * - ``eq_rst_n`` alone
-     - counters keep their values; a partial block whose header reached a block buffer is counted as a framing error
+     - counters keep their values; a partial block is counted as a framing error as Resets states
 
 A framing or configuration error is counted on the ``core_clk`` edge after the parser has seen it, and can meet the sampling edge.
+An error on a beat ahead of a status read is reported in that read's packet or an earlier one. When a beat inside a block both
+drops the block and starts a malformed configuration packet, its configuration error is counted one ``core_clk`` edge after its
+framing error.
 A no-signal block is counted one cycle after its decision enters the result queue, and no status packet starts within three cycles
 of that, so a no-signal count never meets the sampling edge. Its count in a packet equals the number of no-signal decisions sent
 since the previous status packet. Back-to-back status reads each get a packet of their own, and each restarts the counters. A
@@ -491,7 +501,9 @@ Ordering of results
 
 - Decisions leave in block order, one per accepted block.
 - A status read is answered as soon as it reaches the head of the configuration queue, the result queue is empty and no packet
-  is in progress on the port. It may overtake the decision of a block that came before it. Decision and status packets never
+  is in progress on the port. With the result queue empty and no packet in progress, beat 0 becomes valid on the fifth
+  ``core_clk`` edge after the read reaches the head of the queue, within ten ``core_clk`` cycles of its handshake when nothing
+  is ahead of it. It may overtake the decision of a block that came before it. Decision and status packets never
   interleave, and when both could start in one cycle the decision goes first.
 - While ``m_axis_tready`` is low, decisions wait in a two-entry result queue. A decision leaves the queue when its last beat is
   loaded onto the port. A block's scoring starts only while the queue has a free entry, so once it is full the next block waits
@@ -527,8 +539,8 @@ Latency and throughput
 
 The decision latency counts from the first ``core_clk`` edge after the handshake of a block's last symbol to the edge at which the
 first beat of its decision is valid, with ``m_axis_tready`` high. With two retained orders and no earlier block still in scoring,
-it is at most 2,400 core cycles. At 112 MHz a continuous stream of blocks, with configuration packets between blocks, is accepted
-without ``s_axis_tready`` falling.
+it is at most 2,400 core cycles. At 112 MHz a continuous stream of blocks, with at most four configuration packets between two
+blocks, is accepted without ``s_axis_tready`` falling. Longer runs of configuration packets and dropped blocks can hold it low.
 
 Resets
 ======
@@ -546,9 +558,9 @@ so a sender that resumes inside a packet has its remaining beats parsed as if a 
      - Outcome
    * - ``eq_rst_n`` alone
      - ``s_axis_tready`` falls. The input FIFO with every beat in it, a partial block, a partial configuration packet and a complete
-       configuration packet that waits in the parser because the queue is full are dropped. The partial block is counted as a
-       framing error once its header has reached a block buffer, and a header still waiting in the FIFO for a free buffer is
-       dropped uncounted. No configuration error is counted. Full block buffers are still classified, queued configuration
+       configuration packet that waits in the parser because the queue is full are dropped. A partial block of which 16 or more
+       beats after the header were accepted before ``eq_rst_n`` fell is counted as a framing error. One with fewer may or may
+       not be counted. No configuration error is counted. Full block buffers are still classified, queued configuration
        packets are still applied, and the counters and thresholds keep their values.
    * - ``core_rst_n`` alone
      - All core state clears, including the block buffers' contents, the block in pruning or scoring, the result queue, the
@@ -560,5 +572,6 @@ so a sender that resumes inside a packet has its remaining beats parsed as if a 
    * - both
      - as ``core_rst_n``
 
-``s_axis_tready`` rises only after both sides of the FIFO are out of reset. No port accepts a transfer while the logic behind it is
+``s_axis_tready`` rises only after both sides of the FIFO are out of reset. It rises within five ``core_clk`` cycles followed by
+four ``eq_clk`` cycles of the later release. No port accepts a transfer while the logic behind it is
 in reset, and a beat offered in the first cycle after ``s_axis_tready`` rises is taken normally.

@@ -137,8 +137,8 @@ is valid. The budget, with two lanes and two retained orders:
 The workload run of the testbench measures 2,213 cycles. Three lanes take 342 slots (684 cycles) a pass and about 1,570 cycles in
 total. If the lanes are still busy when pruning ends, the
 result waits in the job register. The buffer being scored is released after its last read, about 2,213 cycles after block end,
-which is about 290 cycles before the next-but-one block needs it. The stream is therefore never held back, with or without
-configuration packets between blocks.
+which is about 290 cycles before the next-but-one block needs it. The stream is therefore never held back by scoring. It is held
+by longer runs of configuration packets: with at most four between two blocks it is not (interface, Latency and throughput).
 
 Back-pressure is carried by holding, never by dropping. Each step keeps its result until the next one takes it: the moment
 accumulator until the hand-over register is free, the hand-over register until pruning starts, the job register until scoring
