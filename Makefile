@@ -264,7 +264,18 @@ $(ECO)/6_1_fill.odb: $(ECO3)/6_final.odb $(ECO_INPUTS)
 eco-last-pass:
 	$(call ECO_PASS,$(ECO3),eco3,$(ECO),0,1)
 
-eco: final $(ECO)/6_1_fill.odb
+# LEGAL PLACES
+# The last pass's database is read for cells that overlap a placement blockage, which sign-off's
+# legality check reads as hard; such a cell is legalized and its nets routed again, in place
+# (flow/eco_legal.tcl; route-16: one far diode 0.74 um inside a partial blockage).
+$(ECO)/legal.done: $(ECO)/6_1_fill.odb $(INPUTS)/flow/eco_legal.tcl $(ECO_INPUTS)
+	rm -f $@
+	cd $(FLOW_HOME) && AMC_VARS=$(VARS) AMC_ECO_OUT=$(ECO) AMC_ECO_REPORTS=$(ECO)/reports AMC_FLOW=$(INPUTS)/flow \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(ROOT)/flow/eco_legal.tcl \
+	  </dev/null > $(ECO_LOGS)/6_0_eco_legal.log 2>&1
+	touch $@
+
+eco: final $(ECO)/legal.done
 	cp $(ECO)/6_1_fill.sdc $(ECO)/6_final.sdc
 	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
 	AMC_DB=$(ECO)/6_final.odb AMC_NETLIST=$(WORK)/6_eco.v \

@@ -533,6 +533,13 @@ the pass changes nothing and hands its input on (``reports/eco_check.txt`` of ea
 fourth pass is left out when the third found its input clean. A fourth pass that repairs is not read again by the stage: the
 sign-off judges it.
 
+Sign-off's legality check (``check_placement``) reads every placement blockage that is not soft as hard, the partial blockages
+in front of the SRAM pin edges among them, and fails a cell that overlaps one as not placed in rows. After the last pass a step
+of its own (``flow/eco_legal.tcl``) legalizes each core cell that overlaps such a blockage with every other cell held, routes
+the nets on its pins again in the routing session, and checks that the blockages are clear, that every signal net has wires
+and that no net is open. On route-16 it found one cell, a diode that the far-diode step below had put 0.74 um into the band
+in front of the north SRAM row, which sign-off's placement check had failed (its only failure).
+
 The setup repair of step 1 can string new buffers one behind another on a side branch, which legalization then spreads apart.
 On release 1.3's netlist the first pass put 74 of its 88 buffers in such chains, one of them 32 long, and estimated +0.08 ns,
 but the routed result read -0.96 ns (run eco-9). Every new rebuffer cell that drives a new rebuffer cell alone is therefore
