@@ -7,7 +7,8 @@ sends decisions from its east edge, runs on two asynchronous clocks, and takes a
 behaviour at the ports is given in the Fretwork-AMC interface specification and is not repeated here.
 
 Figures taken from the routed database are those of run route-11 (release 1.1, built at commit f6a2f2a) and its sign-off
-run signoff-11, except in the section on release 1.2 (run route-12, built at commit b453459) and where a table or sentence
+run signoff-11, except in the sections on release 1.3 (run route-16, built at commit c15877f) and release 1.2 (run route-12,
+built at commit b453459), in the Clocks table and the scan chains, which are route-16's, and where a table or sentence
 names route-1 (the pin map, the straps and the pins' antenna state, which were not read again). Pin and strap
 positions must be
 taken from ``amc.lef`` of the hand-off, never from this note. Figures that rest on the typical-only power analysis, and so on
@@ -16,15 +17,17 @@ the kit's typical SRAM model, are marked as estimates.
 Release 1.3
 ===========
 
-Release 1.3 will be a new build from the RTL. Its function is release 1.2's, now in the RTL, and the block carries spare cells
-for a later metal-only change. It is not signed off yet, so its views are not delivered, and release 1.2's views stand. What
+Release 1.3 is a new build from the RTL (run route-16, commit c15877f, SIGNOFF PASS with 28 checks). Its function is release
+1.2's, now in the RTL, and the block carries spare cells for a later metal-only change. Its views replace release 1.2's. What
 changes for the chip:
 
-- ``amc.lef``: the outline and all 136 pins, with their shapes and layers, are compared with release 1.2's by ``make
-  lef-pins`` (``tests/cases/amc_lef_pins.txt`` holds release 1.2's pins and outline), which must find no difference. On the
-  first candidate (route-13) it found 128 of the 198 pin shapes moved, since the flow's I/O placer had placed the signal pins
-  for the new netlist; from 78b05ae the flow places every signal pin where release 1.2's LEF has it, and the pin check holds
-  the placed and the final database to that. It has not yet run on a database built so.
+- ``amc.lef``: the outline and all 136 pins, with their shapes and layers, are equal to release 1.2's: ``make lef-pins``
+  (``tests/cases/amc_lef_pins.txt`` holds release 1.2's pins and outline) read 198 pin shapes with 0 differences on
+  route-16's LEF, and the pin check read 134 of 134 signal pins at their places on the final database. The flow places every
+  signal pin but the clocks where release 1.2's LEF has it.
+- Timing: setup +0.032 ns and hold +0.030 ns at sign-off; the ``core_clk`` registers are clocked 2.111 to 2.578 ns after the
+  pin (see Clocks), and the port registers spread by at most 0.242 ns in ``func``. The Liberty abstracts are rebuilt from the
+  new database.
 - ``amc_spares.txt`` lists every spare cell and tie cell: instance, cell, lower-left corner and centre in um, orientation,
   and whether the cell is free. It is written from the final database by ``scripts/spare_list.tcl`` (``make spare-list``).
   The list is meant for the next metal-only change: pick the free spare of the kind needed nearest the logic to be changed,
@@ -138,23 +141,22 @@ Clocks
    * - Clock
      - Period
      - Pin
-     - Insertion delay to the registers, slow corner (route-11)
+     - Insertion delay to the registers, slow corner (route-16)
      - Reaches
    * - ``eq_clk``
      - 8.928 ns (112 MHz)
      - west edge, Metal5
-     - 1.28 to 1.35 ns (mean 1.25 ns extracted)
+     - 1.253 to 1.344 ns (mean 1.231 ns extracted)
      - stream input, FIFO write side, scan chain 0
    * - ``core_clk``
      - 7.30 ns (137 MHz)
      - east edge, Metal5
-     - 2.10 to 2.49 ns (mean 2.11 ns extracted)
+     - 2.111 to 2.578 ns (mean 2.128 ns extracted)
      - everything else, including the result port and scan chains 1 to 11
 
 The ranges are the registers' clock arrivals on the final database with the sign-off extraction (``make clock-final``,
-``clock_branches.txt`` of the hand-off; at the tree stage, with placement parasitics, 2.22 to 2.50 and 1.26 to 1.31 ns);
-the means are the sign-off command's mean register arrival (signoff-11), which is also 1.35 and 0.79 ns at the typical corner
-and 0.91 and 0.53 ns at the fast corner. The clocks are asynchronous to each other,
+``clock_branches.txt`` of the hand-off); the means are the sign-off command's mean register arrival (route-16), which is
+also 1.36 and 0.79 ns at the typical corner and 0.92 and 0.53 ns at the fast corner. The clocks are asynchronous to each other,
 and the chip must not assume any phase relation between them. The only crossing inside the block is the ingress FIFO (Gray
 pointers through two-flop synchronizers, the FIFO words read as held data), bounded at 7.3 ns. No chip path may run between
 logic on one clock and a block port of the other.
@@ -203,7 +205,7 @@ run at 40 ns (25 MHz). ``scan_mode`` opens every clock gate through its test ena
 test the reset pins act directly on the next clock edge. The shift simulation holds both resets high, and the chip should do the
 same while it shifts.
 
-.. list-table:: Scan chains of route-11
+.. list-table:: Scan chains of route-16
    :header-rows: 1
 
    * - Chain
@@ -216,10 +218,10 @@ same while it shifts.
      - ``scan_in[0]``, ``scan_out[0]``, west edge
    * - 1 to 11
      - ``core_clk``
-     - 667 to 669 each
+     - 667 to 668 each
      - ``scan_in[1..11]``, ``scan_out[1..11]``, east edge
 
-Every flop of the block is a scan flop (7,919 in route-11). The chains are stitched by location after placement, so their lengths
+Every flop of the block but the 91 spare flops is a scan flop (7,921 in route-16). The chains are stitched by location after placement, so their lengths
 move a little with every build. No chain mixes clocks or ends on a synchronizer's first stage, and each holds at most 700 flops.
 ``scan_en`` and ``scan_mode`` reach both domains. Sign-off holds them constant in both modes, so their delay to the registers is
 not timed.
@@ -460,17 +462,19 @@ Each Liberty abstract is written in a session that loads only its own corner.
 Open items
 ==========
 
-Release 1.2 (run route-12, commit b453459, built in one piece from a clean checkout) is signed off: SIGNOFF PASS on the
-ECO's configuration ``amc_status`` (route-12), and the release bars on the same database (release-3). Release 1.1 (run
+Release 1.3 (run route-16, commit c15877f, built from a clean clone) is signed off: SIGNOFF PASS on ``amc`` with 28 checks,
+setup +0.032 ns and hold +0.030 ns, every slew, capacitance and fanout limit met, the three rules clean (0 of 489 trunks off
+Metal4 and Metal5). Release 1.2 (run route-12, commit b453459, built in one piece from a clean checkout) is signed off: SIGNOFF
+PASS on the ECO's configuration ``amc_status`` (route-12), and the release bars on the same database (release-3). Release 1.1 (run
 route-11, commit f6a2f2a) was signed off at ``amc`` (signoff-11, release-2). In both, setup and hold are met in both modes
 at every corner (+0.028 ns and +0.032 ns), every slew, capacitance and fanout limit is met, the worst register clock pin has
 133.3 ps of slew at the typical corner against 150, LVS, DRC (without density), antenna and routing pass, and parasitics are
 complete. All three manufacturability rules are clean, rule 1 among them (0 of 495 trunks off Metal4 and Metal5). Open, and listed in
 ``signoff/pending``:
 
-- Clock skew between ``core_clk`` registers is 0.387 ns on release 1.2's final database with the sign-off extraction
-  (0.385 ns on release 1.1's, 0.280 ns at the tree stage) against the plan's 0.3 ns. Port registers, which set the chip's
-  budgets, spread by at most 0.26 ns in either mode (signoff-11, route-12).
+- Clock skew between ``core_clk`` registers is 0.467 ns on release 1.3's final database with the sign-off extraction
+  (0.387 ns on release 1.2's, 0.385 ns on release 1.1's, 0.280 ns at the tree stage) against the plan's 0.3 ns. Port registers, which set the chip's
+  budgets, spread by at most 0.242 ns in ``func`` and 0.289 ns in ``shift`` on route-16 (0.26 ns in signoff-11 and route-12).
 
 Release 1.0 (route-8, commit 43b5a00) had rule 1 failing on 337 trunks and 0.543 ns of register skew.
 

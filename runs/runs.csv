@@ -56,3 +56,5 @@ route-13,9eb216e,release 1.3 candidate: base from a clean checkout of 1257aca in
 route-14,7c6c5f7,route-13's base (clean clone of b864f90; base DEF equal to route-13's) and the ECO stage's first pass with the far-diode step: 4 diodes moved; electrical 19 of 19 on the first pass's database; setup -0.032 ns before the second pass (stopped); no release (pins moved),2,,65439,-0.032,,0.031,,,2944728,route-14.rst
 status-bench-3,b864f90,the long bench cases decision_wrap and nosig_saturation on the per-packet bench: both BENCH PASS,2,,,,,,,,,status-bench-3.rst
 route-15,78b05ae,release 1.3 candidate from a clean checkout: pins at release 1.2's places (abstract LEF 0 differences); base -0.807 ns; ECO first pass routed: -0.202 ns and two buffer outputs over 300 fF at sign-off; second pass routed: -0.464 ns (13 endpoints) and one fanout buffer at 323.6 fF at sign-off; stopped in the sign-off run; no release,2,,,-0.464,,0.030,0,,2944728,route-15.rst
+route-16,c15877f,release 1.3 build from a clean clone (base at a947602; ECO four passes then the legal-place step at c15877f): first sign-off FAIL on placement alone (one diode 0.74 um inside a partial blockage); after the legal-place step SIGNOFF PASS amc 28 checks; own checks passed; LEF pins 0 differences,2,87955,65439,0.032,0.000,0.030,0,0,2944728,route-16.rst
+release-4,c15877f,release bars on route-16's database with the locked limits beside: SIGNOFF PASS amc 30 checks; release true; record within 2%,2,87955,65439,0.032,0.000,0.030,0,0,2944728,release-4.rst

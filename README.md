@@ -7,59 +7,52 @@ sends the winner, both scores and the cumulants on a 64-bit AXI4-Stream result p
 at 137 MHz with nine SRAMs, implemented with OpenROAD-flow-scripts and the project's own Tcl hooks. From release 1.3 on it
 carries 91 clusters of spare cells for metal-only changes.
 
-![Routed amc, run route-12 (release 1.2, the delivered design) after the status counters' ECO](doc/amc_routed.png)
+![Routed amc, run route-16 (release 1.3, the delivered design)](doc/amc_routed.png)
 
 ## Releases
 
 | Release | Commit | Build and sign-off | Verdict |
 |---|---|---|---|
-| 1.3 | not yet released (main) | candidates route-13 (SIGNOFF FAIL on electrical, LEF pins moved), route-14 (the diode step: electrical passes), route-15 (pins equal to release 1.2's; ECO stage left -0.464 ns); development runs spares-1, spares-2, eco-9, status-bench-2 | not signed off; release 1.2 stays the delivered design |
+| 1.3 | c15877f | route-16, release-4 (candidates route-13 to route-15; development runs spares-1, spares-2, eco-9, status-bench-2, status-bench-3) | SIGNOFF PASS amc, 28 checks (`lock` passes in the working tree); release bars passed, 30 checks with the locked limits beside (release true); rules 1 to 3 clean, idle target held, LEF pins equal to release 1.2's; clock skew a listed miss |
 | 1.2 | b453459 | route-12, release-3 (development runs eco-status-1 to eco-status-3) | SIGNOFF PASS amc_status, 29 checks (`lock` passes in the working tree); release bars 31 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.1 | f6a2f2a | route-11, signoff-11, release-2 | SIGNOFF PASS, 28 checks (`lock` passes in the working tree); release bars 30 checks, release true; rules 1 to 3 clean, idle target held; clock skew a listed miss |
 | 1.0 | 43b5a00 | route-8, signoff-8, release-1 | SIGNOFF PASS, 29 checks; release bars 30 checks; rule 1 and clock skew listed misses |
 
-Each release builds from its commit: check the commit out and run `make signoff`. Tags `v1.0` to `v1.2` were set on these
+Each release builds from its commit: check the commit out and run `make signoff`. Tags `v1.0` to `v1.3` were set on these
 commits, but tags do not travel with the landed repository, so the commit is the reference. The records of a release's runs
-(`runs/`) and its `runs/signoff.csv` are committed after the release's commit. `make signoff` on main builds the release 1.3
-candidate; until it is signed off, release 1.2 (b453459) is the delivered design.
+(`runs/`) and its `runs/signoff.csv` are committed after the release's commit. Release 1.3 (c15877f) is the delivered
+design.
 
 ## Release 1.3
 
-Release 1.3 is the respin: one build from the RTL with release 1.2's function in it, spare cells placed in the base flow,
-and the hand-off LEF's pins and outline unchanged from release 1.2's. It is not signed off yet, and release 1.2 stays the
-delivered design.
+Release 1.3 is commit c15877f: the respin, one build from the RTL with release 1.2's function in it, spare cells placed in the
+base flow, and the hand-off LEF's pins and outline unchanged from release 1.2's. It was built as run route-16 from a clean
+clone on a new machine (`runs/route-16.rst`): the base database by `make final` at a947602, whose base inputs c15877f does not
+change, then in the same checkout at 435f718 and c15877f what `make signoff` runs after its clean, with `NUM_CORES=8` (ECO
+stage, sign-off with `--record`, own checks, hand-off, power and clock reports), and the release bars (run release-4,
+`runs/release-4.rst`).
 
-Its first candidate, route-13 (base built in one piece from a clean checkout of 1257aca, ECO stage again at 9eb216e), was
-signed off in full and is no release (`runs/route-13.rst`):
+- **SIGNOFF PASS amc: 28 passed** (`lock` is not applicable in a clone without the locked limits beside it). The own checks
+  all passed (status 0): rules 1 to 3 clean (0 of 489 trunks, 0 pairs of 9,540 padded cells, 0 shapes), floorplan, size,
+  spares (every row site within 141.5 um of a spare of each kind, against 150), signal pins (134 of 134 at release 1.2's
+  places), scan shift (12 chains, 7,921 flops), four-state, current density (28.3% of the limit at worst) and idle power
+  (11.02% of busy).
+- **Pins and outline equal to release 1.2's:** `make lef-pins` read 198 pin shapes with 0 differences on the hand-off LEF,
+  and the read-back check `make handoff-check` had 0 failures.
+- The ECO stage ran four passes. The second left route-15's result (-0.464 ns, one buf_1 fanout buffer at 323.6 fF); the
+  third repaired it with its extraction (+0.011 ns and one new buf_1 at its limit), and the fourth cleared that.
+- The first sign-off run on that database failed on `placement` alone: the far-diode step of the first pass had put one diode
+  0.74 um into a partial placement blockage, which the legality check reads as hard. A last ECO step (`flow/eco_legal.tcl`,
+  c15877f) now legalizes any cell that overlaps such a blockage and routes its nets again; it moved that diode and routed its
+  one net clean, and the second sign-off run passed.
+- The register skew is 0.467 ns (`make clock-final`), against release 1.2's 0.387 ns, a listed miss (`signoff/pending`).
 
-- **SIGNOFF FAIL amc: 27 passed; failed: electrical.** Two data outputs of the table SRAM drove 147 and 109 fF against their
-  limit of 64 fF. Each net's diode, which `flow/route.tcl` puts beside every gate that an SRAM output drives, had been
-  legalized 81 and 110 um from its gate in the packed rows in front of the pin edge, and the router reached it by a detour.
-  The ECO stage now moves such diodes beside their gates on every net that an SRAM pin drives over a limit
-  (`flow/eco_diodes.tcl`, 7c6c5f7; plan, Closure on the routed database; review row P4).
-- **The LEF's pins moved.** The I/O placer had placed 128 of the 198 pin shapes elsewhere for the new netlist, which `make
-  lef-pins` found. From 78b05ae every signal pin but the clocks is placed where release 1.2's LEF has it, before global
-  placement (`flow/pre_global_place.tcl`; plan, Floorplan; review row P5). The pin check compares the database with release
-  1.2's pins in CI on the placed database and in `make own-checks` on the final one, and fails on the I/O placer's own pins
-  (`make pins-test`, in CI).
-- Everything else passed on its final database: the other 27 sign-off checks, drc among them, setup +0.092 ns and hold
-  +0.031 ns, rules 1 to 3 clean (0 of 461 trunks, 0 pairs of 9,540 padded cells, 0 shapes), idle power 10.92% of busy, the
-  spares within 143.2 um of every row site (against 150), scan shift, four-state and current density. The register skew
-  read 0.439 ns (`make clock-final`), against release 1.2's 0.387 ns.
-
-The pinned pins change the base database, so release 1.3 needs a new build in one piece, from a clean checkout of 78b05ae or
-later: route-15, started from a clean clone of 78b05ae (`make signoff NUM_CORES=8` with an empty HOME, then `signoff run
---release`), built its base database in one piece (02:28 to 04:16, global routing with 0 overflow, base setup -0.807 ns and
-hold -0.090 ns before the ECO stage), whose abstract LEF has release 1.2's 198 pin shapes and outline with 0 differences. Its
-ECO stage's first pass routed clean (0 violations, 0 antenna nets after four rounds) and read -0.202 ns of setup at
-sign-off, with two buffer outputs 3 and 15 fF over their 300 fF limit and no SRAM pin over; the second pass buffered those
-drivers and estimated +0.102 ns, but once routed the final database read -0.464 ns (13 endpoints, `u_parser` to `u_mom`) and
-one new fanout buffer at 323.6 fF against 300 (sign-off's slack and electrical checks alone, `runs/route-15.rst`). Route-15
-is no release as it stands; its full sign-off, own checks, hand-off and release bars were not run. Run route-14 took route-13's base (the same flow and inputs: its
-base DEF equals route-13's byte for byte) through the ECO stage's first pass at 7c6c5f7: the step moved the four far diodes
-of such nets to 8 to 11 um of their gates, and sign-off's electrical check then passed, 19 of 19 items, on that pass's
-database (`runs/route-14.rst`). Its second pass and full sign-off were not run, since its pins are route-13's and it cannot
-be released.
+Earlier candidates, none released: route-13 (SIGNOFF FAIL on electrical: two table SRAM outputs at 147 and 109 fF against 64,
+behind diodes legalized far from their gates; LEF pins moved by the I/O placer), route-14 (the far-diode step on route-13's
+base: electrical passed on its first pass), route-15 (pins at release 1.2's places; its second and then last ECO pass left
+-0.464 ns). Each cause is fixed in the source: far diodes moved in the ECO stage (7c6c5f7), pins placed from release 1.2's LEF
+(78b05ae), ECO passes three and four (ef0b2db), and the legal-place step (c15877f). See `runs/route-13.rst` to
+`runs/route-16.rst`.
 
 What changes against release 1.2:
 
@@ -77,35 +70,37 @@ What changes against release 1.2:
   150 um (`doc/plan.rst`, Spare cells), and the review rows SP1 to SP5 give the failing cases.
 - The spare check (`scripts/check_spares.tcl`, `scripts/check_spares.py`) runs in CI on the placed database and in `make
   own-checks` on the final one. It reports the spares by kind and the largest distance from any row site to the nearest spare
-  of each kind (136.2 um on the placed database of spares-1, 143.2 um on route-13's final database, against 150 um). Its six
+  of each kind (136.2 um on the placed database of spares-1, 141.5 um on route-16's final database, against 150 um). Its six
   faults and a removed cluster each fail it (`make spares-test`, in CI). Rules 2 and 3 fail on a spare flop's lost padding
   and on a tie net's patch on a reserved track (damaged copies of route-13's base database, `runs/route-13.rst`).
 - The size check reports logic cells without the spares, and the spares apart. Idle and busy power include the spares'
   leakage, since they are in the netlist.
 - The hand-off gains `amc_spares.txt` (`make spare-list`), and the LEF's pins and outline are compared with release 1.2's
   (`make lef-pins`, part of `make handoff-check`).
-- Flow: signal pins at release 1.2's places; far SRAM diodes moved in the ECO stage; the repair after the tree and the ECO
-  stage no longer leave chains of rebuffer cells (runs spares-2 and eco-9).
+- Flow: signal pins at release 1.2's places (`flow/pre_global_place.tcl`, `flow/io_pins.tcl`); far SRAM diodes moved in the
+  ECO stage (`flow/eco_diodes.tcl`); up to four ECO passes, the third and fourth checking their input first; the legal-place
+  step; the repair after the tree and the ECO stage no longer leave chains of rebuffer cells (runs spares-2 and eco-9).
 
-Figures measured so far, against release 1.2:
+Release 1.3 against release 1.2:
 
-| Figure | Release 1.2 (route-12) | Release 1.3 candidates | Run |
-|---|---|---|---|
-| Logic cells and inverters, placed | 64,969 (release 1.1's RTL) | 65,439, with 1,001 spare cells and 273 tie cells counted apart | spares-2, route-13 |
-| Farthest row site from a spare of each kind | | 136.2 um placed, 143.2 um final (mux2), against 150 um | spares-1, route-13 |
-| Placed utilization | 0.598 | 0.603 | spares-2 |
-| Global routing: overflow, wire length, setup (flow report) | 0, 5,170,226 um, +0.300 ns | 0, 5,238,216 um, -0.016 ns | spares-2, route-13 |
-| Decap cells | 18,430 cells, 580.1 pF | 18,220 cells, 576.2 pF (the spares cost 3.9 pF) | spares-2 |
-| Base database: setup, hold (flow report) | -0.581 ns, +0.027 ns | -0.199 ns, +0.007 ns | spares-2, route-13 |
-| ECO stage, second pass: start (routed, sign-off extraction), before its routing | +0.072 ns, +0.102 ns | -0.188 ns, +0.105 ns | route-13 |
-| Sign-off verdict | SIGNOFF PASS amc_status, 29 passed | SIGNOFF FAIL amc, 27 passed, electrical failed (two SRAM outputs over their capacitance limit) | route-13 |
-| Setup `func` slow, hold fast (sign-off) | +0.028 ns, +0.032 ns | +0.092 ns, +0.031 ns | route-13 |
-| Busy power (workload), idle against busy | 83.09 mW, 11.18% | 82.37 mW, 10.92% | route-13 |
-| Rules 1 to 3 on the final database | 0 of 495, 0 pairs, 0 shapes | 0 of 461, 0 pairs (9,540 padded cells), 0 shapes | route-13 |
-| Register skew, `core_clk` (`make clock-final`) | 0.387 ns | 0.439 ns | route-13 |
-| Routed wire length, drc violations | 3,898,320 um, 0 | 3,935,162 um, 0 | route-13 |
-| LEF pins and outline against release 1.2's | equal (byte for byte) | 256 differences (128 pin shapes moved), outline equal | route-13 |
-| `make signoff` time | 4 h 4 min | not measured (route-13 ran in three starts) | |
+| Figure | Release 1.2 (route-12) | Release 1.3 (route-16) |
+|---|---|---|
+| Sign-off verdict | SIGNOFF PASS amc_status, 29 passed | SIGNOFF PASS amc, 28 passed (no `frozen` table: a new build) |
+| Logic cells and inverters | 65,584; 86,435 placed cells | 65,439, with 1,001 spare cells and 273 tie cells counted apart; 87,955 placed cells |
+| Farthest row site from a spare of each kind | | 141.5 um (inv), against 150 um |
+| Global routing: overflow, wire length (base) | 0, 5,170,226 um | 0, 5,350,111 um |
+| Decap cells | 18,430 cells, 580.1 pF | 17,774 cells, 560.2 pF |
+| Setup `func` slow, hold fast (sign-off) | +0.028 ns, +0.032 ns | +0.032 ns, +0.030 ns |
+| Setup `shift` slow | +2.744 ns | +2.823 ns |
+| Busy power (workload), idle against busy | 83.09 mW, 11.18% | 83.52 mW, 11.02% |
+| Static IR drop | 0.141% | 0.154% |
+| Rules 1 to 3 on the final database | 0 of 495, 0 pairs, 0 shapes | 0 of 489, 0 pairs (9,540 padded cells), 0 shapes |
+| Register skew, `core_clk` (`make clock-final`) | 0.387 ns (2.107 to 2.493 ns) | 0.467 ns (2.111 to 2.578 ns) |
+| Port registers' skew (`core_clk`, `func`, slow), clock slew at registers (typical) | 0.245 ns, 133.3 ps | 0.242 ns, 89.0 ps |
+| Routed wire length, drc violations | 3,898,320 um, 0 | 4,046,470 um, 0 |
+| LEF pins and outline against release 1.2's | (release 1.2 is the reference) | 198 pin shapes, 0 differences |
+| Current density, worst | 23.2% | 28.3% (Metal1) |
+| Build time | `make signoff` 4 h 4 min | base 1 h 29 min, ECO stage 1 h 49 min, first sign-off 38 min, legal step 8 min, second sign-off and own checks 40 min, hand-off 5 min |
 
 ## Release 1.2
 
@@ -205,45 +200,46 @@ trunks off Metal4 and Metal5) and the clock skew (0.543 ns against 0.3 ns). Its 
 
 ## Targets and results
 
-The figures below are those of the delivered design, release 1.2, and come from the runs named (records in `runs/`). Run
-route-12 is `make signoff` at commit b453459 from a clean checkout, and its sign-off run on b453459's `signoff/amc_status.toml`
-wrote the figures in `runs/signoff.csv`; release-3 is the release bars on the same database. The release 1.3 candidate's
-figures so far are in the section Release 1.3. The bench, coverage and mutant rows also hold on main (CI). Release 1.1's figures (route-11, signoff-11) are in `runs/route-11.rst`, release
-1.0's (route-8, signoff-8) in `runs/route-8.rst`.
+The figures below are those of the delivered design, release 1.3, and come from the runs named (records in `runs/`). Run
+route-16 is the release build of c15877f from a clean clone (`runs/route-16.rst`), and its second sign-off run on
+`signoff/amc.toml` wrote the figures in `runs/signoff.csv`; release-4 is the release bars on the same database. The bench,
+coverage and mutant rows also hold on main (CI). Release 1.2's figures (route-12, release-3) are in `runs/route-12.rst`,
+release 1.1's (route-11, signoff-11) in `runs/route-11.rst`, release 1.0's (route-8, signoff-8) in `runs/route-8.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off command | SIGNOFF PASS | SIGNOFF PASS amc_status, 29 passed; release bars passed, 31 checks with the locked limits beside (release true) | route-12, release-3 |
-| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, route-12 |
-| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, route-12 |
-| Testbench runs on RTL | all pass | 16 of 16 items (the patched bench, twelve runs) | `bench`, route-12 |
-| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | route-12 |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | route-12 |
-| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`, 24 items) | route-12 |
-| RTL against the final netlist | every register | passed (`rtl`, against the patched source) | route-12 |
-| Netlist against the patched copy's synthesis | equivalent | passed (`equiv`) | route-12 |
-| ECO frozen: cells added, removed, resized, moved; nets routed again | 92, 0, 0, 0; at most 480 (the plan's targets) | 92, 0, 0, 0; 315 | `frozen`, route-12 |
-| Busy power, workload window | | 83.09 mW (typical, estimate) | route-12 |
-| Static IR drop | at most 3% per rail | 0.141% | route-12 |
-| Current density on the supply grid | within the LEF limits | passed, worst 23.2% of the limit (Metal1) | `check_current.py`, route-12 |
-| Size bar | at most 1.5 x 62,000 | passed (`size`; 65,584 logic cells and inverters against the own bar of 93,000) | route-12, `check_size.tcl` |
-| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 64.2% routed | `check_floorplan.tcl`, route-12 |
-| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | route-12 |
-| Setup, `func`, slow corner | no violation | met, +0.028 ns | route-12 |
-| Setup, `shift`, slow corner | no violation | met, +2.744 ns | route-12 |
-| Hold, both modes, every corner | no violation | met (+0.032 ns, fast corner) | route-12 |
-| Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, route-12 |
-| Clock slew at registers, typical | at most 150 ps | 133.3 ps, 0 of 7,919 pins over | `clocks`, route-12 |
-| Port registers' skew | at most 0.5 ns | 0.245 ns (`core_clk`, `func`), 0.040 ns (`eq_clk`) | `clocks`, route-12 |
-| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.107 to 2.493 ns on the final database, mean 2.116 ns | `make clock-final`, `clocks`, route-12 |
-| Clock skew, `core_clk` registers | under 0.3 ns | 0.387 ns on the final database (not met); 0.280 ns at the tree stage | `make clock-final`, route-12; route-11 |
-| Clock fanout | at most 8 | 8 | route-12 |
-| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 669 flops, all shift | `scan_shift.py`, route-12 |
-| Three rules on the routed database | no violation | rule 1: 0 of 495 trunks leave Metal4/5 beyond pin access; rule 2: 9,451 padded cells, 0 pairs; rule 3: 0 shapes near the 736 reserved tracks (124,982 patches read) | `check_rules.tcl`, route-12 final database (route-11: the base) |
-| Decoupling capacitance | | 18,430 decap cells, 580 pF, 137 to 150 pF in each quarter of the core | `flow/decap.tcl`, route-11 (release 1.1's base, unchanged) |
-| No control output unknown after reset (Icarus) | none | none, on the patched RTL and the ECO netlist | `x_check.py`, route-12 |
-| Idle against busy standard-cell power | at most 15% | 11.18% (9.14 mW against 81.76 mW) | `check_idle_power.py`, route-12 |
-| Hand-off views read back | no failure | 0 failures; 136 pins, `amc_pg.v` with the decaps; LEF equal to release 1.1's | `make handoff-check`, route-12 |
+| Sign-off command | SIGNOFF PASS | SIGNOFF PASS amc, 28 passed; release bars passed, 30 checks with the locked limits beside (release true) | route-16, release-4 |
+| Decision latency, two retained orders | at most 2,400 core cycles | 2,213 | bench `test=workload`, route-16 |
+| Input stalls under a continuous 112 MHz stream | 0 | 0 | bench `test=workload`, route-16 |
+| Testbench runs on RTL | all pass | 16 of 16 items | `bench`, route-16 |
+| Coverage | 90% lines and branches | 99.1% lines, 96.3% branches | route-16 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (the two survivors proved equivalent by `make prove-mutants`) | route-16 |
+| Gate-level bench, synthesized and final netlists | all pass from every start | passed (`gatesim`, 24 items) | route-16 |
+| RTL against the final netlist | every register | passed (`rtl`, 7 items) | route-16 |
+| Netlist against synthesis | equivalent | passed (`equiv`, 6 items; 5 of 25,911 compare points rest on 20,000 random cycles, a note of the check) | route-16 |
+| Busy power, workload window | | 83.52 mW (typical, estimate) | route-16 |
+| Static IR drop | at most 3% per rail | 0.154% | route-16 |
+| Current density on the supply grid | within the LEF limits | passed, worst 28.3% of the limit (Metal1) | `check_current.py`, route-16 |
+| Size bar | at most 1.5 x 62,000 | passed (`size`; 65,439 logic cells and inverters without the spares, against the own bar of 93,000) | route-16, `check_size.tcl` |
+| Utilization, 2:1 outline | 52% at synthesis | 52.1%, 65.0% routed | `check_floorplan.tcl`, route-16 |
+| Die area | at most 3,024,689 um² | 3,024,688 um² (2,447.04 x 1,236.06 um), passed (`goals`) | route-16 |
+| Setup, `func`, slow corner | no violation | met, +0.032 ns | route-16 |
+| Setup, `shift`, slow corner | no violation | met, +2.823 ns | route-16 |
+| Hold, both modes, every corner | no violation | met (+0.030 ns, fast corner) | route-16 |
+| Slew, capacitance, fanout | within limits at every corner | 0 pins over | `electrical`, route-16 |
+| Clock slew at registers, typical | at most 150 ps | 89.0 ps at the worst register pin | `clocks`, route-16 |
+| Port registers' skew | at most 0.5 ns | 0.242 ns (`core_clk`, `func`, slow), 0.049 ns (`eq_clk`); 0.289 ns in `shift` (at most 1.2) | `clocks`, route-16 |
+| Clock insertion delay, `core_clk`, slow | under 2.5 ns | 2.111 to 2.578 ns on the final database, mean 2.128 ns (the sign-off command's mean register arrival) | `make clock-final`, `clocks`, route-16 |
+| Clock skew, `core_clk` registers | under 0.3 ns | 0.467 ns on the final database (not met) | `make clock-final`, route-16 |
+| Clock fanout | at most 8 | 8 | route-16 |
+| Scan chains | at most 700 flops, one clock each | 12 chains, 574 and 667 to 668 flops, all shift | `scan_shift.py`, route-16 |
+| Three rules on the routed database | no violation | rule 1: 0 of 489 trunks leave Metal4/5 beyond pin access; rule 2: 9,540 padded cells, 0 pairs; rule 3: 0 shapes near the 736 reserved tracks (126,808 patches read) | `check_rules.tcl`, route-16 final database |
+| Spare cells within reach | every row site within 150 um of a spare of each kind | 141.5 um at most (inv), 0 failures | `check_spares.py`, route-16 |
+| Signal pins and LEF against release 1.2's | equal | 134 of 134 pins; 198 pin shapes and the outline, 0 differences | `check_pins.tcl`, `make lef-pins`, route-16 |
+| Decoupling capacitance | | 17,774 decap cells, 560.2 pF, 119 to 151 pF in each quarter of the core | `flow/decap.tcl`, route-16 base |
+| No control output unknown after reset (Icarus) | none | none, on the RTL and the final netlist | `x_check.py`, route-16 |
+| Idle against busy standard-cell power | at most 15% | 11.02% (9.06 mW against 82.19 mW) | `check_idle_power.py`, route-16 |
+| Hand-off views read back | no failure | 0 failures; 136 pins, `amc_pg.v` with the decaps | `make handoff-check`, route-16 |
 
 ## RTL freeze
 
@@ -290,22 +286,35 @@ Closed:
   counters with the mutant that it catches (status-bench-2, `make mutant-cancel`); the spare-cell stage, its plan section,
   its own check with six faults and the removed-cluster case (CI), the spare list and the LEF pin comparison in the hand-off,
   review rows SP1 to SP5; the tree stage's and the ECO stage's setup repair without rebuffer chains (spares-2, eco-9).
+- Release 1.3, c15877f: built from a clean clone as route-16, SIGNOFF PASS amc with 28 checks, every own check passed, the
+  hand-off LEF's pins and outline equal to release 1.2's, release bars passed, 30 checks with the locked limits beside (release true) (release-4). Signal pins placed from
+  release 1.2's LEF (review row P5), far SRAM diodes moved in the ECO stage (P4), ECO passes three and four, and the
+  legal-place step.
+- The interface specification and the integration notes state the ports' bounds as the RTL behaves: `eq_clk`'s range, the
+  ready and reset bounds, the status read's latency, the runs of configuration packets that keep the stream going, the
+  framing count after `eq_rst_n`, error reporting, the retention rates and the F table's last entry.
 
 Open (listed in `signoff/pending`):
 
-- Release 1.3 is not signed off. Its candidate route-13 failed sign-off on two SRAM outputs' capacitance, and its LEF's pins
-  had moved; both causes are fixed in the source (7c6c5f7, 78b05ae). The build in one piece of 78b05ae (route-15) has
-  release 1.2's pins, but its ECO stage's second pass left -0.464 ns of setup and one fanout buffer at 323.6 fF on the final
-  database; the ECO stage needs a further repair of what its last pass changed. Release 1.2 stays the delivered design.
+- Clock skew: 0.467 ns between `core_clk` registers on route-16's final database (release 1.3; 2.111 to 2.578 ns), against
+  the plan's 0.3 ns; 0.387 ns on release 1.2's and 0.385 ns on release 1.1's. The spread after routing lies within the leaf
+  nets of the larger branches (on route-16 up to 0.280 ns under `u_score.u_cg_job`, 0.267 ns under `u_cfg.u_cg_regs` and
+  0.261 ns under `u_dec.u_cg_queue`), which route with the signal nets after the balancing, and the trunks are held once
+  routed, so their buffers cannot be resized on routed parasitics. Attempts: route-1, route-2 to route-6, route-8, route-10;
+  route-11's far-register step took it from 0.423 to 0.385 ns.
+
+Weaknesses (listed here, not in `signoff/pending`, since no sign-off check fails on them):
+
+- The far-diode step (`flow/eco_diodes.tcl`) counts the partial placement blockages in front of the SRAM pin edges as free,
+  while the legality check reads them as hard. On route-16 it put one diode into one, and the legal-place step then moved that
+  diode 59 um from its gate, where the base flow had it 104 um away; its net is driven by a buf_4, and sign-off's electrical
+  and antenna checks passed. The diode step was left as it is in release 1.3, since a change to it changes every ECO pass.
 - The base flow still legalizes most diodes of SRAM output nets far from their gates (route-13: 237 of 408 beyond 30 um).
   The ECO stage moves them only on nets over a slew or capacitance limit; the others are in limits at sign-off but carry the
   extra wire.
-
-- Clock skew: 0.387 ns between `core_clk` registers on route-12's final database (release 1.2; 0.385 ns on release 1.1's)
-  against the plan's 0.3 ns (0.280 ns at the tree stage). The ECO leaves the clock tree as it was. The spread after routing
-  lies within the leaf nets of the larger branches (up to 0.205 ns under one clock gate), which route after the balancing,
-  and the trunks are held once routed, so their buffers cannot be resized on routed parasitics. Attempts: route-1, route-2 to route-6, route-8, route-10; route-11's far-register step took it from
-  0.423 to 0.385 ns.
+- The ECO passes' design repair buffers fanout with sg13g2_buf_1 cells whose nets it estimates low: the second and third
+  passes of route-16 each left one at or over its 300 fF limit, which the next pass repaired. A fourth pass that repairs is
+  not read again by the stage; on route-16 sign-off read its result clean.
 
 Also noted:
 
@@ -345,11 +354,11 @@ mutant that double counts and loses a framing error in one stretch (`make mutant
 the flow through global placement (scan chains stitched, spares placed, signal pins at release 1.2's places) with the
 project's checks, the spare check and its faults, the pin check and its failing case, and the sign-off tool's early run on the placed database. With an empty HOME it passed on clean checkouts of 09c8591
 (release 1.3's source, 14 minutes 36 seconds), 1257aca (15 minutes 28 seconds, `make mutant-cancel` added), 9eb216e (12
-minutes 24 seconds), 78b05ae (18 minutes 20 seconds, the pin check added; niced beside a build) and 8fb092b (13 minutes 45
-seconds); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1f9.
+minutes 24 seconds), 78b05ae (18 minutes 20 seconds, the pin check added; niced beside a build), 8fb092b (13 minutes 45
+seconds) and 435f718 (13 minutes 2 seconds, niced beside route-16's base); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1f9.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
-`signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's and 1.2's ended with status 0). The sign-off run's verdict is in
+`signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's, 1.2's and 1.3's own checks ended with status 0). The sign-off run's verdict is in
 `build/signoff/amc/report.json` and on the last line of its output.
 
 | Command | Result |
@@ -357,7 +366,7 @@ seconds); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1
 | `make test` | the checks above |
 | `make place` | synthesis, floorplan, grid, placement and scan stitching in `build/flow`, with the rule, floorplan, flow and size checks |
 | `make final` | clock tree, global and detailed routing, fill and the base flow's GDS |
-| `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS; `ECO_TRUNKS=0` leaves out the trunk routing call (on by default, see Open) |
+| `make eco` | the ECO stage on the routed database (flow variant `eco`) and its final views and GDS; up to four passes and the legal-place step; `ECO_TRUNKS=0` leaves out the trunk routing call (on by default) |
 | `make status-bench-long` | the no-signal counter's saturation case of the bench (about 70 minutes) |
 | `make spares`, `make spares-test` | the spare check on the final database, and the check's six faults and the spread without the central cluster on the placed database (in CI) |
 | `make spare-list`, `make lef-pins` | the hand-off's spare list (`build/handoff/amc_spares.txt`), and the LEF's pins and outline against release 1.2's |
