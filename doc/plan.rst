@@ -531,7 +531,9 @@ first read their input with its extraction: where setup is met with 0.03 ns and 
 better than sign-off on route-15's first pass), no output misses a slew or capacitance limit and the router left no violation,
 the pass changes nothing and hands its input on (``reports/eco_check.txt`` of each pass); otherwise it repairs as above. The
 fourth pass is left out when the third found its input clean. A fourth pass that repairs is not read again by the stage: the
-sign-off judges it.
+sign-off judges it. On route-16 the third pass repaired the second's result (-0.464 ns, read alike by the pass and by
+sign-off) and left one new sg13g2_buf_1 fanout buffer at its 300 fF limit, which the fourth repaired; sign-off then read no
+slew, capacitance or timing miss.
 
 Sign-off's legality check (``check_placement``) reads every placement blockage that is not soft as hard, the partial blockages
 in front of the SRAM pin edges among them, and fails a cell that overlaps one as not placed in rows. After the last pass a step
@@ -556,7 +558,9 @@ from the nearest gate of its net to the free place nearest that gate, within 60 
 at that point, a decap that the diode covers is removed, a place keeps one site to a padded neighbour, and the partial
 blockages in front of the pin edges count as free, since no free site was left within 60 um of the table registers above
 them. On route-13's base the four diodes of such nets move from 33 to 110 um to 8 to 11 um of their gates. The other far
-diodes stay where the base flow put them.
+diodes stay where the base flow put them. The legality check reads those partial blockages as hard, so a diode that the step
+puts into one is moved out again by the legal-place step above (route-16: one diode, to 59 um of its gate); the step's own
+reading of the blockages is left as it is in release 1.3.
 
 The detailed router moves whatever it touches: given a routed database, it also reroutes neighbours and clock trunks, whatever
 their wire type, and it reads the trunks' tapered pin stubs back at the rule's full width (on route-3's unchanged database its
