@@ -355,7 +355,7 @@ the flow through global placement (scan chains stitched, spares placed, signal p
 project's checks, the spare check and its faults, the pin check and its failing case, and the sign-off tool's early run on the placed database. With an empty HOME it passed on clean checkouts of 09c8591
 (release 1.3's source, 14 minutes 36 seconds), 1257aca (15 minutes 28 seconds, `make mutant-cancel` added), 9eb216e (12
 minutes 24 seconds), 78b05ae (18 minutes 20 seconds, the pin check added; niced beside a build), 8fb092b (13 minutes 45
-seconds) and 435f718 (13 minutes 2 seconds, niced beside route-16's base); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1f9.
+seconds) 435f718 (13 minutes 2 seconds, niced beside route-16's base) and 41621bd (8 minutes 5 seconds, release 1.3's records); earlier it passed on f6a2f2a (release 1.1), de91c69, 529aadc and 764c1f9.
 
 `make signoff` ends with a non-zero status when any of the project's own checks fails, also one that is a listed miss in
 `signoff/pending` (release 1.0's build ended with status 2 from `rules-routed` alone; release 1.1's, 1.2's and 1.3's own checks ended with status 0). The sign-off run's verdict is in
